@@ -252,9 +252,10 @@ therefore served in one or more passes, built as follows from the valid lanes
 that are still to be served:
 
 1. The first line of the pass is the line of the lowest such lane.
-2. The second line is the line of the lowest remaining lane that is not in the
-   first line and has no bank conflict with it. If there is none, the pass has
-   one line.
+2. The second line is the line of the lowest remaining lane whose line is not
+   the first line and has no bank conflict with it, which means that no
+   remaining lane of the one line is in bank conflict with a remaining lane of
+   the other. If there is none, the pass has one line.
 3. The pass serves every remaining lane that lies in one of its lines.
 
 Two lanes are in bank conflict when their words lie in the same slice and the
@@ -292,15 +293,15 @@ per cycle, which is 1,024 bits per cycle.
 Misses and fills
 ~~~~~~~~~~~~~~~~
 
-When a lookup misses, the cache stops issue, waits until every older lookup
-has passed its re-check, and then requests the line on the fill port. It has
-at most one fill outstanding. The line is placed in an invalid way of its set
-if there is one, and otherwise in the way named by the set's round-robin
-pointer, which then advances. After the fill the cache replays, in order, the
-lanes not yet served of the quad that missed and then all younger quads that
-had been issued. The response register keeps the lanes of the oldest quad that
-were already served, so each fill brings that quad at least one line nearer to
-completion.
+When a lookup misses, the cache stops issue, waits until the missing lookup and
+every older lookup have passed their re-check, and then requests the line on
+the fill port. It has at most one fill outstanding. The line is placed in an
+invalid way of its set if there is one, and otherwise in the way named by the
+set's round-robin pointer, which then advances. After the fill the cache
+replays, in order, the lanes not yet served of the quad that missed and then
+all younger quads that had been issued. The response register keeps the lanes
+of the oldest quad that were already served, so each fill brings that quad at
+least one line nearer to completion.
 
 A fill beat is accepted in every cycle (``m_axi_rready`` is high while a fill
 is outstanding and the domain is out of reset). ``m_axi_arvalid`` stays high
@@ -327,7 +328,7 @@ Ordering where requests meet
      - The hit is replayed (fill race). It is not a fault.
    * - A re-check fault and an older miss
      - The older event is handled first. The miss's fill is requested only
-       if every older lookup passed its re-check.
+       if the missing lookup and every older lookup passed their re-check.
    * - A register write and traffic
      - Independent. A control written on the register port takes effect on the
        ``clk`` side within four ``clk`` cycles of the write response.
@@ -518,10 +519,12 @@ out of reset. ``reg_clk_en`` must keep toggling while ``reg_rst_n`` is low.
 
 While ``rst_n`` is low or its domain has not yet left reset, ``req_ready``,
 ``rsp_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are low, and so are the
-AXI4-Lite outputs ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-``s_axil_bvalid`` and ``s_axil_rvalid``, because the register file's event and
-control logic is on ``clk``. A quad or fill in flight is lost, and the L2
-fabric, which shares ARESETn, is reset with it.
+AXI4-Lite ready outputs ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready``, because the register file's event and control logic is on
+``clk``. A write or read response that the port had already committed to
+(``s_axil_bvalid`` or ``s_axil_rvalid`` high) stays valid until the master takes
+it, as AXI requires of a master that is not itself in reset. A quad or fill in
+flight is lost, and the L2 fabric, which shares ARESETn, is reset with it.
 
 While ``reg_rst_n`` alone is low, the AXI4-Lite outputs are low and the register
 fields that it clears return to their reset values. Traffic goes on, counters

@@ -1,0 +1,1077 @@
+Glasgow-TL1 specification
+=========================
+
+Glasgow-TL1 is the texture L1 cache of an automotive safety GPU, which has four
+of them, one per texture unit. In each cycle it can take a quad of four word
+requests from the texture address unit on its north side and return four
+256-bit texel words to the texture filter on its south side. It holds 64 KB in
+128-byte lines, 64 sets of WAYS ways. Each stored word carries two SEC-DED
+codes, and each tag lookup is repeated on a shadow copy of the tags four cycles
+later. Misses are filled over an AXI4 read port, and software sees counters,
+error injection and an interrupt through an AXI4-Lite port.
+
+We build it in ASAP7 at 1.41 GHz as one hardened slice partition placed four
+times, a sequencer partition and a top level. What the ports and registers show
+is fixed in the Glasgow-TL1 interface, and the partitions' ports and the cycle
+timing between them in the Glasgow-TL1 microarchitecture. This document holds
+the sizes, memories, clocking, floorplan and budgets behind them. Figures
+marked as estimates rest on the typical-only SRAM views or on cell areas that
+synthesis has not measured yet.
+
+.. list-table:: Main figures (8 ways)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Main clock
+     - 1.41 GHz (709 ps), register clock 705 MHz
+   * - Capacity
+     - 64 sets x 8 ways x 128 bytes = 64 KB
+   * - Peak rate
+     - one quad a cycle, 1,024 bits (1.44 Tb/s)
+   * - Hit latency
+     - 9 cycles (one pass), 10 cycles (two passes)
+   * - Cells, planned
+     - 327,000
+   * - SRAM macros
+     - 68
+   * - Die, estimate
+     - 1,000 x 217 um
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - Request register
+     - top, north band
+     - Takes the quad at the north pins and holds it until its last pass
+       issues.
+   * - Sequencer
+     - ``tl1_seq``
+     - Splits a quad into passes of at most two lines, issues them in order,
+       keeps each issued quad in the retry queue, handles misses, faults and
+       races, and commits complete quads.
+   * - Slice (four copies)
+     - ``tl1_slice``
+     - Primary and shadow tag stores, lookup and re-check, four data banks, ECC
+       correction, lane outputs. A slice serves the sets with its value of
+       A[3:2].
+   * - Fill unit
+     - top, east end
+     - AXI4 read master, check-word encoder and error injection, data and tag
+       write buses to the slices.
+   * - Return crossbar
+     - top, south band
+     - ORs the four slices' lanes, one pipeline stage, then the response
+       register at the south pins.
+   * - Register file
+     - top, east end, ``reg_clk``
+     - AXI4-Lite slave, control, counters, injection, interrupt status and
+       mask.
+
+A quad that hits in at most two lines with no bank conflict goes through in one
+pass. A quad of three or four lines, or one with a bank conflict, takes more
+passes. ``req_ready`` stays low until its last pass issues, and the quad waits
+in the request register, not inside the block.
+
+On a miss the sequencer stops issue and squashes the younger passes in flight.
+It holds one fill request at a time and releases it only when the missing
+lookup and all older lookups have passed their re-check. A fault or race seen
+before that drops the held request and restarts from the oldest unfinished
+quad. This release rule is what keeps a replay from filling one line into two
+ways, and it also lets a quad of three lines in one set complete at 2 ways,
+because the third line is filled only once the first two are done and held in
+the response register. A lookup that matches two ways in either copy is a
+re-check fault. The cycle-by-cycle rules are in the Glasgow-TL1
+microarchitecture, section Sequencer operation.
+
+Pipeline
+~~~~~~~~
+
+A one-pass quad captured at edge 0 is issued at edge 1, looks up its tags in
+cycle 2, reads the macros at edge 4, is corrected by edge 6, leaves the slice
+at edge 7, crosses the crossbar stage at edge 8 and is in the response register
+at edge 9. The shadow re-check of the same lookup is made in cycle 6, four
+cycles after the primary one. The register placement of each edge is in the
+Glasgow-TL1 microarchitecture, section Pipeline.
+
+The spine from the request register to the response register cannot gain a
+stage, because two-pass quads already use the one spare cycle within the
+10-cycle limit (see Throughput and latency). Long wires therefore get a whole
+cycle each and no more. The longest are the fill write bus from the east end to
+slice 0 (about 850 um), the lookup bus from the sequencer to the far slices,
+and the crossbar from slice 3 to lane 0's quarter of the south edge, which the
+crossbar stage splits in two.
+
+
+Memories
+--------
+
+The address fields are in the Glasgow-TL1 interface, section Address map.
+A[1:0] picks the bank, A[3:2] the slice and A[7:4] the set within the slice. A
+bank holds the words of its slice that share A[1:0], 16 sets x WAYS of them.
+
+.. list-table:: Bank macros by WAYS
+   :header-rows: 1
+
+   * - WAYS
+     - Macros in each bank
+     - Macro index
+     - Macros per slice
+     - Macros in all
+   * - 8
+     - two ``fakeram7_64x256`` and two ``fakeram7_64x21``, macro chosen by A[4]
+     - {A[7:5], way}
+     - 16
+     - 64 + 4 = 68
+   * - 4
+     - one ``fakeram7_64x256`` and one ``fakeram7_64x21``
+     - {A[7:4], way[1:0]}
+     - 8
+     - 32 + 4 = 36
+   * - 2
+     - six ``fakeregfile_32x46`` side by side
+     - {A[7:4], way[0]}
+     - 24
+     - 96 + 4 = 100
+
+At 8 and 4 ways a data word and its 21-bit check word lie at the same index in
+the two macros of a pair. At 2 ways the six macros hold 276 bits, which are the
+256 data bits and check-word bits 19:0. Check-word bit 20 is always zero and is
+not stored. The four extra macros in the last column are the retry queue.
+
+Each macro has one port. Fill writes reach the macros only while issue is
+stopped and no live pass is still reading them, and the slice gives a write
+priority at the port all the same.
+
+Tag stores
+~~~~~~~~~~
+
+Both tag copies are flops, 16 sets x WAYS entries of a 32-bit tag and a valid
+bit, each copy with two read ports for the two lookups of a pass. That is 8,448
+flops in a slice at 8 ways, 4,224 at 4 and 2,112 at 2. Each set has a
+round-robin victim pointer of log2(WAYS) bits beside the primary copy. A fill
+takes an invalid way when its set has one and the pointer's way otherwise.
+
+Retry queue
+~~~~~~~~~~~
+
+The queue has 32 entries of one quad, in four ``fakeregfile_32x46`` macros, one
+per lane. Both ports of each macro run on ``clk``.
+
+.. list-table:: Queue word of one lane
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - Word address of the lane
+   * - 40
+     - Lane valid
+   * - 41
+     - First pass: the lane was served by the quad's first pass
+   * - 42
+     - Reserved for the second-fault change (replayed after a fault), written 0
+   * - 45:43
+     - Reserved, written 0
+
+Done bits and entry valid bits are flops. A quad holds its entry from its first
+issue (edge 1) until its commit (edge 8). A stream of one-pass quads therefore
+keeps about eight entries live. The 32 entries are simply the macro's depth,
+and a full queue only stops issue.
+
+
+Error correction
+----------------
+
+A stored word has two Hsiao SEC-DED codes, a (137,128) code over data bits
+127:0 and a (138,129) code over data bits 255:128 and the poison bit. The
+check-word layout and the behaviour seen at the ports are in the Glasgow-TL1
+interface, section Error correction. This section gives the matrix.
+
+Each code has nine check bits, and check bit r has the unit column with bit r
+set. The data columns are nine-bit values, taken in this order:
+
+1. The 84 values of weight three in ascending order (0x007 first, 0x1C0 last).
+2. The nine left rotations of each of the first five rotation classes of weight
+   five, taking the classes in ascending order of their smallest member (0x01F,
+   0x02F, 0x037, 0x03B and 0x03D). Each class starts at its smallest member and
+   is then rotated left one bit at a time.
+
+That gives 129 columns. The lower code uses columns 0 to 127 for data bits 0 to
+127. The upper code uses columns 0 to 127 for data bits 128 to 255 and column
+128 (0x11E) for the poison bit. Check bit r of a code is the XOR of the data
+bits whose column has bit r set. Because the weight-five columns come in whole
+rotation classes, each row of the upper code has 53 ones.
+
+The decoder forms each code's syndrome from the stored check bits and the check
+bits recomputed from the stored data. A zero syndrome means no error. A
+syndrome equal to a data column flips that bit, and a syndrome of weight one
+marks a flipped check bit and leaves the data alone. Both count as one
+corrected error of that code. Any other syndrome is uncorrectable and sets the
+lane's double-error and error bits. For example, a flip of data bit 0 gives a
+lower syndrome of 0x007, and a flip of the poison bit gives an upper syndrome
+of 0x11E. The poison bit is restored before it sets ``rsp_err``.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk``
+     - port ``clk``, east edge
+     - 709 ps in ``func``, 10 ns in ``shift``
+     - the rest of the design, counters and sticky status included
+   * - ``reg_clk``
+     - clock gate ``tl1_icg`` on ``clk``, enabled by ``reg_clk_en``
+     - 1,418 ps in ``func``, every ``clk`` pulse in ``shift``
+     - AXI4-Lite port, register file, ``irq``
+
+The register clock is ``clk`` divided by two inside the block. The GPU's clock
+controller makes the 705 MHz clock of the AXI4-Lite master and gives us its
+phase on ``reg_clk_en``, which alternates 1, 0 in the ``clk`` domain. The gate
+passes the ``clk`` edge that ends a cycle with ``reg_clk_en`` high, and our
+``reg_clk`` then rises on the same edges as the master's clock. The SDCs
+declare ``reg_clk`` as a generated clock on the gate's output. In ``shift`` the
+gate's test enable (``scan_en``) passes all pulses.
+
+Because ``reg_clk`` is a gated branch of the ``clk`` tree, the tree builder
+balances the two, and transfers between them are ordinary single-cycle paths
+with no synchroniser. Such a path is timed over one ``clk`` period (709 ps) in
+either direction, because the capturing edge can be the next ``clk`` edge.
+One-cycle ``clk`` events for the register file (error, fault, race and replay
+counts, sticky status) are counted and latched in ``clk`` flops and read from
+``reg_clk``. A one-shot control written on ``reg_clk`` flips a toggle, and a
+detector on ``clk`` turns each flip into a single pulse. The detectors are held
+off while either domain is in reset, because a register-domain reset alone
+clears the toggles, and that change must not fire a clear or an injection.
+
+``clk`` enters on the east edge and runs west along the north band as a
+balanced trunk to each partition's clock pin and to the top's leaves, the
+register clock's gate among them. The top allows for each partition's internal
+latency from its timing views. The skew between ``clk`` and ``reg_clk`` leaves
+that exchange data must stay within 35 ps (5% of the period), and the whole
+tree is checked flat.
+
+The gate latches ``reg_clk_en`` while ``clk`` is low. The enable is therefore
+timed to the gate's clock pin, which sees the clock earlier than the leaves by
+the delay of the gated branch. We keep that branch a short local tree (the
+register file has about 140 ``reg_clk`` flops, an estimate). The gate's clock
+pin then sees the clock about 100 ps before the leaves' mean, and of the 298 ps
+that the budget of ``reg_clk_en`` leaves after the uncertainty, about 170 ps
+remain for the input buffer and the wire once the gate's setup is taken.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and is ARESETn of the fill port.
+``reg_rst_n`` resets the ``reg_clk`` domain and is ARESETn of the AXI4-Lite
+port. Both are asynchronous and active low. Their minimum low times are in the
+Glasgow-TL1 interface, section Resets.
+
+Each pin goes through a ``tl1_rst_sync`` in the top. Its two flops have an
+asynchronous clear and stay off the scan chains. Its output falls at once and
+rises on the second clock edge after the pin rises. That output then goes
+through RESET_STAGES (two) ordinary flops at each level before any logic uses
+it. The top retimes the ``clk`` reset for its own logic, and passes the
+synchroniser's output to each partition, which retimes it by the same two
+stages. So all ``clk`` flops of the design leave reset on the same edge, and no
+partition is still in reset when the top starts to drive it. Logic flops use
+the retimed reset synchronously, because no ASAP7 scan flop has an asynchronous
+reset.
+
+The retiming is there because the synchroniser's output falls asynchronously.
+Used directly as synchronous reset data, it could go metastable in a flop, or
+reach two flops on different edges. The retimed reset changes only on clock
+edges in both directions.
+
+The valid and ready outputs of the ports are gated with both the synchroniser's
+output and the retimed reset. The first makes the output fall at once when the
+pin falls. The second keeps it low until the logic behind it has left reset.
+The AXI4-Lite outputs are gated with the resets of both domains, because the
+register file's event and control logic is on ``clk``. For that gate ``rst_n``
+has a second synchroniser on ``reg_clk``, and the ``clk`` domain's retimed
+reset is taken into a ``reg_clk`` flop, so that the register port's enable
+changes only on ``reg_clk`` edges and leaves the port its whole 709 ps budget.
+
+.. list-table:: Release after the pin rises between edges n-1 and n
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - n
+     - first synchroniser flop high
+   * - n+1
+     - synchroniser output high
+   * - n+2
+     - first retiming stage high
+   * - n+3
+     - retimed reset high, port gating opens for the cycle from edge n+3
+   * - n+4
+     - first edge at which the logic acts and a transfer can complete
+
+The register port counts the same steps in ``reg_clk`` edges, and waits in
+addition for the ``clk`` domain.
+
+On assertion the outputs fall at once. The retimed reset falls at edge 2 after
+the pin falls, or edge 3 when the first retiming stage resolves late, and the
+logic flops hold their reset values after the next edge. The minimum low times
+of 8 ``clk`` and 8 ``reg_clk`` cycles are twice those four edges. The margin
+covers a first stage that resolves late and the peers that take the same pin as
+their ARESETn. ``reg_clk_en`` must keep toggling while ``reg_rst_n`` is low, or
+the register domain sees no edges.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - State
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - Tags, retry queue, issue
+     - cleared, all lines invalid
+     - kept, traffic goes on
+   * - Quad and fill ports
+     - outputs low, quads and fills in flight lost
+     - unaffected
+   * - AXI4-Lite outputs
+     - low
+     - low
+   * - Counters and IRQ_STATUS
+     - cleared
+     - kept, still counting
+   * - IRQ_MASK, INJ_DATA, INJ_TAG
+     - kept
+     - cleared
+   * - An armed injection
+     - dropped
+     - dropped
+   * - ``irq``
+     - low, because IRQ_STATUS is cleared
+     - low, because IRQ_MASK is cleared
+
+``rst_n`` clears an armed injection because its armed state is a ``clk`` flop.
+The ``clk`` side clears it too while the register domain's retimed reset is
+low, which is an ordinary timed path between the two clocks.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk``
+     - ``reg_clk``
+   * - ``func``
+     - 0
+     - 709 ps
+     - 1,418 ps
+   * - ``shift``
+     - 1
+     - 10 ns (100 MHz)
+     - every ``clk`` pulse
+
+Both SDCs name the clocks ``clk`` and ``reg_clk``. ``scan_en`` is constant in
+each mode.
+
+All logic flops are scan flops except the six flops of the three synchronisers.
+The design has 28 chains, six in each slice, two in the sequencer and two in
+the top. The chain lengths below come from flop counts that synthesis has not
+measured yet.
+
+.. list-table:: Flops and chains at 8 ways (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops per chain
+   * - Slice, each
+     - 12,800
+     - 6
+     - about 2,130
+   * - Sequencer
+     - 750
+     - 2
+     - about 380
+   * - Top
+     - 3,300
+     - 2
+     - about 1,650
+   * - All
+     - 55,250
+     - 28
+     - longest about 2,130
+
+A slice's flops are 8,448 in the tags, about 3,200 in the data registers at
+edges 5, 6 and 7 (four lanes of 277, 260 and 261 bits), about 560 in the fill
+input and shadow-write delay registers, and about 600 in lookup, re-check and
+control. At 4 and 2 ways a slice has about 8,600 and 6,500 flops, and its
+chains shrink to about 1,430 and 1,080. The top's flops are mostly the crossbar
+stage (1,044) and the response register (about 1,050). Six chains per slice
+keep the slices' chains close to the top's, and the longest chain sets a scan
+load of about 21 us at 100 MHz.
+
+.. list-table:: Chain ports
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+   * - 0 to 5
+     - ``u_slice0``, chains 0 to 5
+   * - 6 to 11
+     - ``u_slice1``, chains 0 to 5
+   * - 12 to 17
+     - ``u_slice2``, chains 0 to 5
+   * - 18 to 23
+     - ``u_slice3``, chains 0 to 5
+   * - 24, 25
+     - ``u_seq``, chains 0 and 1
+   * - 26, 27
+     - top, chains 0 and 1
+
+Chains are stitched by location after the first global placement. The top's
+``reg_clk`` flops sit at the end of top chain 1, behind a lockup latch, because
+the gated branch can arrive later than the ``clk`` leaves in ``shift``. No
+chain ends on a reset retiming flop. New flops of a late change join existing
+chains.
+
+
+Floorplan
+---------
+
+::
+
+    north edge: request pins, centre
+    +--------------------------------------------------------------------------+
+    | north band, 20 um: request register, lookup and fill buses, clock trunk  |
+    | [slice0][slice1][ seq ][slice2][slice3][ fill unit, register file ]      |
+    | south band, 45 um: return crossbar and response register                 |
+    +--------------------------------------------------------------------------+
+    south edge: response pins, lane 0 west to lane 3 east
+
+The outline is a strip between the address unit and the filter. Its height
+comes from the slice's column and the two bands, and its length from the five
+partitions side by side. All sizes below are first estimates, and we recompute
+them from the cell areas of the first synthesis. The measured cell areas will
+come from the trial synthesis recorded in runs/.
+
+Utilization is the standard-cell area over the core area less the macro area.
+Standard cells here are the placed cells other than macros, filler and decap,
+taps included. It is measured on the placed design before the clock tree. The
+targets are 56% in the slices and 60% in the sequencer. Note that sign-off
+reports utilisation with macros and taps over the whole core, which reads
+higher (about 75% for a slice).
+
+Slice
+~~~~~
+
+The slice's column, from south to north, holds its ECC and lane rows, two macro
+rows and the tag strip.
+
+.. list-table:: Slice column
+   :header-rows: 1
+
+   * - Part
+     - Height
+     - Basis
+   * - South rows (ECC, lane assembly, lane outputs)
+     - 16.2 um
+     - 60 rows, above the 14 um that rows beside a macro need to get taps
+   * - Two macro rows
+     - 93.6 um
+     - 2 x 46.8 um (``fakeram7_64x256``), abutting
+   * - Tag strip
+     - 36.0 um
+     - the rest of the core
+   * - Core
+     - 145.8 um
+     - 540 rows of 0.27 um
+   * - Outline
+     - 148.0 um
+     - core and a margin of 1.08 um (four rows) at each side
+
+The tag strip holds 8,448 scan flops (8,448 x 0.365 = 3,080 um2) and their read
+muxes and compares (about 1,150 um2), 4,230 um2 in all (estimate). At 56% over
+the slice's width that needs 4,230 / 0.56 / 207 = 36.5 um, so the 36.0 um strip
+is placed at about 57%, which is within the accuracy of the estimate. ECO 1
+adds a few cells there, and room for 10% more cells would take the strip to
+about 62% locally.
+
+The slice's width follows from its area at 56%. Its cells are about 12,800 scan
+flops at 0.365 um2 and about 55,000 other cells at an average of 0.09 um2,
+about 9,600 um2 (estimate). Its macros are 8 x 33.25 x 46.8 + 8 x 5.51 x 11.2 =
+12,940 um2. So::
+
+    core width = (9,600 / 0.56 + 12,940) / 145.8 = 206.4 um, rounded up to 207 um
+
+Each macro row holds two banks. The two data macros of a bank face each other
+across a channel that takes their read mux, one of them mirrored, because all
+signal pins of these macros lie on one long edge (M4). The check macros of the
+two banks on one side stand in a column of four across the boundary of the
+rows, back to back with their neighbours around a third, narrow channel. A
+row's macros then take 4 x 33.25 + 2 x 5.51 = 144.0 um, and three channels of
+at least 16.7 um (14 um of rows and the macro halos) set a least width of about
+194 um, below the 207 um that the area needs. Macros sit flush with a core edge
+or leave at least 14 um of rows.
+
+The lookup and result pins lie at the end of the north edge that faces the
+sequencer, the fill buses in the middle of that edge above the macros and the
+scan pins at its far end. The lane outputs leave on the south edge. Slices 2
+and 3 are mirrored so that their lookup ends face the sequencer too.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer's 25,000 cells are about 3,000 um2 at an average of 0.12 um2
+(estimate) with about 750 flops. Its four queue macros are 4 x 6.08 x 16.8 =
+410 um2. At the slice's height::
+
+    core width = (3,000 / 0.60 + 410) / 145.8 = 37.1 um
+
+With the same margin its outline is about 39.2 x 148.0 um.
+
+The four queue macros are stacked along one side (67.2 um), pins facing the
+logic. Request, lookup, result and fill pins are on its north edge, the commit
+pins on its south edge.
+
+Die
+~~~
+
+.. list-table:: Die height, south to north
+   :header-rows: 1
+
+   * - Part
+     - Height
+   * - Die edge to core
+     - 2 um
+   * - South band
+     - 45 um
+   * - Partitions
+     - 148 um
+   * - North band
+     - 20 um
+   * - Core to die edge
+     - 2 um
+   * - Die
+     - 217 um
+
+.. list-table:: Die length, west to east
+   :header-rows: 1
+
+   * - Part
+     - Length
+   * - Die edge to core
+     - 2 um
+   * - Four slices
+     - 4 x 209.2 = 836.8 um
+   * - Sequencer
+     - 39.2 um
+   * - Five channels
+     - 5 x 5 = 25 um
+   * - East region (fill unit, register file, clock entry)
+     - 95 um
+   * - Core to die edge
+     - 2 um
+   * - Die
+     - 1,000 um
+
+The ratio is 4.6:1. A 5:1 outline at this height would be 1,085 um long, and we
+stay shorter to keep the crossbar's run along the long axis short. The east
+region gets what is left. Its logic needs far less than its area, but its east
+edge carries 439 pins.
+
+Channels between partitions are 5 um wide, against the limit of 12 um. The
+channels carry no buses, since the east-west top-level buses run in the bands.
+They hold the partitions' halos and a column of the top's tap and repeater
+cells.
+
+Bands
+~~~~~
+
+The top has only M7 over a partition, and M7 is vertical, so the bands are
+sized by their east-west wiring on M4 and M6. M2 is left to the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Tracks on M4 + M6
+     - Bits at the worst cut
+     - Share of the tracks
+   * - North
+     - 20 um
+     - 416 + 312 = 728
+     - about 540
+     - 74%
+   * - South
+     - 45 um
+     - 937 + 703 = 1,640
+     - about 1,060
+     - 65%
+
+The north band's worst cut is just east of the sequencer. It carries the fill
+data write bus (290 bits), the tag write bus (51), the lookup bus to slices 2
+and 3 (92), their results (28), invalidation (6), the fill request and its done
+(43), the event pulses (4) and the scan wires of slices 2 and 3 and of the top
+(28), which reach the slices' scan pins on their north edge. The south band
+carries the crossbar's 1,044 bits at each cut (four lanes of 256 data bits and
+valid, error, double-error and two corrected bits) and the counters' inputs.
+The north band is the denser one, and the first global route of the top must
+confirm it. If it overflows there, the slices' scan pins can move to their
+south edge.
+
+
+Layers and pins
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - Partitions
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - Top
+     - M1 to M7, only M7 over a partition
+     - adds M7, M8 and M9
+
+M8 and M9 carry power only. Top-level pins lie on the north and south edges on
+M5 and on the east and west edges on M4.
+
+.. list-table:: Pin edges and order
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - North
+     - ``req_*``
+     - one group at the centre, above the sequencer: ``req_addr`` lanes 0 to 3
+       from west to east, then ``req_valid``, ``req_lane_valid``, ``req_ready``
+   * - South
+     - ``rsp_*``
+     - lane-major from west to east, each lane's 256 ``rsp_data`` bits
+       ascending, then its ``rsp_err`` and ``rsp_lane_valid`` bits, so that
+       each lane takes a quarter of the edge. ``rsp_valid`` follows lane 3 at
+       the east end.
+   * - East
+     - ``m_axi_*``, ``s_axil_*``, ``irq``, ``clk``, ``reg_clk_en``, ``rst_n``,
+       ``reg_rst_n``
+     - grouped by interface
+   * - West
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - at the west ends of the two bands, since the top has no horizontal layer
+       over slice 0
+
+The south order is the filter's and the north order the address unit's. Their
+pin-order files are deliverables.
+
+
+Power grid and IR drop
+----------------------
+
+The supply nets are VDD and VSS. Each partition has M1 and M2 rails under its
+cells and M5 and M6 straps over them, and its supply pins are its M6 straps.
+The macros' M4 supply stripes are joined from the M5 straps. The top has the
+same rails and straps in its bands and east region, and adds M7, M8 and M9 over
+the whole die. Its M7 straps reach the partitions' M6 pins.
+
+The block is fed at the bumps above it, on a 50 um array for each rail on M9.
+The array is an integration assumption. We model each bump as points on the M9
+straps under its 16 um pad, not as one point, because M9 is thin (about 0.4 ohm
+a square) and a single point overstates the drop near it.
+
+.. list-table:: Static IR-drop budget, at 0.7 V
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - Drop
+   * - Top
+     - bump, M9, M8, M7 to the partitions' pins and the top's cells
+     - 2.4%
+     - 16.8 mV
+   * - Partition
+     - M6 pins, M5, rails to the cells
+     - 0.6%
+     - 4.2 mV
+   * - Sum
+     -
+     - 3.0%
+     - 21 mV
+
+The drops of the two levels add, so the limit of 3% per rail is shared between
+them. The top takes the larger share because its drop from the bumps through
+M9, M8 and M7 dominates. At an estimated 1.3 to 1.6 W/mm2 (280 to 340 mW on the
+die), one feed point per bump would read about 2.2 to 2.7% at the top, and
+points under the pad about 1.1 to 1.3%, while a partition's drop is about 0.2%
+(all estimates). An even split of 2.0% and 1.0% would leave the top without
+margin.
+
+For the drop analysis each macro draws a fixed power: 2.5 mW for a 64x256, 0.4
+mW for a 64x21 and 0.6 mW for a 32x46. That is 23.2 mW a slice and 95.2 mW for
+the block at 8 ways. The measured power and drop will come from the sign-off
+runs recorded in runs/.
+
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C
+   * - Hold
+     - SS and FF
+   * - Uncertainty
+     - 21 ps setup, 8 ps hold
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the macros, whose views are
+       typical only
+   * - Placement target
+     - worst slack at least -35 ps (5% of the period), with scan flops, clock
+       gates, derates and uncertainty in
+   * - ``clk`` to ``reg_clk`` skew
+     - at most 35 ps between leaves that exchange data
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside
+     - Left inside
+   * - Quad request
+     - ``req_valid``, ``req_lane_valid``, ``req_addr`` in, ``req_ready`` out
+     - ``clk``
+     - 285 ps
+     - 424 ps
+   * - Quad response
+     - ``rsp_*``
+     - ``clk``
+     - 285 ps
+     - 424 ps
+   * - Fill
+     - ``m_axi_*``
+     - ``clk``
+     - 390 ps
+     - 319 ps
+   * - Registers
+     - ``s_axil_*``
+     - ``reg_clk``
+     - 709 ps
+     - 709 ps
+   * - Interrupt
+     - ``irq``
+     - ``reg_clk``
+     - 709 ps
+     - 709 ps
+   * - Register-clock phase
+     - ``reg_clk_en``
+     - ``clk``
+     - 390 ps
+     - 319 ps
+
+Each budget applies in both directions where a port group has inputs and
+outputs, and counts from the mean clock arrival at the registers. The inside
+figure still loses the uncertainty and the register's setup or clock to output.
+Drivers are taken as BUFx2_ASAP7_75t_L and loads as 4 fF at each signal port.
+In ``shift``, every port on ``clk`` has 3 ns outside in each direction of the
+10 ns period, and the register port keeps ``reg_clk``. ``scan_en`` is constant
+in each mode. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only the
+synchronisers.
+
+These paths need care:
+
+* The tag lookup reads WAYS entries on each port, compares 32-bit tags, selects
+  the way and forms the bank addresses between edges 2 and 3. The statement of
+  work fixes it at one cycle.
+* ``req_ready`` is formed from the request register through the pass split
+  (pairwise line compares of the held quad) and must reach the north pin within
+  424 ps less the uncertainty.
+* A replayed pass goes from a retry-queue macro's output (218 ps typical, 240
+  ps with the derate, an estimate) through the pass split into the issue
+  register in one cycle.
+* A 64x256's read data (the same 240 ps, an estimate) go through the select
+  between the bank's macros into the registers of edge 5.
+* ``reg_clk_en`` drives the gate's enable, which is timed to the gate's clock
+  pin.
+* The macros' inputs need 50 ps of hold in their views.
+
+Macro timing rests on the typical-only views with the 10% derate. Any figure
+that goes through a macro is an estimate until views for the corners exist.
+
+
+Threshold voltages
+------------------
+
+LVT is the base library, and flops and clock buffers are LVT. SLVT cells may
+take at most 28% of the cells of every level and of the whole design. The
+measured share will come from the synthesis and routing runs recorded in runs/.
+
+
+Cell counts
+-----------
+
+.. list-table:: Cells by level at 8 ways
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Limits' ``cells`` (4/3 of the plan)
+     - Size-check ceiling (1.5 x ``cells``)
+   * - ``tl1_slice``, each
+     - 68,000
+     - 90,700
+     - 136,050
+   * - ``tl1_seq``
+     - 25,000
+     - 33,400
+     - 50,100
+   * - ``tl1_top``, own logic
+     - 30,000
+     - 40,000
+     - 60,000
+   * - Whole design
+     - 327,000
+     -
+     -
+
+The size check allows 1.5 times the limits' ``cells``, so ``cells`` is set at
+4/3 of the plan to put the ceiling at twice the plan (review finding R11). The
+size check counts the synthesized cells without buffers and ties.
+
+Sign-off fits about 110,000 synthesized cells in one ASAP7 level on our
+machine. A slice at the planned 68,000 fits, and if a slice came out above
+that, WAYS would go down. Ways move the size most. At 2 ways the tag flops of a
+slice fall from 8,448 to 2,112 and the cells fall by over a third, with the
+quad rate unchanged.
+
+The WAYS setting of this implementation, and the measured cell count of each
+level, will come from the trial synthesis recorded in runs/. The planned counts
+in this section are then corrected to the measured ones.
+
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quad
+     - Issued at
+     - Response register at
+     - Latency
+   * - One pass, all lanes hit
+     - edge 1
+     - edge 9
+     - 9 cycles
+   * - Two passes, all lanes hit
+     - edges 1 and 2
+     - edge 10
+     - 10 cycles
+   * - Limit
+     -
+     -
+     - 10 cycles
+
+Latency counts from the edge that captures the quad in the request register to
+the edge that loads the response register, without bank conflicts or misses. A
+stream of one-pass hits is answered at one quad per cycle, 4 x 256 = 1,024 bits
+a cycle, which is 1.44 Tb/s at 1.41 GHz.
+
+A two-pass quad issues its second pass at edge 2, and with one crossbar stage
+that pass reaches the response register at edge 10. A second crossbar stage
+would make it 11 (review finding R7). So the crossbar has one stage, and no
+stage can be added to the spine without taking one out elsewhere. Because
+``req_ready`` is low while the held quad needs another pass, a quad behind a
+two-pass quad waits outside the block and its latency is not stretched.
+
+The workload run of the testbench prints two figures:
+
+* ``hit_quads_per_kcycle``, responses per 1,000 cycles in steady state on a
+  conflict-free stream of quads in at most two lines. The goal is 1,000.
+* ``hit_latency_cycles``, the largest latency over every quad that hits with no
+  bank conflict and no miss, one- and two-pass quads included. The goal is at
+  most 10.
+
+
+Late changes designed in
+------------------------
+
+Two changes may come after netlist freeze, each as an ECO script on the routed
+database. Each may add or move at most 1% of a partition's instances (about 680
+in a slice, 250 in the sequencer and 300 in the top at the planned counts), is
+proved equivalent to the changed RTL and is signed off again. Outlines,
+top-level pins, SRAM placement and the clock tree stay fixed. Partitions may
+gain a few ports. New flops join existing clock leaves and scan chains by
+script.
+
+ECO 1 narrows the fill-race rule from any fill to the hit's set to a fill that
+replaces the hit's own way. The slice already keeps the fill's way and each
+hit's way in registers beside the race compare. The change adds a 3-bit compare
+on each port. The tag strip keeps room for 10% more cells.
+
+ECO 2 returns a quad that faults again on its replay with its lanes' error bits
+set, and sets a sticky, maskable interrupt bit. The bits it needs are reserved
+now.
+
+.. list-table:: Reserved bits
+   :header-rows: 1
+
+   * - Place
+     - Bits
+     - Use
+   * - Retry-queue word
+     - 42
+     - replayed after a fault (ECO 2)
+   * - Retry-queue word
+     - 45:43
+     - spare
+   * - IRQ_STATUS, IRQ_MASK
+     - 4
+     - second fault (ECO 2)
+   * - Response register
+     - error bits, one per lane
+     - ECO 2 ORs in an override from a new sequencer output
+   * - Check word
+     - 20:19
+     - always zero
+
+No input is built for the response override now, because synthesis would sweep
+away a tied-low input. The ECO adds the OR gates and the sequencer's port.
+
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. No result of the
+runs below is recorded yet, and their results go to runs/.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model in model/ is written from the Glasgow-TL1 interface. From
+the accepted quads, the fill port's beats and the register accesses, it
+predicts each response's data and error bits, the counters, IRQ_STATUS and
+``irq``. The testbench's scoreboard checks against the same rules.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The retry queue, miss blocking, fill release, fill race and shadow re-check are
+model-checked in Murphi before the sequencer's RTL, at the smallest size at
+which requests collide (one set, two ways and three lines). We plan two models:
+
+* A message model of the sequencer, the slices and the fill unit, in which a
+  message that a state does not expect is an error.
+* A pipeline model, cycle by cycle, with the primary and shadow tags, the
+  four-cycle shadow delay, the pass records and the retry queue, and only the
+  stalls and bypasses that the Glasgow-TL1 microarchitecture states.
+
+Both check ownership (no line in two ways, no fill of a line already present),
+data (a lane returns the filled word), order (responses in acceptance order)
+and deadlock (each quad is answered). ``make model`` runs them outside CI. A
+model that runs past five minutes is cut down, and this section then says what
+it leaves out. Each counterexample becomes a case in tests/cases/ and a
+testbench check. The models' findings, and the choices their writer had to
+make, are recorded here once they have run.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench drives the top's ports only, and its scoreboard is
+written from the Glasgow-TL1 interface by someone other than the RTL's author.
+It has at most twelve runs, under 40 s together, each with a watchdog and
+ending in ``BENCH PASS``. The same testbench tests the partitions where they
+stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - workload
+     - Sustained conflict-free hits, with three- and four-line quads inserted.
+       Prints the throughput and latency figures and gives the activity for
+       power.
+   * - random
+     - Random quads over few lines, so that lanes, lines and banks collide,
+       with random fill delays and error responses.
+   * - ecc
+     - A flip of each of the 277 stored bits on clean and poisoned words, and
+       double flips in each code.
+   * - recheck
+     - Tag upsets in either copy of a resident line, and multiple hits. The
+       data are right after one refill and the watchdog stays quiet.
+   * - race
+     - Shadow writes at offsets 0 to 4 of a hit's window, same way and other
+       way, and a replay that overlaps a younger quad's miss.
+   * - livelock
+     - Three- and four-line quads in one set.
+   * - registers
+     - The register map, byte strobes, injections on both ``reg_clk`` phases
+       and back to back, counters and sticky bits against the scoreboard.
+   * - resets
+     - Each reset alone, both together, at the minimum length, in mid-traffic,
+       in each cycle of a transfer on each port and between the clocks, from a
+       random start, and an access in the first cycle after each reset ends.
+
+The testbench is also built at the two other WAYS settings (make with WAYS set
+to 2 or 4), where the livelock and random runs are repeated.
+
+Gate level and scan
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off repeats the testbench runs on the synthesized and the final netlist
+from random start states. A short four-state simulation checks that no control
+output is unknown after reset. A scan simulation shifts a pattern through every
+chain of the stitched netlist.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check runs from the first landing whose testbench passes, and
+its coverage check from RTL freeze. A surviving mutant is answered with a
+better test.
+
+Equivalence
+~~~~~~~~~~~
+
+CI proves the last netlist of its flow equal to the RTL with the equivalence
+checker, and sign-off compares the final netlist with the synthesized one and
+with the RTL. Each ECO is proved equal to its changed RTL.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Short scripts of the project cover what sign-off does not measure: the scan
+simulation, the four-state simulation, flat timing across the hierarchy
+(including the ``clk`` to ``reg_clk`` skew), the SLVT share, and the placed
+design against the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers). Each is seen to fail once
+on a bad input before it is trusted.
