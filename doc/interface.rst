@@ -527,9 +527,11 @@ it, as AXI requires of a master that is not itself in reset. A quad or fill in
 flight is lost, and the L2 fabric, which shares ARESETn, is reset with it.
 
 While ``reg_rst_n`` alone is low, the AXI4-Lite outputs are low and the register
-fields that it clears return to their reset values. Traffic goes on, counters
-keep counting and IRQ_STATUS keeps its bits. ``irq`` is low while IRQ_MASK is
-zero.
+fields that it clears return to their reset values. ``req_ready`` is low as
+well, so that no new quad enters while the registers that report its errors
+are being reset. Quads already accepted, fills and responses carry on,
+counters keep counting and IRQ_STATUS keeps its bits. ``irq`` is low while
+IRQ_MASK is zero.
 
 A transfer on any port completes only if neither reset that it depends on is
 asserted in that cycle.

@@ -1,0 +1,78 @@
+// Reset synchronisers and retiming for clk and reg_clk, and the port enables
+module tl1_reset
+  import tl1_pkg::*;
+(
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+  output logic clk_sync_n,
+  output logic clk_run,
+  output logic reg_run,
+  output logic reg_run_clk,
+  output logic clk_port_en,
+  output logic req_port_en,
+  output logic reg_port_en
+);
+
+  logic                    reg_sync_n;
+  logic                    clk_on_reg_sync_n;
+  logic [RESET_STAGES-1:0] clk_stages;
+  logic [RESET_STAGES-1:0] reg_stages;
+  logic                    clk_run_reg;
+
+  // synchronisers
+  tl1_rst_sync u_clk_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (clk_sync_n)
+  );
+
+  tl1_rst_sync u_reg_sync (
+    .clk       (reg_clk),
+    .rst_in_n  (reg_rst_n),
+    .rst_out_n (reg_sync_n)
+  );
+
+  // rst_n also gets a synchroniser on reg_clk. The register port's enable must
+  // launch on reg_clk edges only, because a clk flop at an odd clk edge would
+  // leave the 709 ps output budget of that port no time at all.
+  tl1_rst_sync u_clk_on_reg_sync (
+    .clk       (reg_clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (clk_on_reg_sync_n)
+  );
+
+  // retiming, the same count as inside every partition
+  always_ff @(posedge clk) begin
+    clk_stages[0] <= clk_sync_n;
+    for (int stage = 1; stage < RESET_STAGES; stage++) begin
+      clk_stages[stage] <= clk_stages[stage-1];
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_stages[0] <= reg_sync_n;
+    for (int stage = 1; stage < RESET_STAGES; stage++) begin
+      reg_stages[stage] <= reg_stages[stage-1];
+    end
+  end
+
+  assign clk_run = clk_stages[RESET_STAGES-1];
+  assign reg_run = reg_stages[RESET_STAGES-1];
+
+  // each domain's retimed reset as seen by the other
+  always_ff @(posedge clk) begin
+    reg_run_clk <= reg_run;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    clk_run_reg <= clk_run;
+  end
+
+  // port enables, which fall with the pin and rise after the logic behind them
+  assign clk_port_en = clk_sync_n & clk_run;
+  assign req_port_en = clk_port_en & reg_sync_n & reg_run;
+  assign reg_port_en = reg_sync_n & reg_run & clk_on_reg_sync_n & clk_run_reg;
+
+endmodule
