@@ -297,7 +297,8 @@ When a lookup misses, the cache stops issue, waits until the missing lookup and
 every older lookup have passed their re-check, and then requests the line on
 the fill port. It has at most one fill outstanding. The line is placed in an
 invalid way of its set if there is one, and otherwise in the way named by the
-set's round-robin pointer, which then advances. After the fill the cache
+set's round-robin pointer. The pointer advances by one on every fill of its
+set, whichever way the fill took, and is zero after reset. After the fill the cache
 replays, in order, the lanes not yet served of the quad that missed and then
 all younger quads that had been issued. The response register keeps the lanes
 of the oldest quad that were already served, so each fill brings that quad at

@@ -1,0 +1,106 @@
+// One response lane of a slice: word select, ECC correction, lane output register
+module tl1_lane_path
+  import tl1_pkg::*;
+  import tl1_ecc_pkg::*;
+  import tl1_slice_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        reset_n,
+
+  input  logic [LANE_SOURCES-1:0][READ_WORD_BITS-1:0] source_word,
+  input  logic [LANE_SOURCES-1:0]                     source_select,
+  input  logic                                        served,
+
+  output logic                                        lane_valid,
+  output logic [WORD_BITS-1:0]                        lane_data,
+  output logic                                        lane_err,
+  output logic                                        lane_dbl,
+  output logic [1:0]                                  lane_corr
+);
+
+  // word select
+  logic [READ_WORD_BITS-1:0] selected;
+  logic [READ_WORD_BITS-1:0] word_q;
+  logic                      served_q;
+
+  always_comb begin
+    selected = '0;
+    for (int source = 0; source < LANE_SOURCES; source++) begin
+      selected = selected | (source_word[source] & {READ_WORD_BITS{source_select[source]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_q <= selected;
+  end
+
+  // correction (edge 6)
+  logic [ECC_LOWER_BITS-1:0] lower_corrected;
+  logic [ECC_UPPER_BITS-1:0] upper_corrected;
+  logic [ECC_CHECK_BITS-1:0] lower_syndrome;
+  logic [ECC_CHECK_BITS-1:0] upper_syndrome;
+
+  tl1_ecc_dec #(
+    .DATA_BITS (ECC_LOWER_BITS)
+  ) u_lower (
+    .data      (word_q[127:0]),
+    .check     (word_q[WORD_BITS+8:WORD_BITS]),
+    .corrected (lower_corrected),
+    .syndrome  (lower_syndrome)
+  );
+
+  tl1_ecc_dec #(
+    .DATA_BITS (ECC_UPPER_BITS)
+  ) u_upper (
+    .data      ({word_q[WORD_BITS+18], word_q[255:128]}),
+    .check     (word_q[WORD_BITS+17:WORD_BITS+9]),
+    .corrected (upper_corrected),
+    .syndrome  (upper_syndrome)
+  );
+
+  logic [WORD_BITS-1:0]      data_q;
+  logic                      poison_q;
+  logic [ECC_CHECK_BITS-1:0] lower_syndrome_q;
+  logic [ECC_CHECK_BITS-1:0] upper_syndrome_q;
+  logic                      served_corrected_q;
+
+  always_ff @(posedge clk) begin
+    data_q <= {upper_corrected[127:0], lower_corrected};
+    poison_q <= upper_corrected[128];
+    lower_syndrome_q <= lower_syndrome;
+    upper_syndrome_q <= upper_syndrome;
+  end
+
+  // Error class from the registered syndromes, to keep it off the correction
+  // cycle. A nonzero syndrome that names no single bit is uncorrectable.
+  logic lower_single;
+  logic upper_single;
+  logic lower_double;
+  logic upper_double;
+
+  assign lower_single = ECC_LOWER_CORRECTABLE[lower_syndrome_q];
+  assign upper_single = ECC_UPPER_CORRECTABLE[upper_syndrome_q];
+  assign lower_double = (|lower_syndrome_q) & ~lower_single;
+  assign upper_double = (|upper_syndrome_q) & ~upper_single;
+
+  // lane outputs (edge 7)
+  always_ff @(posedge clk) begin
+    lane_data <= data_q;
+    lane_err <= lower_double | upper_double | poison_q;
+    lane_dbl <= lower_double | upper_double;
+    lane_corr <= {upper_single, lower_single};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      served_q <= 1'b0;
+      served_corrected_q <= 1'b0;
+      lane_valid <= 1'b0;
+    end else begin
+      served_q <= served;
+      served_corrected_q <= served_q;
+      lane_valid <= served_corrected_q;
+    end
+  end
+
+endmodule
