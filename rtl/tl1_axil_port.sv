@@ -6,6 +6,7 @@ module tl1_axil_port (
   input  logic        reg_clk,
   input  logic        run,
   input  logic        port_en,
+  input  logic        response_en,
 
   // AXI4-Lite slave
   input  logic        s_axil_awvalid,
@@ -47,9 +48,9 @@ module tl1_axil_port (
 
   assign s_axil_awready = aw_ready_q & port_en;
   assign s_axil_wready = w_ready_q & port_en;
-  assign s_axil_bvalid = b_valid_q & port_en;
+  assign s_axil_bvalid = b_valid_q & response_en;
   assign s_axil_arready = ar_ready_q & port_en;
-  assign s_axil_rvalid = r_valid_q & port_en;
+  assign s_axil_rvalid = r_valid_q & response_en;
 
   // Transfers are taken from the gated port signals, not from the retimed
   // reset. A reset of clk alone leaves this logic running, so it must agree

@@ -13,6 +13,7 @@ module tl1_regfile
   input  logic                   reg_run,
   input  logic                   reg_run_clk,
   input  logic                   port_en,
+  input  logic                   response_en,
 
   // AXI4-Lite slave
   input  logic                   s_axil_awvalid,
@@ -118,6 +119,7 @@ module tl1_regfile
     .reg_clk        (reg_clk),
     .run            (reg_run),
     .port_en        (port_en),
+    .response_en    (response_en),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

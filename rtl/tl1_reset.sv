@@ -12,7 +12,8 @@ module tl1_reset
   output logic reg_run_clk,
   output logic clk_port_en,
   output logic req_port_en,
-  output logic reg_port_en
+  output logic reg_port_en,
+  output logic reg_response_en
 );
 
   logic                    reg_sync_n;
@@ -74,5 +75,9 @@ module tl1_reset
   assign clk_port_en = clk_sync_n & clk_run;
   assign req_port_en = clk_port_en & reg_sync_n & reg_run;
   assign reg_port_en = reg_sync_n & reg_run & clk_on_reg_sync_n & clk_run_reg;
+
+  // A committed register response stays valid through a reset of clk alone,
+  // because the AXI4-Lite master is not reset with it.
+  assign reg_response_en = reg_sync_n & reg_run;
 
 endmodule

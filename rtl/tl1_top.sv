@@ -70,6 +70,7 @@ module tl1_top
   logic                                   clk_port_en;
   logic                                   req_port_en;
   logic                                   reg_port_en;
+  logic                                   reg_response_en;
 
   // request register and issue control
   logic                                   rq_valid;
@@ -165,7 +166,8 @@ module tl1_top
     .reg_run_clk (reg_run_clk),
     .clk_port_en (clk_port_en),
     .req_port_en (req_port_en),
-    .reg_port_en (reg_port_en)
+    .reg_port_en (reg_port_en),
+    .reg_response_en (reg_response_en)
   );
 
   // north band
@@ -437,6 +439,7 @@ module tl1_top
     .reg_run          (reg_run),
     .reg_run_clk      (reg_run_clk),
     .port_en          (reg_port_en),
+    .response_en      (reg_response_en),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
     .s_axil_awaddr    (s_axil_awaddr),
