@@ -26,9 +26,15 @@ covering tests or runs has been run yet.
        meet a fill in its window, so the race compare was dead logic, and the
        base rule and ECO 1 could not be told apart.
      - high
-     - Replay resumes in the cycle after the primary tag write, so the first
-       replayed lookups fall at offsets 3, 2 and 1 of the shadow write's window
-       after each miss. The register file counts races.
+     - Replay resumes as the primary tag write takes effect, so the replayed
+       lookups behind the missed line fall at offsets 3, 2 and 1 of the shadow
+       write's window after each miss. The register file counts races. As first
+       built, the first replayed lookup (always the missed line, on the filled
+       way) read the primary one cycle later and was raced at offset 3 under
+       both rules, and its replay squashed every younger race, so the two rules
+       still looked alike at the ports (found by the testbench's author). The
+       first replayed lookup now reads the primary in the cycle of the write,
+       at offset 4, and is not raced.
      - Testbench run race, shadow writes at offsets 0 to 4, same way and other
        way, on the base and the ECO 1 revision. Not run yet.
    * - R2

@@ -383,10 +383,14 @@ cycle t+1, t+2 or t+3 (offsets 1, 2 and 3 of the window) and writes the set of
 the hit races the hit, and the hit is replayed. A write that takes effect in
 cycle t or t+4 does not race it. The shadow write of a fill takes effect four
 cycles after its primary write, and the first replayed lookup after a fill
-reads the primary tags in the cycle after the primary write took effect. The
-first three replayed lookups after a fill therefore fall at offsets 3, 2 and 1
-of that fill's window, and the replayed lookup of the missed line is always
-raced once.
+reads the primary tags in the same cycle as the primary write takes effect.
+That lookup, which is the oldest undone line of the quad that missed, is at
+offset 4 and is not raced. The second, third and fourth replayed lookups fall
+at offsets 3, 2 and 1 of the fill's window, and each of them that hits the
+filled set is raced. So a hit on another way of the filled set, behind the
+missed quad in the replay, is raced under this rule and would not be under
+the late change, and the difference shows in CNT_RACE and in the order of
+fills and responses.
 
 The late change to this rule (a race only when the fill replaces the hit's own
 way) is not part of this revision.

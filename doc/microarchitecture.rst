@@ -175,12 +175,14 @@ Top (fill unit) to sequencer
 ----------------------------
 
 ``fill_done`` is a one-cycle pulse, registered in the fill unit, in the cycle
-in which the fill unit drives the tag write of a fill onto the tag write bus
-(cycle X). The slice registers that command at edge X+1 and its primary tag
-flops take it at edge X+2, so the write takes effect in cycle P = X+2. The
-sequencer registers ``fill_done`` at edge X+1 and loads the first replayed
-pass into its issue register at edge X+2, so that pass reads the primary tags
-in cycle P+1.
+before the fill unit drives the tag write of a fill onto the tag write bus
+(cycle X). The tag write is on the bus in cycle X+1, the slice registers it at
+edge X+2 and its primary tag flops take it at edge X+3, so the write takes
+effect in cycle P = X+3. The sequencer registers ``fill_done`` at edge X+1 and
+loads the first replayed pass into its issue register at edge X+2, so that
+pass reads the primary tags in cycle P, together with the write and outside
+its race window. The next three replayed passes read them in cycles P+1 to
+P+3, at offsets 3, 2 and 1 of the window.
 
 Sequencer to slices: lookup bus
 -------------------------------

@@ -1,7 +1,7 @@
 // The fill unit reads one line on the AXI4 port and writes it into its slice.
 // Each accepted beat is registered, encoded and then driven on the data write
-// bus with any armed data injection applied. The cycle after the fourth beat
-// on that bus, the tag write and fill_done go out together. Injections are
+// bus with any armed data injection applied. fill_done goes out with the
+// fourth beat on that bus, and the tag write in the cycle after. Injections are
 // taken from the register file when the first beat of a fill is accepted.
 module tl1_fill
   import tl1_pkg::*;
@@ -96,7 +96,7 @@ module tl1_fill
       busy <= 1'b0;
     end else if (fill_req_valid) begin
       busy <= 1'b1;
-    end else if (fill_done) begin
+    end else if (dw_last) begin
       busy <= 1'b0;
     end
   end
@@ -217,10 +217,20 @@ module tl1_fill
   always_ff @(posedge clk) begin
     if (!run) begin
       tw_valid <= '0;
-      fill_done <= 1'b0;
     end else begin
       tw_valid <= dw_last ? slice_select : '0;
-      fill_done <= dw_last;
+    end
+  end
+
+  // fill_done leads the tag write by one cycle, so that the first replayed
+  // lookup reads the primary tags in the cycle in which the write takes
+  // effect. That lookup is then outside the write's race window, and the next
+  // three replayed lookups fall at offsets 3, 2 and 1 of it.
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      fill_done <= 1'b0;
+    end else begin
+      fill_done <= beat_valid & (beat_index == 2'd3);
     end
   end
 
