@@ -1,0 +1,144 @@
+# The project's own checks beside the sign-off, included by the Makefile
+#
+# make xcheck       four-state simulation: no control output unknown after reset,
+#                   on the RTL and on each level's synthesized netlist
+# make scan-shift   scan shift through every chain of each level's stitched layout
+#
+# Each ends with a run on a bad input, which must fail. Results go to build/checks/.
+# The broken chain is simulated against the chains of the good netlist, so
+# both its trace and its shift must fail.
+
+include tools/checks.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+define newline
+
+
+endef
+
+CHECKS      := $(BUILD)/checks
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+CHECK_VIEWS := $(CELL_MODELS) $(MACRO_VIEWS)
+MODEL_LIST  := $(subst $(space),$(comma),$(strip $(CHECK_VIEWS)))
+
+.PHONY: xcheck scan-shift
+
+# Cell models from the slow Liberty files. Yosys leaves out the clock gate,
+# which is a statetable in the Liberty, so its view comes from tb/macros.
+$(CELL_MODELS): $(SLOW_LIBS)
+	@mkdir -p $(@D)
+	@echo "cell models from the slow Liberty files in $@"
+	@yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(SLOW_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Four-state check
+#
+# Each run takes the RTL with one level's netlist in place of its module;
+# "netlists" takes all three. The bad input is the sequencer's netlist with
+# the reset of one state register removed.
+
+XCHECK_SEED         ?= 1
+XCHECK_BAD_RESET    := reset_retime[1]$$_DFF_P_
+XCHECK_BAD_REGISTER := u_control.mode[1]$$_SDFF_PP0_
+
+xcheck_files_rtl      := $(RTL_all)
+xcheck_files_slice    := $(filter-out rtl/tl1_slice.sv,$(RTL_all)) $(BUILD)/slice/synth.v
+xcheck_files_seq      := $(filter-out rtl/tl1_seq.sv,$(RTL_all)) $(BUILD)/seq/synth.v
+xcheck_files_top      := $(filter-out rtl/tl1_top.sv,$(RTL_all)) $(BUILD)/top/synth.v
+xcheck_files_netlists := rtl/tl1_pkg.sv $(LEVELS:%=$(BUILD)/%/synth.v)
+xcheck_files_bad      := $(filter-out rtl/tl1_seq.sv,$(RTL_all)) $(CHECKS)/xcheck/seq_no_reset.v
+
+# One run: $(1) name, $(2) the verdict it must give. A module declared twice
+# would leave the simulator to pick one, so that fails the run too.
+define xcheck_run
+	@printf '%s\n' $(xcheck_files_$(1)) $(CHECK_VIEWS) scripts/xcheck.sv > $(CHECKS)/xcheck/$(1).f
+	@$(call CHECK_SIM,$(CHECKS)/xcheck/$(1).f,tl1_xcheck_tb,$(XCHECK_SEED),+seed=$(XCHECK_SEED)) \
+	  > $(CHECKS)/xcheck/$(1).log 2>&1 || true; \
+	verdict=$$(grep -h '^XCHECK \(PASS\|FAIL\)' $(CHECKS)/xcheck/$(1).log | tail -n 1 || true); \
+	if grep -q 'declared twice' $(CHECKS)/xcheck/$(1).log; then verdict="XCHECK FAIL: a module declared twice"; fi; \
+	case "$$verdict" in \
+	  "XCHECK $(2)"*) result=pass ;; \
+	  *) result=FAIL ;; \
+	esac; \
+	printf '%-5s %-9s %s\n' $$result $(1) "$${verdict:-no verdict, see $(CHECKS)/xcheck/$(1).log}" \
+	  | tee -a $(CHECKS)/xcheck.txt; \
+	{ grep -h '^XCHECK \(traffic\|unknown:\)' $(CHECKS)/xcheck/$(1).log || true; } | sed 's/^XCHECK //' \
+	  | awk '{ printf "      %-9s %s\n", "$(1)", $$0 }' \
+	  | tee -a $(CHECKS)/xcheck.txt
+endef
+
+xcheck: $(CELL_MODELS) $(LEVELS:%=$(BUILD)/%/synth.v)
+	@mkdir -p $(CHECKS)/xcheck
+	@: > $(CHECKS)/xcheck.txt
+	@echo "four-state check, seed $(XCHECK_SEED), simulator $$($(CHECK_SIM_VERSION))" | tee -a $(CHECKS)/xcheck.txt
+	$(foreach run,rtl slice seq top netlists,$(call xcheck_run,$(run),PASS)$(newline))
+	@python3 tests/cases/xcheck_no_reset.py $(BUILD)/seq/synth.v $(MODEL_LIST) '$(XCHECK_BAD_RESET)' \
+	  '$(XCHECK_BAD_REGISTER)' $(CHECKS)/xcheck/seq_no_reset.v | tee -a $(CHECKS)/xcheck.txt
+	$(call xcheck_run,bad,FAIL)
+	@! grep -q '^FAIL' $(CHECKS)/xcheck.txt
+
+# Scan shift
+#
+# The flow stitches the chains at placement and writes DEF only, so each
+# level's newest layout is written out as Verilog here. The top is simulated
+# with the partitions' netlists, so its 28 chains run through them.
+
+SCAN_NETLIST_RUN ?= openroad -no_splash -exit
+SCAN_SEED        ?= 1
+
+scan_def = $(firstword $(shell ls -t $(foreach stage,final 4_route 3_cts 2_place,$(BUILD)/$(1)/$(stage).def) 2>/dev/null))
+scan_lefs_slice = $(call macro_lefs,slice)
+scan_lefs_seq   = $(call macro_lefs,seq)
+scan_lefs_top   = $(BUILD)/slice/views/tl1_slice.lef $(BUILD)/seq/views/tl1_seq.lef
+scan_netlists_slice = $(CHECKS)/scan/slice/netlist.v
+scan_netlists_seq   = $(CHECKS)/scan/seq/netlist.v
+scan_netlists_top   = $(CHECKS)/scan/top/netlist.v $(scan_netlists_slice) $(scan_netlists_seq)
+
+# The chains' trace, then the shift; $(1) folder, $(2) level, $(3) netlists, $(4) the verdict it must give
+define scan_run
+	@printf '%s\n' $(3) $(CHECK_VIEWS) scripts/scan_shift.sv > $(CHECKS)/scan/$(1)/shift.f
+	@{ python3 scripts/scan_shift.py tl1_$(2) $(CHECKS)/scan/$(1) $(MODEL_LIST) $(3) \
+	   || echo "SCAN FAIL: the chains do not trace"; } > $(CHECKS)/scan/$(1)/trace.log 2>&1; \
+	if [ -f $(CHECKS)/scan/$(1)/scan_chains.svh ]; then \
+	  $(call CHECK_SIM,$(CHECKS)/scan/$(1)/shift.f,tl1_scan_shift_tb,$(SCAN_SEED),+seed=$(SCAN_SEED) +incdir+$(CHECKS)/scan/$(1)) \
+	    > $(CHECKS)/scan/$(1)/shift.log 2>&1 || true; \
+	fi; \
+	trace=$$(grep -h '^SCAN TRACE \(PASS\|FAIL\)' $(CHECKS)/scan/$(1)/trace.log | tail -n 1 || true); \
+	verdict=$$(grep -h '^SCAN \(PASS\|FAIL\)' $(CHECKS)/scan/$(1)/trace.log $(CHECKS)/scan/$(1)/shift.log 2>/dev/null \
+	  | tail -n 1 || true); \
+	case "$$trace $$verdict" in \
+	  "SCAN TRACE PASS"*"SCAN PASS"*) result=PASS ;; \
+	  *FAIL*) result=FAIL ;; \
+	  *) result=none ;; \
+	esac; \
+	[ $$result = $(4) ] && mark=pass || mark=FAIL; \
+	printf '%-5s %-6s %s\n' $$mark $(1) "$${trace:-no trace} / $${verdict:-no shift verdict}" | tee -a $(CHECKS)/scan.txt; \
+	{ grep -h '^\(chain\|error\|note\|SCAN chain\)' $(CHECKS)/scan/$(1)/trace.log $(CHECKS)/scan/$(1)/shift.log 2>/dev/null || true; } \
+	  | awk '{ printf "      %-6s %s\n", "$(1)", $$0 }' | tee -a $(CHECKS)/scan.txt
+endef
+
+# Verilog of a level's layout
+define scan_netlist
+	@def=$(call scan_def,$(1)); \
+	if [ -z "$$def" ]; then \
+	  printf 'FAIL  %-6s no stitched layout in %s (make place-%s)\n' $(1) $(BUILD)/$(1) $(1) | tee -a $(CHECKS)/scan.txt; \
+	else \
+	  printf '      %-6s layout %s\n' $(1) $$def | tee -a $(CHECKS)/scan.txt; \
+	  SCAN_LEFS="$(TECH_LEF) $(CELL_LEFS) $(scan_lefs_$(1))" SCAN_DEF=$$def SCAN_NETLIST=$(CHECKS)/scan/$(1)/netlist.v \
+	    $(SCAN_NETLIST_RUN) scripts/scan_shift.tcl > $(CHECKS)/scan/$(1)/netlist.log 2>&1 \
+	    || printf 'FAIL  %-6s no netlist from %s\n' $(1) $$def | tee -a $(CHECKS)/scan.txt; \
+	fi
+endef
+
+scan-shift: $(CELL_MODELS)
+	@rm -rf $(CHECKS)/scan
+	@mkdir -p $(CHECKS)/scan/slice $(CHECKS)/scan/seq $(CHECKS)/scan/top $(CHECKS)/scan/broken
+	@: > $(CHECKS)/scan.txt
+	@echo "scan shift at 100 MHz, seed $(SCAN_SEED), simulator $$($(CHECK_SIM_VERSION))" | tee -a $(CHECKS)/scan.txt
+	$(foreach level,slice seq top,$(call scan_netlist,$(level))$(newline))
+	$(foreach level,slice seq top,$(call scan_run,$(level),$(level),$(scan_netlists_$(level)),PASS)$(newline))
+	@python3 tests/cases/scan_break.py $(scan_netlists_seq) $(CHECKS)/scan/broken/netlist.v | tee -a $(CHECKS)/scan.txt
+	@cp $(CHECKS)/scan/seq/scan_chains.svh $(CHECKS)/scan/broken/
+	$(call scan_run,broken,seq,$(CHECKS)/scan/broken/netlist.v,FAIL)
+	@! grep -q '^FAIL' $(CHECKS)/scan.txt
