@@ -1,0 +1,227 @@
+# Glasgow-TL1 build: synthesis, bench, layout and sign-off of each level
+#
+# make synth-LEVEL    synthesised netlist in build/LEVEL/synth.v (LEVEL = slice, seq, top)
+# make bench          every run of the testbench in the simulator
+# make equiv-LEVEL    the synthesised netlist proved equal to the RTL
+# make lint           the RTL under the chip rules
+# make designs        designs/*.json for the sign-off, from the RTL and tb/bench.f
+# make early-LEVEL    sign-off's early check of the constraints on the netlist
+# make check-LEVEL    sign-off's lock, design, bench and mutant checks
+# make floorplan, place, cts, route, final   the layout, from flow/flow.mk
+# make ci             the checks of continuous integration
+#
+# WAYS=2 or 4 builds the design at another size (the package's TL1_WAYS);
+# give such trials their own BUILD folder.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LEVELS := slice seq top
+BUILD  ?= build
+WAYS   ?=
+
+PACKAGE_WAYS := $(shell sed -n 's/^`define TL1_WAYS \([0-9]*\).*/\1/p' rtl/tl1_pkg.sv)
+WAYS_BUILT   := $(or $(WAYS),$(PACKAGE_WAYS))
+DEFINES      := $(if $(WAYS),TL1_WAYS=$(WAYS))
+
+include tools/tools.mk
+
+# kit: ASAP7 from the flow's platform, LVT base with SLVT allowed
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+KIT     := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+KIT_LEF := $(KIT)/lef
+VTS     := LVT SLVT
+
+kit_libs = $(foreach vt,$(VTS), \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SLOW_LIBS    := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS    := $(call kit_libs,FF)
+TECH_LEF     := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_RC       := $(KIT)/setRC.tcl
+
+# Weak cells stay out as in the platform. Scan flops come in by swap after
+# the floorplan, so synthesis maps to flops that have a scan twin (DFFHQN*)
+# and never to latches or DFFHQx4. The asynchronous-clear DFFASRHQNx1 serves
+# only the reset synchronisers, which stay off the chains.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHL* DLL*
+
+# macros of each level; at 2 ways the banks use register files
+MACROS_slice := $(if $(filter 2,$(WAYS_BUILT)),fakeregfile_32x46,fakeram7_64x256 fakeram7_64x21)
+MACROS_seq   := fakeregfile_32x46
+MACROS_top   :=
+MACRO_VIEWS  := $(wildcard tb/macros/*.sv)
+
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(KIT_LIB)/$(macro).lib)
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(KIT_LEF)/$(macro).lef)
+
+# RTL of each level; the top sees the partitions' port lists only
+BLACKBOXES_slice :=
+BLACKBOXES_seq   :=
+BLACKBOXES_top   := tl1_slice tl1_seq
+RTL_slice := $(shell scripts/rtl_files.sh tl1_slice)
+RTL_seq   := $(shell scripts/rtl_files.sh tl1_seq)
+RTL_top   := $(shell scripts/rtl_files.sh tl1_top $(BLACKBOXES_top))
+RTL_all   := $(shell scripts/rtl_files.sh tl1_top)
+
+SDC_func = constraints/tl1_$(1).func.sdc
+SDC_shift = constraints/tl1_$(1).shift.sdc
+
+export BUILD SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS KIT_RC DONT_USE WAYS_BUILT
+
+.PHONY: all synth lint bench designs designs-current ci clean FORCE
+.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(LEVELS:%=early-%) $(LEVELS:%=check-%) $(LEVELS:%=signoff-%)
+.PHONY: floorplan place cts route final signoff
+
+all: synth
+
+# synthesis
+
+synth: $(LEVELS:%=synth-%)
+
+$(LEVELS:%=synth-%): synth-%: $(BUILD)/%/synth.v
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage is redone when its inputs' content changes, not
+# their dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/synth.v
+FORCE:
+
+$(BUILD)/%/synth.hash: FORCE
+	$(call stamp,$(RTL_$*) $(call SDC_func,$*) tools/synth.tcl /opt/signoff/sdc.tcl $(call macro_libs,$*), \
+	  '$(SYNTH_RUN)' "$$($(SYNTH_VERSION))" '$(SLOW_LIBS)' '$(DONT_USE)' '$(DEFINES)' '$(BLACKBOXES_$*)' \
+	  '$(SYNTH_SLVT_PRICE)')
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	@echo "synthesis of tl1_$* ($(WAYS_BUILT) ways) in $(@D)"
+	@rm -f $@
+	@SYNTH_TOP=tl1_$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	 SYNTH_LIBS="$(SLOW_LIBS) $(call macro_libs,$*)" SYNTH_DONT_USE="$(DONT_USE)" \
+	 SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)" SYNTH_RC=$(KIT_RC) \
+	 SYNTH_DEFINES="$(DEFINES)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RTL="$(RTL_$*)" \
+	 SYNTH_SDC=$(call SDC_func,$*) SYNTH_SDC_DIR=/opt/signoff SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+	 $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth_summary.txt
+
+# equivalence of each netlist with its RTL, in the real folder of the job
+
+$(LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth.v
+	cd $$(realpath $(BUILD)/$*/equiv) && $(call EQUIV_RUN,job.yaml)
+
+# lint
+
+lint:
+	$(call LINT_RUN,tl1_top,$(RTL_all))
+
+# bench
+
+BENCH_TOP  := tl1_tb
+BENCH_LIST := tb/bench.f
+BENCH_SEED ?= 1
+BENCH_DIR  := $(BUILD)/bench$(if $(WAYS),-ways$(WAYS))
+
+# Each run of the top's design file, with the period added last as the
+# sign-off does; a run passes when its last line is BENCH PASS.
+bench: $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/tl1_top.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  if $(call SIM_RUN,$(BENCH_LIST),$(BENCH_TOP),$(BENCH_SEED),$$run +period_ns=0.709) > $$log 2>&1 \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name ($$log)"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# design files for the sign-off, from the RTL lists and the bench's file list
+
+designs: $(BENCH_LIST)
+	python3 scripts/design_json.py $(BENCH_LIST)
+
+designs-current: $(BENCH_LIST)
+	python3 scripts/design_json.py --check $(BENCH_LIST)
+
+# layout
+#
+# flow/flow.mk gives floorplan-LEVEL, place-LEVEL, cts-LEVEL, route-LEVEL
+# and final-LEVEL, reads build/LEVEL/synth.v and the level's SDCs, and
+# writes build/LEVEL/2_place.def, final.def and final.gds, and for a
+# partition build/LEVEL/views/ (tl1_LEVEL.lef and tl1_LEVEL_CORNER.lib for
+# the slow, typical and fast corners), which the sign-off configurations read.
+
+floorplan: $(LEVELS:%=floorplan-%)
+place: $(LEVELS:%=place-%)
+cts: $(LEVELS:%=cts-%)
+route: $(LEVELS:%=route-%)
+final: $(LEVELS:%=final-%)
+
+-include flow/flow.mk
+-include model/model.mk
+include scripts/checks.mk
+
+# sign-off
+
+# The early check reads the placed layout where the flow has made one, else
+# the synthesised netlist.
+PLACED_DEF = $(BUILD)/$(1)/2_place.def
+
+$(LEVELS:%=early-%): early-%: $(BUILD)/%/synth.v
+	early=$(call PLACED_DEF,$*); [ -f $$early ] || early=$(BUILD)/$*/synth.v; \
+	signoff run signoff/tl1_$*.toml --early $$early --out $(BUILD)/signoff-$*-early
+
+SIGNOFF_CORES ?= 8
+
+$(LEVELS:%=check-%): check-%:
+	signoff run signoff/tl1_$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff-$*-function
+
+$(LEVELS:%=signoff-%): signoff-%: final-%
+	signoff run signoff/tl1_$*.toml
+
+# the partitions first: the top's level check reads their runs
+signoff-top: signoff-slice signoff-seq
+signoff: signoff-top
+
+# continuous integration: every step in order, with a count at the end;
+# flow/flow.mk adds its layout steps to CI_LAYOUT
+
+CI_LAYOUT ?=
+CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) \
+           $(LEVELS:%=check-%) $(LEVELS:%=early-%)
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    echo "pass  $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$step"; tail -n 20 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/slice $(BUILD)/seq $(BUILD)/top $(BUILD)/bench $(BUILD)/signoff-*

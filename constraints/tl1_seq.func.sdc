@@ -1,0 +1,76 @@
+# tl1_seq, functional mode (ps, fF)
+
+# clock
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Functional mode holds the scan muxes on the data inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The retry-queue macros have a typical view only, so they get 10%.
+set typical_only [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# neighbours' drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Partition ports: every path between partitions runs from a flop through the
+# top's wiring to a flop. Of the 688 ps left after uncertainty the launching
+# side takes 110, the wire 448 and the capturing side 130, so an input sees
+# 558 ps outside and an output 578. The request register stands in the north
+# band right above the sequencer, so its wire takes 60 ps and the sequencer
+# keeps 518 for the pass split and issue. The slices' result pins face the
+# sequencer at most about 250 um away, so their wire takes 200 ps and the
+# sequencer keeps 378 to act on the results in the cycle they arrive.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set input_outside [expr {110 + 448}]
+set output_outside [expr {448 + 130}]
+set request_outside [expr {110 + 60}]
+set result_outside [expr {110 + 200}]
+
+proc seq_inputs {ports delay} {
+  set_input_delay {*}$::clk_outside -max $delay [get_ports $ports]
+  set_input_delay {*}$::clk_outside -min 0 [get_ports $ports]
+}
+proc seq_outputs {ports delay} {
+  set_output_delay {*}$::clk_outside -max $delay [get_ports $ports]
+  set_output_delay {*}$::clk_outside -min 0 [get_ports $ports]
+}
+
+# reset, retimed here from the top's synchroniser
+seq_inputs rst_n $input_outside
+
+# request register: new quads in, issue control out
+seq_inputs {rq_valid rq_addr* rq_lane_valid* rq_pending*} $request_outside
+seq_outputs {issue_stop issue_flush} $output_outside
+
+# lookup bus and invalidation to the slices, results back
+seq_outputs {lk_*} $output_outside
+seq_outputs {inv_valid* inv_set*} $output_outside
+seq_inputs {sl_hit* sl_miss* sl_victim* sl_rc_fault* sl_rc_race*} $result_outside
+
+# fill unit
+seq_outputs {fill_req_valid fill_req_line* fill_req_way*} $output_outside
+seq_inputs fill_done $input_outside
+
+# response register
+seq_outputs {commit_lane_en* commit_valid commit_lane_valid*} $output_outside
+
+# counters and status in the register file
+seq_outputs {event_fault event_race event_replay stopped} $output_outside
+
+# scan chain ends, idle in this mode
+seq_inputs {scan_in*} $input_outside
+seq_outputs {scan_out*} $output_outside

@@ -1,0 +1,66 @@
+# tl1_slice, functional mode (ps, fF)
+
+# clock
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Functional mode holds the scan muxes on the data inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The data and check macros (register files at 2 ways) have a typical view
+# only, so they get 10%.
+set typical_only [get_lib_cells -quiet {*/fakeram7_* */fakeregfile_*}]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# neighbours' drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Partition ports: every path between partitions runs from a flop through the
+# top's wiring to a flop. Of the 688 ps left after uncertainty the launching
+# side takes 110, the wire 448 and the capturing side 130, so an input sees
+# 558 ps outside and an output 578.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set input_outside [expr {110 + 448}]
+set output_outside [expr {448 + 130}]
+
+proc slice_inputs {ports delay} {
+  set_input_delay {*}$::clk_outside -max $delay [get_ports $ports]
+  set_input_delay {*}$::clk_outside -min 0 [get_ports $ports]
+}
+proc slice_outputs {ports delay} {
+  set_output_delay {*}$::clk_outside -max $delay [get_ports $ports]
+  set_output_delay {*}$::clk_outside -min 0 [get_ports $ports]
+}
+
+# reset, retimed here from the top's synchroniser
+slice_inputs rst_n $input_outside
+
+# lookup bus and invalidation from the sequencer
+slice_inputs {lk_valid* lk_set* lk_tag* lk_lane_valid* lk_lane_port* lk_lane_bank*} $input_outside
+slice_inputs {inv_valid inv_set*} $input_outside
+
+# fill data and tag write buses from the fill unit
+slice_inputs {dw_*} $input_outside
+slice_inputs {tw_*} $input_outside
+
+# lookup and re-check results to the sequencer
+slice_outputs {lk_hit* lk_miss* lk_victim* rc_fault* rc_race*} $output_outside
+
+# lanes to the return crossbar
+slice_outputs {lane_*} $output_outside
+
+# scan chain ends, idle in this mode
+slice_inputs {scan_in*} $input_outside
+slice_outputs {scan_out*} $output_outside

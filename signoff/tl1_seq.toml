@@ -1,0 +1,60 @@
+# Glasgow-TL1 sequencer partition: sign-off of the hardened block
+include = "signoff/tl1_seq.limits.toml"
+design = "designs/tl1_seq.json"
+
+[files]
+synth = "build/seq/synth.v"
+def = "build/seq/final.def"
+gds = "build/seq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_seq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_seq.shift.sdc"]
+
+# Partition budgets: of the 688 ps left after uncertainty the launching side
+# takes 110, the top's wire 448 and the capturing side 130. The request
+# register stands right above the sequencer, so its wire takes 60, and the
+# slices' result pins face the sequencer, so theirs takes 200.
+[[timing.port]]
+name = "rq_*"
+modes = ["func"]
+input_ns = [0.0, 0.170]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sl_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.558]
+output_ns = [0.0, 0.578]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# the tester in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# retry-queue macros
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
