@@ -1,0 +1,57 @@
+# Placement at the slow corner: timing-driven global placement with the
+# scan flops and clock gates in, scan stitching, repair and legalisation
+
+set from_db $::env(RESULTS)/1_floorplan.odb
+source [file join [file dirname [info script]] common.tcl]
+set reports $results/reports
+file mkdir $reports
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+if {[info exists estimate_layers]} {
+  set_wire_rc -signal -layers $estimate_layers
+}
+
+global_placement -timing_driven -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# Setup repair swaps cells to SLVT freely; spare slack buys them back to
+# LVT, since SLVT may be at most 28% of the cells.
+repair_timing -recover_power 100
+detailed_placement
+check_placement
+
+tool_hook after_place
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+set worst [worst_slack -max]
+set total [total_negative_slack -max]
+set area [cell_area $block]
+set core [$block getCoreArea]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+set free_area [expr {(double([$core dx]) * [$core dy] - $macro_area) / ($micron * $micron)}]
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" $worst]
+puts $summary [format "setup_tns_ps %.1f" $total]
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary [format "utilization_pct %.1f" [expr {100 * $area / $free_area}]]
+close $summary
+puts "place: [string trim [read [open $reports/place_summary.txt]]]"
+
+write_stage 2_place

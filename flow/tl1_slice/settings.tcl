@@ -1,0 +1,27 @@
+# Slice settings by stage
+
+# Floorplan
+set utilization_target 0.56
+set core_margin 1.08
+set planned_rows 540
+set south_band 16.2
+set tag_strip_least 24.0
+set macro_halo {1.08 0.54}
+set min_row_run 14.0
+set tap_distance 25
+
+# Power grid
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.62
+
+# Clock tree and repair
+set clock_skew_limit 25
+set clock_cluster_size 32
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6

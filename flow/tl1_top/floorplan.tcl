@@ -1,0 +1,112 @@
+# Top floorplan. The partitions stand in one row between the north band
+# (request register, lookup and fill buses, clock trunk) and the south band
+# (return crossbar, response register): slices 0 and 1, the sequencer under
+# the request pins, then slices 2 and 3 mirrored, so that the lookup ports
+# of every slice face the sequencer. The fill unit and the register file
+# take the rows at the east end, by the AXI ports.
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set micron [$block getDbUnitsPerMicron]
+proc um {value} {
+  global micron
+  return [expr {double($value) / $micron}]
+}
+
+set slices {}
+set sequencer ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    tl1_slice {lappend slices [list [$inst getName] $inst]}
+    tl1_seq {set sequencer $inst}
+  }
+}
+set slices [lmap entry [lsort -dictionary -index 0 $slices] {lindex $entry 1}]
+if {[llength $slices] != 4 || $sequencer eq ""} {
+  error "top floorplan: expected 4 slices and a sequencer"
+}
+set slice_width [um [[[lindex $slices 0] getMaster] getWidth]]
+set partition_height [um [[[lindex $slices 0] getMaster] getHeight]]
+set sequencer_width [um [[$sequencer getMaster] getWidth]]
+if {abs([um [[$sequencer getMaster] getHeight]] - $partition_height) > 0.001} {
+  error "top floorplan: the sequencer is not as tall as a slice"
+}
+
+# Outline: the partitions' height with the two bands
+set row_height 0.27
+set core_height [expr {$south_band + $partition_height + $north_band}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Partition x on the M3 and M5 tracks of the top, so that the partitions'
+# pins, which sit on their own tracks, meet the top's. A mirrored slice's
+# pins count back from its east edge.
+set track_step 0.144
+proc on_tracks {x} {
+  global track_step
+  return [expr {round($x / $track_step) * $track_step}]
+}
+proc mirrored_on_tracks {x width} {
+  set east [expr {round(($x + $width - 0.024) / 0.048) * 0.048 + 0.024}]
+  return [expr {$east - $width}]
+}
+
+set y [expr {$core_margin + $south_band}]
+set x_sequencer [on_tracks [expr {$request_centre - $sequencer_width / 2}]]
+set x_slice1 [on_tracks [expr {$x_sequencer - $partition_gap - $slice_width}]]
+set x_slice0 [on_tracks [expr {$x_slice1 - $partition_gap - $slice_width}]]
+set x_slice2 [mirrored_on_tracks [expr {$x_sequencer + $sequencer_width + $partition_gap}] $slice_width]
+set x_slice3 [mirrored_on_tracks [expr {$x_slice2 + $slice_width + $partition_gap}] $slice_width]
+set west_margin [expr {$x_slice0 - $core_margin}]
+set east_region [expr {$die_width - $core_margin - $x_slice3 - $slice_width - $partition_gap}]
+puts [format "top floorplan: die %.3f x %.3f um, partitions %.3f x %.3f (slice) and %.3f (sequencer)" \
+  $die_width $die_height $slice_width $partition_height $sequencer_width]
+puts [format "top floorplan: west margin %.1f um, east region %.1f um" $west_margin $east_region]
+if {$west_margin < $west_margin_least || $east_region < $east_region_least} {
+  error "top floorplan: the partitions no longer fit the outline; widen it and write the pin orders again"
+}
+
+place_macro -macro_name [[lindex $slices 0] getName] -location [list $x_slice0 $y] -orientation R0 -exact
+place_macro -macro_name [[lindex $slices 1] getName] -location [list $x_slice1 $y] -orientation R0 -exact
+place_macro -macro_name [$sequencer getName] -location [list $x_sequencer $y] -orientation R0 -exact
+place_macro -macro_name [[lindex $slices 2] getName] -location [list $x_slice2 $y] -orientation MY -exact
+place_macro -macro_name [[lindex $slices 3] getName] -location [list $x_slice3 $y] -orientation MY -exact
+foreach inst [concat $slices [list $sequencer]] {
+  $inst setPlacementStatus FIRM
+}
+
+# Rows and taps. The channels between partitions are too narrow for rows,
+# so they carry wires only.
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x [lindex $partition_halo 0] \
+  -halo_width_y [lindex $partition_halo 1] \
+  -row_min_width $min_row_run
+
+source $flow_dir/scan_swap.tcl
+
+# The fill unit and the register file stay in the east region, by the
+# AXI ports, once their flops are scan flops: left free, the placer pulls them west after the slices they
+# feed, and their port paths grow longer than the budgets.
+set east_x [expr {$x_slice3 + $slice_width + $partition_gap}]
+set region [odb::dbRegion_create $block east_end]
+odb::dbBox_create $region [expr {round($east_x * $micron)}] [expr {round($y * $micron)}] \
+  [expr {round(($die_width - $core_margin) * $micron)}] [expr {round(($y + $partition_height) * $micron)}]
+set group [odb::dbGroup_create $region east_end]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp $east_units [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "top floorplan: $members cells of $east_units kept in the east region"
+
+source $flow_dir/$level/pins.tcl
+source $flow_dir/$level/pdn.tcl
+
+write_stage 1_floorplan

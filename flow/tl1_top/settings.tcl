@@ -1,0 +1,39 @@
+# Top settings by stage
+
+# Floorplan. The outline is the plan's strip; the sequencer's centre sits
+# under the request pins, the slices to either side of it, and the fill unit
+# and register file take the east end.
+set die_width 1000.08
+set core_margin 1.08
+set south_band 43.74
+set north_band 19.98
+set request_centre 440.0
+set partition_gap 5.0
+set west_margin_least 5.0
+set east_region_least 20.0
+set east_units {^u_(fill|regfile)\.}
+set partition_halo {1.08 0.54}
+set min_row_run 14.0
+set tap_distance 25
+
+# Pins
+set request_pitch 0.192
+
+# Power grid
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set top_strap_pitch 12.5
+
+# Placement: the top's long buses run on the middle layers
+set place_density 0.45
+set estimate_layers {M4 M5}
+
+# Clock tree and repair
+set clock_skew_limit 25
+set clock_cluster_size 32
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
