@@ -36,7 +36,7 @@ covering tests or runs has been run yet.
        first replayed lookup now reads the primary in the cycle of the write,
        at offset 4, and is not raced.
      - Testbench run race, shadow writes at offsets 0 to 4, same way and other
-       way, on the base and the ECO 1 revision. Not run yet.
+       way, on the base and the ECO 1 revision. Reached at commit df6bddf, but the oldest race was always the missed line on its own way, so the rules looked alike; the replay timing changed in 5622575 and the run's expectations are being updated. Fails at HEAD.
    * - R2
      - One shadow tag bit of a resident line flips. Each hit on the line fails
        its re-check, replays, reads the same flops and fails again. No miss
@@ -58,7 +58,7 @@ covering tests or runs has been run yet.
      - Lanes that hit and pass their re-check are marked done and held in the
        response register. A replay issues only the lanes that are not done.
      - Testbench run livelock at each supported WAYS, and the pipeline model at
-       one set, two ways and three lines. Not run yet.
+       one set, two ways and three lines. Passed at commit df6bddf; the pipeline model passes (model/FINDINGS.rst).
    * - R4
      - ``reg_clk`` on its own pin with a small local tree (about 70 ps) against
        a balanced ``clk`` tree of about 660 ps. A ``clk`` to ``reg_clk`` path
@@ -70,7 +70,7 @@ covering tests or runs has been run yet.
        (``tl1_icg``), enabled by the phase input ``reg_clk_en``, and declared
        as a generated clock. The tree builder balances it with ``clk``.
      - Flat timing after the clock tree, ``clk`` to ``reg_clk`` setup at SS and
-       hold at FF. Not run yet.
+       hold at FF. Not run yet (no clock tree at the top).
    * - R5
      - ``reg_clk`` rises at ``clk`` edges 0, 2 and 4. An error flag that lives
        for the ``clk`` cycle from edge 2 is gone before edge 4 and is never
@@ -84,7 +84,7 @@ covering tests or runs has been run yet.
        detector.
      - Testbench run registers, single errors injected on both ``reg_clk``
        phases and back to back, counters and sticky bits against the
-       scoreboard. Not run yet.
+       scoreboard. Passed at commit df6bddf.
    * - R6
      - ``req_ready`` from the retry queue's free space. Behind two three-line
        quads, each second pass delays each later quad by a cycle inside the
@@ -95,7 +95,7 @@ covering tests or runs has been run yet.
        is stopped, while the queue is full and in reset. Quads wait outside the
        block.
      - Testbench run workload, latency of each quad in a stream with three-line
-       quads inserted, all at most 10. Not run yet.
+       quads inserted, all at most 10. Passed at commit df6bddf: every conflict-free hit at most 10.
    * - R7
      - The crossbar had two stages in one part of the plan and one in another.
        A three-line quad issues its second pass at edge 2 and would reach the
@@ -105,7 +105,7 @@ covering tests or runs has been run yet.
        ``hit_latency_cycles`` is the largest latency over one- and two-pass
        conflict-free hits.
      - Testbench run workload with three- and four-line hits in the stream,
-       ``hit_latency_cycles`` at most 10. Not run yet.
+       ``hit_latency_cycles`` at most 10. Passed at commit df6bddf: 1,000 and 10.
    * - R8
      - The poison bit lay outside both codes. One upset cleared poison on a
        word filled with SLVERR, both syndromes stayed zero and bad data came
@@ -116,7 +116,7 @@ covering tests or runs has been run yet.
        same nine check bits. The two spare check-word bits are tied low.
      - Testbench run ecc, a single flip at each of the 21 check-word bits on
        clean and on poisoned words. The data are corrected and ``rsp_err``
-       equals poison. Not run yet.
+       equals poison. Passed at commit df6bddf: every one of the 277 stored bits flipped.
    * - R9
      - A slice of 229 x 132 um. Two macro rows take 93.6 um and the south rows
        14 um, which leaves 24.4 um for the tag strip. Its 8,448 flops with
@@ -127,7 +127,7 @@ covering tests or runs has been run yet.
        recomputed at the first synthesis. The specification, section Floorplan,
        now derives a slice core of 207 x 145.8 um.
      - Slice floorplan at the planned column, tag-strip density after global
-       placement and overflow after global route. Not run yet.
+       placement and overflow after global route. Slice placed at 58.6% (commit fe2020c); global route not run yet.
    * - R10
      - A split of 2.0% at the top and 1.0% in a partition. At an estimated 1.3
        to 1.6 W/mm2, one feed point per bump on a 50 um M9 array reads about
@@ -142,7 +142,7 @@ covering tests or runs has been run yet.
        pass three times the plan.
      - low
      - ``cells`` is 4/3 of the planned count, so the ceiling is twice the plan.
-     - Sign-off's size check at each level on the first netlist. Not run yet.
+     - Sign-off's size check at each level on the first netlist. Synthesis at every level is under the ceiling (runs/synthesis.rst); the sign-off size check not run yet.
    * - R12
      - With synchronous resets behind a two-stage synchroniser,
        ``m_axi_arvalid``, ``s_axil_rvalid`` and ``s_axil_bvalid`` stay high for
@@ -154,8 +154,8 @@ covering tests or runs has been run yet.
        chains), and the synchronised reset forces the valid and ready outputs
        of each port low.
      - Testbench run resets, each reset asserted in each cycle of a transfer on
-       each port. No valid or ready is high after the reset pin falls. Not run
-       yet.
+       each port. No valid or ready is high after the reset pin falls. Passed
+       at commit df6bddf.
    * - S1
      - At 8 ways Q0 misses line A. The fill's primary tag write takes effect in
        cycle P, Q0 is replayed at P+1 and Q1 at P+2, and Q1 misses line B,
@@ -170,7 +170,7 @@ covering tests or runs has been run yet.
        oldest unfinished quad. A lookup that matches two ways is a re-check
        fault.
      - Testbench run race (a replay that overlaps a younger quad's miss) and
-       recheck (a double hit), and the pipeline model. Not run yet.
+       recheck (a double hit), and the pipeline model. Passed at commit df6bddf; the pipeline and message models pass.
    * - S2
      - At 2 ways, a quad with lines A, B and C in one set replays for ever when
        a whole pass is rejected, because the fill of C evicts A or B before
@@ -178,7 +178,7 @@ covering tests or runs has been run yet.
      - high
      - The same release rule. The fill of C is released only once A and B are
        done and held in the response register.
-     - Testbench run livelock at 2 ways, and the pipeline model. Not run yet.
+     - Testbench run livelock at 2 ways, and the pipeline model. Passed at commit df6bddf at 2 ways; the pipeline model passes.
    * - S3
      - The top's logic or port gating takes the synchroniser's output, which
        falls asynchronously, as synchronous data, or the top leaves reset
@@ -191,7 +191,7 @@ covering tests or runs has been run yet.
        ready outputs are gated with both the synchroniser's output and the
        retimed reset.
      - Testbench run resets, an access in the first cycle after each reset
-       ends, and the four-state simulation after reset. Not run yet.
+       ends, and the four-state simulation after reset. Passed at commit df6bddf, and the four-state check passes (runs/checks.rst). Still open: the port handshakes take the synchroniser's output, which falls asynchronously, so a register-port flop can take it inside its setup window when one reset falls alone; the other domain reads that flop a cycle later.
    * - S4
      - The AXI4-Lite port accepts a write while the ``clk`` logic that carries
        it out is in reset. The write gets OKAY and has no effect, for example
@@ -199,5 +199,5 @@ covering tests or runs has been run yet.
      - medium
      - The AXI4-Lite ready and valid outputs are held low while either domain's
        reset is asserted or not yet released.
-     - Testbench run resets, ``rst_n`` alone during register traffic. Not run
-       yet.
+     - Testbench runs resets and reset_transfer, ``rst_n`` alone during
+       register traffic. Passed at commit df6bddf.

@@ -1,0 +1,105 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the slow corner
+(setup) and at both corners (hold), with 5% derates and 21/8 ps uncertainty,
+and rests on the SRAMs' typical-only views, so every slack here is an
+estimate. Area is standard-cell area. A dash means the stage did not measure
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - SLVT
+   * - first synthesis (runs/synthesis.rst)
+     - tl1_slice
+     - synthesis
+     - 2.4
+     - 0
+     - -
+     - -
+     - -
+     - 8,005
+     - 53,373
+     - 3.5%
+   * - first synthesis
+     - tl1_seq
+     - synthesis
+     - 0.0
+     - 0
+     - -
+     - -
+     - -
+     - 475
+     - 3,492
+     - 19.0%
+   * - first synthesis
+     - tl1_top
+     - synthesis
+     - 0.3
+     - 0
+     - -
+     - -
+     - -
+     - 1,658
+     - 11,203
+     - 1.5%
+   * - first placement (commit fe2020c)
+     - tl1_slice
+     - placement
+     - -11.9
+     - -17.3
+     - -
+     - -
+     - -
+     - 9,368
+     - -
+     - -
+   * - first clock tree, trial
+     - tl1_slice
+     - clock tree
+     - -34.1
+     - -2,940
+     - 0.6 (FF)
+     - -
+     - -
+     - 9,607
+     - -
+     - -
+   * - first placement
+     - tl1_seq
+     - placement
+     - -26.2
+     - -27.9
+     - -
+     - -
+     - -
+     - 549
+     - -
+     - -
+   * - first placement
+     - tl1_top
+     - placement
+     - -127.9
+     - -4,091
+     - -
+     - -
+     - -
+     - 3,614
+     - -
+     - -
+
+The records beside this table give the cause and fix of each decision:
+synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
+checks.rst (the four-state and scan-shift checks). The layout pictures are
+tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png.
