@@ -204,9 +204,21 @@ signoff-top: signoff-slice signoff-seq
 signoff: signoff-top
 
 # continuous integration: every step in order, with a count at the end;
-# flow/flow.mk adds its layout steps to CI_LAYOUT
+# the layout as far as it goes, then the own checks on it
 
-CI_LAYOUT ?=
+CI_LAYOUT ?= $(LEVELS:%=place-%) $(LEVELS:%=gate-%) gate-selftest floorplan-check floorplan-check-selftest \
+             xcheck scan-shift
+
+# Negative slack of the last layout stage passes only where signoff/pending
+# lists it; the gate must fail on a negative summary with nothing pending.
+GATE_STAGE ?= place
+
+.PHONY: $(LEVELS:%=gate-%) gate-selftest
+$(LEVELS:%=gate-%): gate-%: $(BUILD)/%/2_place.odb
+	python3 scripts/stage_gate.py tl1_$* $(BUILD)/$*/reports/$(GATE_STAGE)_summary.txt
+
+gate-selftest:
+	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_negative.txt tests/cases/pending_empty
 CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) \
            $(LEVELS:%=check-%) $(LEVELS:%=early-%)
 

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Fail a layout stage whose slack is negative unless signoff/pending lists it.
+
+usage: stage_gate.py LEVEL SUMMARY [PENDING]
+
+SUMMARY is a stage's summary (lines 'name value'); every figure whose name
+ends in _wns_ps is a worst slack. A negative one passes only where PENDING has
+a row for LEVEL:slack. A missing or unreadable file fails.
+"""
+
+import pathlib
+import sys
+
+
+def main(argv):
+    if len(argv) not in (3, 4):
+        print(__doc__.strip().splitlines()[2], file=sys.stderr)
+        return 2
+    level, summary = argv[1], pathlib.Path(argv[2])
+    pending = pathlib.Path(argv[3] if len(argv) == 4 else "signoff/pending")
+    figures = {}
+    for number, line in enumerate(summary.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 2:
+            print(f"{summary}:{number}: unread line: {line!r}")
+            return 1
+        figures[words[0]] = float(words[1])
+    slacks = {name: value for name, value in figures.items() if name.endswith("_wns_ps")}
+    if not slacks:
+        print(f"{summary}: no worst slack in the summary")
+        return 1
+    keys = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()}
+    listed = f"{level}:slack" in keys
+    failed = False
+    for name, value in sorted(slacks.items()):
+        if value >= 0:
+            verdict = "met"
+        elif listed:
+            verdict = f"negative, listed in {pending}"
+        else:
+            verdict = "negative and not listed: FAIL"
+            failed = True
+        print(f"{level} {name} {value:.1f} ps: {verdict}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
