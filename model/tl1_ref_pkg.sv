@@ -300,6 +300,7 @@ package tl1_ref_pkg;
     bit ambiguous;
     bit timed;
     longint not_before;
+    longint answered;
 
     function new(logic [3:0] valid, logic [159:0] lanes);
       lane_valid = valid;
@@ -309,6 +310,7 @@ package tl1_ref_pkg;
       timed = 1'b0;
       not_before = 0;
       capture = -1;
+      answered = -1;
       id = 0;
     endfunction
 
@@ -369,7 +371,6 @@ package tl1_ref_pkg;
 
     // counters as the events predict; fills are counted on the port
     longint unsigned count [COUNTERS];
-    longint unsigned race_slack;
     bit counts_relational;
     logic [3:0] irq_status;
 
@@ -386,7 +387,6 @@ package tl1_ref_pkg;
       for (int i = 0; i < COUNTERS; i++) begin
         count[i] = 0;
       end
-      race_slack = 0;
     endfunction
 
     // state that rst_n clears
@@ -621,12 +621,13 @@ package tl1_ref_pkg;
       return problem;
     endfunction
 
-    // Expected events that the ports do not show, given by a directed test
-    function void expect_events(int races, int replays, int faults, int slack);
+    // Expected events that the ports do not show, given by a directed test.
+    // After a fill the first replayed lookup is at offset 4 of the fill's
+    // window and is never raced, so a lone miss gives one replay and no race.
+    function void expect_events(int races, int replays, int faults);
       count[CNT_RACE] += longint'(races);
       count[CNT_REPLAY] += longint'(replays);
       count[CNT_FAULT] += longint'(faults);
-      race_slack += longint'(slack);
       if (faults > 0) begin
         irq_status[IRQ_FAULT] = 1'b1;
       end
@@ -640,14 +641,6 @@ package tl1_ref_pkg;
       fills = longint'(read[CNT_FILL]);
       for (int i = 0; i < COUNTERS; i++) begin
         if (counts_relational && (i == CNT_RACE || i == CNT_REPLAY)) begin
-          continue;
-        end
-        if (i == CNT_RACE) begin
-          if (longint'(read[i]) < count[i] || longint'(read[i]) > count[i] + race_slack) begin
-            problem = $sformatf("%s reads %0d, expected %0d to %0d", counter_name(i), read[i], count[i],
-                                count[i] + race_slack);
-            return problem;
-          end
           continue;
         end
         if (longint'(read[i]) != (count[i] & 64'hFFFF_FFFF)) begin

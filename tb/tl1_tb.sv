@@ -322,6 +322,9 @@ module tl1_tb;
     end
     bench.responses++;
     bench.last_response_cycle = bench.cycle;
+    if (quad != null) begin
+      quad.answered = bench.cycle;
+    end
     bench.last_progress = bench.cycle;
     if (problem != "") begin
       bench.fail(problem);

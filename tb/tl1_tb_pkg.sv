@@ -515,11 +515,11 @@ package tl1_tb_pkg;
       memory.set_line_resp(line, 8'h00);
     endfunction
 
-    // one fill of a missing line whose replayed lookup is raced once
+    // one fill of a missing line, alone, so that nothing is raced
     task fill_line_now(line_t line, int bank = 0);
       send(quad_of(4'b0001, word_in(line, bank), '0, '0, '0));
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
     endtask
 
     task expect_fill_order(line_t expected [$], string where);
@@ -546,7 +546,7 @@ package tl1_tb_pkg;
           end
           send(quad_of(4'hF, word_in(lines[0], rng.below(4)), word_in(lines[1], rng.below(4)),
                        word_in(lines[2], rng.below(4)), word_in(lines[3], rng.below(4))));
-          model.expect_events(4, 8, 0, 0);
+          model.expect_events(0, 4, 0);
         end
       end
       drain();
@@ -853,11 +853,12 @@ package tl1_tb_pkg;
       model.data_injection_armed = 1'b1;
       model.data_injection = value;
 
-      // the miss, then a hit on the other reg_clk phase
+      // The miss, then a hit on the other reg_clk phase. Each lane's decoder
+      // sees the upset word once.
       quad = quad_of(4'b0111, word_in(line, bank), word_in(line, bank), word_in(line, other), word_t'(rng.next64()));
       send_at_parity(quad, 0);
-      model.expect_events(1, 2, 0, 0);
-      quad = quad_of(4'b1101, word_in(line, bank), word_t'(rng.next64()), word_in(line, other), word_in(line, bank));
+      model.expect_events(0, 1, 0);
+      quad = quad_of(4'b1101, word_in(line, other), word_t'(rng.next64()), word_in(line, bank), word_in(line, bank));
       send_at_parity(quad, 1);
       reg_expect(REG_INJ_DATA, {1'b0, value[30:0]}, "after its fill");
       if (thorough) begin
@@ -907,6 +908,8 @@ package tl1_tb_pkg;
       end
     endtask
 
+    int tag_slices [$];
+
     // tag re-check: an upset written with the next fill. A younger quad
     // either hits a resident line of the same set (mode 1), which the fault's
     // invalidation then removes, or misses a line of another set (mode 2),
@@ -921,7 +924,7 @@ package tl1_tb_pkg;
       int set;
       int slice;
       logic [31:0] value;
-      slice = rng.below(4);
+      slice = tag_slices[rng.below(tag_slices.size())];
       set = free_set(slice);
       line = fresh_line(slice, set);
       other = fresh_line(slice, mode == 2 ? free_set(slice) : set);
@@ -945,8 +948,9 @@ package tl1_tb_pkg;
       drain();
       reg_expect(REG_INJ_TAG, {1'b0, value[30:0]}, "after its fill");
 
-      // The first fill's raced lookup also fails its re-check when the shadow
-      // copy was hit, and whether that counts as a race as well is left open.
+      // The faulted lookup is the first after the fill, at offset 4, so it is
+      // not raced. In modes 1 and 3 the younger hit lands at offset 3 and would
+      // be raced, but the older fault squashes it first, so no race counts.
       expected = {};
       for (int i = 0; i < first_fill; i++) begin
         expected.push_back(fill_log[i]);
@@ -957,7 +961,7 @@ package tl1_tb_pkg;
         expected.push_back(other);
       end
       expect_fill_order(expected, $sformatf("tag flip %0d copy %0d mode %0d", bit_index, shadow, mode));
-      model.expect_events(mode != 0 ? 2 : 1, mode != 0 ? 6 : 4, 1, shadow ? 1 : 0);
+      model.expect_events(0, mode != 0 ? 4 : 3, 1);
       check_counters($sformatf("tag flip %0d copy %0d mode %0d", bit_index, shadow, mode));
       check_interrupt("after a re-check fault");
       clear_interrupts();
@@ -975,8 +979,205 @@ package tl1_tb_pkg;
       hit_cover($sformatf("tag_upset_mode%0d", mode));
     endtask
 
+    // Lines that are not resident, one quad each, back to back. Each misses
+    // and is filled in turn, and no hit meets a fill's window.
+    task fill_stream(line_t lines [$], string where);
+      line_t expected [$];
+      expected = fill_log;
+      foreach (lines[i]) begin
+        send(lane0_quad(lines[i], rng.below(4)));
+        expected.push_back(lines[i]);
+      end
+      drain();
+      model.expect_events(0, lines.size(), 0);
+      expect_fill_order(expected, where);
+    endtask
+
+    // Lines of one slice and set as hits, up to four lines a quad, each lane
+    // in its own bank. A fill among them fails the run.
+    task hit_lines(line_t lines [$]);
+      logic [3:0] valid;
+      logic [159:0] addr;
+      fills_forbidden = 1'b1;
+      for (int first = 0; first < lines.size(); first += 4) begin
+        valid = 4'b0;
+        addr = {rng.next64(), rng.next64(), rng.next64()};
+        for (int lane = 0; lane < 4 && first + lane < lines.size(); lane++) begin
+          valid[lane] = 1'b1;
+          addr[40 * lane +: 40] = word_in(lines[first + lane], lane);
+        end
+        send(quad_of(valid, addr[39:0], addr[79:40], addr[119:80], addr[159:120]));
+      end
+      drain();
+      fills_forbidden = 1'b0;
+    endtask
+
+    // Every way of every set of one slice holds a line, and a fault in one
+    // set must invalidate that set alone: its lines miss once each, and the
+    // other sets' lines and the lines of that set in the other slices still
+    // hit. A second fault, in another slice, must leave this slice alone.
+    task invalidation_sweep(int slice);
+      line_t lines [16][$];
+      line_t stream [$];
+      line_t expected [$];
+      line_t twins [$];
+      line_t faulted;
+      int target;
+      int other_target;
+      int other_slice;
+      logic [31:0] value;
+      for (int set = 0; set < 16; set++) begin
+        set_used[slice * 16 + set] = 1'b1;
+        for (int way = 0; way < WAYS; way++) begin
+          lines[set].push_back(make_line(32'h0007_0000 + 32'(way), set, slice));
+          stream.push_back(lines[set][way]);
+        end
+      end
+      fill_stream(stream, "filling every way of one slice");
+      for (int set = 0; set < 16; set++) begin
+        hit_lines(lines[set]);
+      end
+      check_counters("every way of one slice filled");
+
+      target = rng.below(16);
+      for (int other = 1; other < 4; other++) begin
+        set_used[((slice + other) % 4) * 16 + target] = 1'b1;
+        twins.push_back(make_line(32'h0007_0200, target, (slice + other) % 4));
+      end
+      fill_stream(twins, "the faulted set in the other slices");
+      faulted = make_line(32'h0007_0100, target, slice);
+      value = {1'b1, 22'b0, rng.chance(50), 2'b0, 6'(rng.below(33))};
+      reg_write(REG_INJ_TAG, value);
+      model.set_unknown[set_key(faulted)] = 1'b1;
+      expected = fill_log;
+      expected.push_back(faulted);
+      expected.push_back(faulted);
+      send(lane0_quad(faulted, 0));
+      drain();
+      model.expect_events(0, 3, 1);
+      expect_fill_order(expected, "fault in a full slice");
+      check_counters("fault in a full slice");
+      clear_interrupts();
+
+      for (int set = 0; set < 16; set++) begin
+        if (set == target) begin
+          fill_stream(lines[set], "lines of the invalidated set");
+        end else begin
+          hit_lines(lines[set]);
+        end
+      end
+      foreach (twins[i]) begin
+        hit_lines({twins[i]});
+      end
+      check_counters("after the invalidation of one set");
+
+      other_slice = (slice + 1 + rng.below(3)) % 4;
+      other_target = (target + 1 + rng.below(15)) % 16;
+      set_used[other_slice * 16 + other_target] = 1'b1;
+      faulted = make_line(32'h0007_0300, other_target, other_slice);
+      value = {1'b1, 22'b0, rng.chance(50), 2'b0, 6'(rng.below(33))};
+      reg_write(REG_INJ_TAG, value);
+      model.set_unknown[set_key(faulted)] = 1'b1;
+      expected = fill_log;
+      expected.push_back(faulted);
+      expected.push_back(faulted);
+      send(lane0_quad(faulted, 0));
+      drain();
+      model.expect_events(0, 3, 1);
+      expect_fill_order(expected, "fault in another slice");
+      hit_lines(lines[other_target]);
+      check_counters("after a fault in another slice");
+      clear_interrupts();
+      hit_cover("invalidation_of_one_set_in_a_full_slice");
+    endtask
+
+    // A fault on port 1 alone. The quad's first pass takes the resident line
+    // X and the missing line, its second pass the resident line Y, which is
+    // in bank conflict with X. After the fill the replay looks up Y on port 0
+    // and the upset line on port 1, and only port 1 fails.
+    task port1_fault_case(int bit_index, bit shadow);
+      line_t first_line;
+      line_t second_line;
+      line_t line;
+      line_t expected [$];
+      int slice;
+      int parity;
+      slice = tag_slices[rng.below(tag_slices.size())];
+      parity = free_sets(slice, 0) >= 2 ? 0 : 1;
+      first_line = fresh_line(slice, free_set(slice, parity));
+      second_line = fresh_line(slice, free_set(slice, parity));
+      line = fresh_line(slice, free_set(slice));
+      clean_line(line);
+      fill_line_now(first_line);
+      fill_line_now(second_line);
+      reg_write(REG_INJ_TAG, {1'b1, 22'b0, shadow, 2'b0, 6'(bit_index)});
+      model.set_unknown[set_key(line)] = 1'b1;
+      expected = fill_log;
+      expected.push_back(line);
+      expected.push_back(line);
+      send(quad_of(4'b0111, word_in(first_line, 0), word_in(second_line, 0), word_in(line, 1), word_t'(rng.next64())));
+      drain();
+      model.expect_events(0, 3, 1);
+      expect_fill_order(expected, $sformatf("tag flip %0d copy %0d on port 1", bit_index, shadow));
+      check_counters($sformatf("tag flip %0d copy %0d on port 1", bit_index, shadow));
+      check_interrupt("after a re-check fault on port 1");
+      clear_interrupts();
+      hit_cover("tag_upset_port1");
+    endtask
+
+    // A fill that writes a cleared valid bit into the primary copy, in every
+    // way of every set of one slice. With j lines resident the injected fill
+    // takes one of the remaining invalid ways, so j runs from 0 to WAYS - 1;
+    // after each fault the set holds only the refilled line.
+    task valid_sweep(int slice);
+      line_t stream [$];
+      line_t line;
+      line_t expected [$];
+      int resident;
+      for (int set = 0; set < 16; set++) begin
+        set_used[slice * 16 + set] = 1'b1;
+        resident = 0;
+        for (int lines = 0; lines < WAYS; lines++) begin
+          stream = {};
+          while (resident < lines) begin
+            stream.push_back(fresh_line(slice, set));
+            resident++;
+          end
+          if (stream.size() > 0) begin
+            fill_stream(stream, "lines before a valid-bit upset");
+          end
+          reg_write(REG_INJ_TAG, {1'b1, 22'b0, 1'b0, 2'b0, 6'd32});
+          line = fresh_line(slice, set);
+          model.set_unknown[set_key(line)] = 1'b1;
+          expected = fill_log;
+          expected.push_back(line);
+          expected.push_back(line);
+          send(lane0_quad(line, rng.below(4)));
+          drain();
+          model.expect_events(0, 3, 1);
+          expect_fill_order(expected, $sformatf("primary valid bit cleared with %0d lines in set %0d", lines, set));
+          resident = 1;
+        end
+        check_counters($sformatf("primary valid bits cleared in set %0d", set));
+      end
+      reg_expect(REG_INJ_TAG, {26'b0, 6'd32}, "after the valid-bit upsets");
+      clear_interrupts();
+      hit_cover("valid_bit_upset_in_every_way");
+    endtask
+
     task test_recheck();
+      int invalidated;
+      int upset;
       set_mask(4'b0100);
+      invalidated = rng.below(4);
+      upset = (invalidated + 1 + rng.below(3)) % 4;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (slice != invalidated && slice != upset) begin
+          tag_slices.push_back(slice);
+        end
+      end
+      invalidation_sweep(invalidated);
+      valid_sweep(upset);
       tag_case(0, 1'b1, 0);
       tag_case(31, 1'b1, 1);
       tag_case(32, 1'b1, 0);
@@ -991,93 +1192,235 @@ package tl1_tb_pkg;
       tag_case(24, 1'b0, 2);
       tag_case(3, 1'b0, 3);
       tag_case(20, 1'b1, 3);
+      port1_fault_case(9, 1'b1);
+      port1_fault_case(32, 1'b0);
     endtask
 
-    // fill race: replayed lookups inside the shadow write's window
+    // Fill race. After a miss on line A of set s, the quads behind A are
+    // replayed in the cycles after A's own lookup, which is at offset 4 of the
+    // fill's window. So the first, second and third quad behind A read the
+    // tags at offsets 3, 2 and 1. Filler hits in other sets move a hit on set s
+    // to the offset wanted and keep it the oldest race of its replay.
+    line_t race_filler [4];
+
+    function int free_set_pair(int slice, int other_slice);
+      for (int set = 0; set < 16; set++) begin
+        if (!set_used[slice * 16 + set] && !set_used[other_slice * 16 + set]) begin
+          set_used[slice * 16 + set] = 1'b1;
+          set_used[other_slice * 16 + set] = 1'b1;
+          return set;
+        end
+      end
+      fail($sformatf("no set left unused in both slices %0d and %0d", slice, other_slice));
+      return 0;
+    endfunction
+
+    function int free_sets(int slice, int parity);
+      int count;
+      count = 0;
+      for (int set = parity; set < 16; set += 2) begin
+        if (!set_used[slice * 16 + set]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function tl1_quad lane0_quad(line_t line, int bank);
+      return quad_of(4'b0001, word_in(line, bank), '0, '0, '0);
+    endfunction
+
     task race_scenario(int scenario, int slice);
       line_t missing;
-      line_t resident_line;
+      line_t other_line;
+      line_t near;
+      line_t far;
+      line_t farther;
+      line_t twin;
       line_t first_line;
       line_t middle;
       line_t expected [$];
+      tl1_quad quads [$];
       int set;
-      set = free_set(slice, 0);
+      int parity;
+      int raced;
+      bit one_pass;
+      int failures_before;
+      string name;
+      string where;
+      longint first_answer;
+
+      failures_before = failures;
+      near = race_filler[slice];
+      far = race_filler[(slice + 1) % 4];
+      farther = race_filler[(slice + 2) % 4];
+      if (scenario == 6) begin
+        set = free_set_pair(slice, (slice + 1) % 4);
+      end else if (scenario == 9) begin
+        parity = free_sets(slice, 0) >= 3 ? 0 : 1;
+        set = free_set(slice, parity);
+      end else begin
+        set = free_set(slice);
+      end
       missing = fresh_line(slice, set);
-      resident_line = fresh_line(slice, set);
+      other_line = fresh_line(slice, set);
+      fill_line_now(other_line);
+      raced = -1;
+      one_pass = 1'b1;
       case (scenario)
         0: begin
-          fill_line_now(resident_line);
-          expected = fill_log;
-          send(quad_of(4'b0001, word_in(missing, 0), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(resident_line, 1), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(missing, 2), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(resident_line, 3), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(missing, 1), '0, '0, '0));
-          hit_cover("race_offset3_same_way");
-          hit_cover("race_offset2_other_way");
-          hit_cover("race_offset1_same_way");
-          hit_cover("race_offset0_other_way");
+          quads = {lane0_quad(missing, 0), lane0_quad(other_line, 1)};
+          raced = 1;
+          name = "race_offset3_other_way";
         end
         1: begin
-          fill_line_now(resident_line);
-          expected = fill_log;
-          send(quad_of(4'b0001, word_in(missing, 0), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(missing, 1), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(resident_line, 2), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(missing, 3), '0, '0, '0));
-          hit_cover("race_offset2_same_way");
-          hit_cover("race_offset1_other_way");
-          hit_cover("race_offset0_same_way");
+          quads = {lane0_quad(missing, 0), lane0_quad(near, 2), lane0_quad(other_line, 1)};
+          raced = 2;
+          name = "race_offset2_other_way";
         end
         2: begin
-          fill_line_now(resident_line);
-          expected = fill_log;
-          send(quad_of(4'b0011, word_in(missing, 0), word_in(resident_line, 1), '0, '0));
-          hit_cover("race_offset3_other_way");
+          quads = {lane0_quad(missing, 0), lane0_quad(far, 3), lane0_quad(near, 1), lane0_quad(other_line, 2)};
+          raced = 3;
+          name = "race_offset1_other_way";
         end
-        default: begin
+        3: begin
+          quads = {lane0_quad(missing, 0), lane0_quad(far, 3), lane0_quad(near, 1), lane0_quad(farther, 2),
+                   lane0_quad(other_line, 3)};
+          name = "race_offset0_other_way_not_raced";
+        end
+        4: begin
+          // both lines in one pass, on the two ports
+          quads = {quad_of(4'b0011, word_in(missing, 0), word_in(other_line, 1), '0, '0)};
+          name = "race_offset4_other_way_not_raced";
+        end
+        5: begin
+          quads = {lane0_quad(missing, 0), lane0_quad(missing, 1)};
+          raced = 1;
+          name = "race_offset3_same_way";
+        end
+        6: begin
+          // the filler has set s in the next slice, which the fill does not write
+          twin = fresh_line((slice + 1) % 4, set);
+          fill_line_now(twin);
+          quads = {lane0_quad(missing, 0), lane0_quad(twin, 1), lane0_quad(missing, 2)};
+          raced = 2;
+          name = "race_offset2_same_way";
+        end
+        7: begin
+          quads = {lane0_quad(missing, 0), lane0_quad(far, 3), lane0_quad(near, 1), lane0_quad(missing, 3)};
+          raced = 3;
+          name = "race_offset1_same_way";
+        end
+        8: begin
+          quads = {lane0_quad(missing, 0), lane0_quad(far, 3), lane0_quad(near, 1), lane0_quad(farther, 2),
+                   lane0_quad(missing, 1)};
+          name = "race_offset0_same_way_not_raced";
+        end
+        9: begin
           // Lanes: first line bank 0, middle line banks 0 and 1, missing line
-          // bank 1. The first pass takes the first and the missing line, the
-          // second the middle line, so after the fill the missing line is
-          // replayed second and is raced at offset 2 as the oldest lookup.
-          first_line = fresh_line(slice, free_set(slice, 0));
-          middle = fresh_line(slice, free_set(slice, 0));
+          // bank 1, all in sets of one parity. The first pass takes the first
+          // and the missing line, the second the middle line. After the fill
+          // the middle line is replayed first and the missing line second, at
+          // offset 3, as the oldest race.
+          first_line = fresh_line(slice, free_set(slice, parity));
+          middle = fresh_line(slice, free_set(slice, parity));
           fill_line_now(first_line);
           fill_line_now(middle);
-          fill_line_now(resident_line);
-          expected = fill_log;
-          send(quad_of(4'b1111, word_in(first_line, 0), word_in(middle, 0), word_in(middle, 1), word_in(missing, 1)));
-          send(quad_of(4'b0001, word_in(resident_line, 3), '0, '0, '0));
-          hit_cover("race_offset2_same_way_oldest");
+          quads = {quad_of(4'b1111, word_in(first_line, 0), word_in(middle, 0), word_in(middle, 1),
+                           word_in(missing, 1)),
+                   lane0_quad(other_line, 3)};
+          raced = 0;
+          one_pass = 1'b0;
+          name = "race_offset3_same_way_in_missed_quad";
+        end
+        10: begin
+          // one bank, so the resident line takes the second pass
+          quads = {quad_of(4'b0011, word_in(missing, 0), word_in(other_line, 0), '0, '0)};
+          raced = 0;
+          one_pass = 1'b0;
+          name = "race_offset3_other_way_in_missed_quad";
+        end
+        11: begin
+          // offsets 3 and 2 both race; only the older shows
+          quads = {lane0_quad(missing, 0), lane0_quad(other_line, 1), lane0_quad(missing, 2)};
+          raced = 1;
+          name = "race_oldest_of_two";
+        end
+        12: begin
+          // the raced hit on port 1, beside a filler on port 0
+          quads = {lane0_quad(missing, 0), quad_of(4'b0011, word_in(near, 2), word_in(other_line, 1), '0, '0)};
+          raced = 1;
+          name = "race_offset3_other_way_port1";
+        end
+        default: begin
+          quads = {lane0_quad(missing, 0), lane0_quad(far, 3),
+                   quad_of(4'b0011, word_in(near, 0), word_in(missing, 1), '0, '0)};
+          raced = 2;
+          name = "race_offset2_same_way_port1";
         end
       endcase
-      expected.push_back(missing);
-      drain();
-      model.expect_events(1, 2, 0, 0);
-      expect_fill_order(expected, $sformatf("race scenario %0d", scenario));
-      check_counters($sformatf("race scenario %0d", scenario));
       expected = fill_log;
-      send(quad_of(4'b0011, word_in(missing, 3), word_in(resident_line, 0), '0, '0));
+      expected.push_back(missing);
+      foreach (quads[i]) begin
+        send(quads[i]);
+      end
       drain();
-      expect_fill_order(expected, $sformatf("hits after race scenario %0d", scenario));
+      where = $sformatf("race scenario %0d in slice %0d", scenario, slice);
+      model.expect_events(raced >= 0 ? 1 : 0, raced >= 0 ? 2 : 1, 0);
+      expect_fill_order(expected, where);
+      check_counters(where);
+
+      // A quad replayed without a race is answered one cycle after the quad
+      // before it; a raced quad and every quad behind it wait for the race's
+      // own replay.
+      if (one_pass) begin
+        first_answer = quads[0].answered;
+        for (int i = 1; i < quads.size() && i < 4; i++) begin
+          if ((raced < 0 || i < raced) && quads[i].answered != first_answer + i) begin
+            fail($sformatf("%s: quad %0d behind the missed one answered at cycle %0d, expected %0d", where, i,
+                           quads[i].answered, first_answer + i));
+          end
+          if (raced >= 0 && i >= raced && quads[i].answered <= first_answer + i) begin
+            fail($sformatf("%s: raced quad %0d answered at cycle %0d, %0d after the missed one", where, i,
+                           quads[i].answered, quads[i].answered - first_answer));
+          end
+        end
+      end
+
+      expected = fill_log;
+      send(quad_of(4'b0011, word_in(missing, 3), word_in(other_line, 0), '0, '0));
+      drain();
+      expect_fill_order(expected, $sformatf("hits after %s", where));
+      if (failures == failures_before) begin
+        hit_cover(name);
+      end
     endtask
 
     task test_race();
+      for (int slice = 0; slice < 4; slice++) begin
+        race_filler[slice] = fresh_line(slice, free_set(slice));
+        fill_line_now(race_filler[slice]);
+      end
       for (int round = 0; round < 2; round++) begin
-        for (int scenario = 0; scenario < 4; scenario++) begin
+        for (int scenario = 0; scenario < 14; scenario++) begin
           race_scenario(scenario, (scenario + round) % 4);
         end
       end
       check_counters("end of the race scenarios");
     endtask
 
-    // livelock: many lines of one set in one quad, at every WAYS
+    // livelock: many lines of one set in one quad, at every WAYS. A replayed
+    // miss in the filled set is not raced, because only hits race.
     task livelock_case(int scenario, bit full_set);
       line_t lines [4];
       line_t expected [$];
+      line_t fills [$];
       int slice;
       int set;
-      int count;
+      int races;
+      int failures_before;
+      string name;
+      failures_before = failures;
       slice = rng.below(4);
       set = free_set(slice);
       for (int i = 0; i < 4; i++) begin
@@ -1087,61 +1430,127 @@ package tl1_tb_pkg;
         for (int i = 0; i < WAYS; i++) begin
           fill_line_now(fresh_line(slice, set));
         end
-        hit_cover("livelock_full_set");
       end
       model.set_unknown[set_key(lines[0])] = 1'b1;
-      expected = fill_log;
+      races = 0;
       case (scenario)
         0: begin
           send(quad_of(4'b0111, word_in(lines[0], 0), word_in(lines[1], 1), word_in(lines[2], 2), word_t'(rng.next64())));
-          count = 3;
-          hit_cover("livelock_three_lines");
+          fills = {lines[0], lines[1], lines[2]};
+          name = "livelock_three_lines";
         end
         1: begin
           send(quad_of(4'b1111, word_in(lines[0], 0), word_in(lines[1], 1), word_in(lines[2], 2), word_in(lines[3], 3)));
-          count = 4;
-          hit_cover("livelock_four_lines");
+          fills = {lines[0], lines[1], lines[2], lines[3]};
+          name = "livelock_four_lines";
         end
         2: begin
           send(quad_of(4'b1111, word_in(lines[0], 2), word_in(lines[1], 2), word_in(lines[2], 2), word_in(lines[3], 2)));
-          count = 4;
-          hit_cover("livelock_four_lines_one_bank");
+          fills = {lines[0], lines[1], lines[2], lines[3]};
+          name = "livelock_four_lines_one_bank";
         end
         3: begin
           lines[1] = fresh_line((slice + 1) % 4, free_set((slice + 1) % 4));
           send(quad_of(4'b0011, word_in(lines[0], 0), word_in(lines[1], 1), '0, '0));
-          count = 2;
-          hit_cover("two_misses_in_one_pass");
+          fills = {lines[0], lines[1]};
+          name = "two_misses_in_one_pass";
         end
         4: begin
+          // The resident line's hit at offset 3 is raced after the miss on
+          // the younger quad has been seen, so the race drops that held fill
+          // and the younger line is filled after the race's replay.
+          fill_line_now(lines[1]);
           send(quad_of(4'b0001, word_in(lines[0], 0), '0, '0, '0));
           send(quad_of(4'b0001, word_in(lines[1], 1), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(lines[0], 2), '0, '0, '0));
-          send(quad_of(4'b0001, word_in(lines[1], 3), '0, '0, '0));
-          count = 2;
-          hit_cover("younger_miss_behind_raced_replay");
+          send(quad_of(4'b0001, word_in(lines[2], 2), '0, '0, '0));
+          fills = {lines[0], lines[2]};
+          races = 1;
+          name = "younger_miss_behind_raced_replay";
         end
         default: begin
+          // After the second fill the younger quad's line is looked up at
+          // offset 3 or 2 (one pass or two for the middle quad), on its own
+          // way, and is raced.
           lines[1] = fresh_line(slice, free_set(slice));
           send(quad_of(4'b0001, word_in(lines[0], 0), '0, '0, '0));
           send(quad_of(4'b0011, word_in(lines[1], 1), word_in(lines[0], 1), '0, '0));
           send(quad_of(4'b0001, word_in(lines[1], 3), '0, '0, '0));
-          count = 2;
-          hit_cover("younger_miss_other_set");
+          fills = {lines[0], lines[1]};
+          races = 1;
+          name = "younger_miss_other_set";
         end
       endcase
-      for (int i = 0; i < count; i++) begin
-        expected.push_back(lines[i]);
+      expected = fill_log;
+      foreach (fills[i]) begin
+        expected.push_back(fills[i]);
       end
       drain();
-      model.expect_events(count, 2 * count, 0, 0);
+      model.expect_events(races, fills.size() + races, 0);
       expect_fill_order(expected, $sformatf("livelock scenario %0d", scenario));
       check_counters($sformatf("livelock scenario %0d full %0d", scenario, full_set));
+      if (failures == failures_before) begin
+        hit_cover(name);
+        if (full_set) begin
+          hit_cover("livelock_full_set");
+        end
+      end
+    endtask
+
+    // Replacement in every set of every slice, filled in rounds of one new
+    // line per set. Once a set is full its fill number k goes to way k mod
+    // WAYS by the round-robin pointer, whichever invalid ways the first fills
+    // took, so after round 2 x WAYS - 1 way j holds the line of round WAYS + j.
+    // Round 2 x WAYS then evicts the line of round WAYS and no other.
+    task replacement_sweep();
+      line_t lines [64][$];
+      line_t stream [$];
+      int order [64];
+      int swap_with;
+      int temp;
+      for (int key = 0; key < 64; key++) begin
+        for (int round = 0; round <= 2 * WAYS; round++) begin
+          lines[key].push_back(make_line(32'h0006_0000 + 32'(round), key % 16, key / 16));
+        end
+        order[key] = key;
+      end
+
+      // rounds in a new order each, so that no set is always written last
+      for (int round = 0; round <= 2 * WAYS; round++) begin
+        for (int i = 63; i > 0; i--) begin
+          swap_with = rng.below(i + 1);
+          temp = order[i];
+          order[i] = order[swap_with];
+          order[swap_with] = temp;
+        end
+        stream = {};
+        foreach (order[i]) begin
+          stream.push_back(lines[order[i]][round]);
+        end
+        fill_stream(stream, $sformatf("replacement round %0d", round));
+      end
+      check_counters("replacement rounds");
+
+      for (int key = 0; key < 64; key++) begin
+        hit_lines(lines[key][WAYS + 1:2 * WAYS]);
+      end
+      stream = {};
+      foreach (order[i]) begin
+        stream.push_back(lines[order[i]][WAYS]);
+      end
+      fill_stream(stream, "the evicted lines");
+      check_counters("after the evicted lines");
+      hit_cover("replacement_in_every_set");
     endtask
 
     task test_livelock();
       int sets [$];
       int slices [$];
+      replacement_sweep();
+      reset(1'b1, 1'b0, 8, 0, 0.2);
+      wait_ready(40, "after rst_n");
+      foreach (set_used[i]) begin
+        set_used[i] = 1'b0;
+      end
       set_used[3 * 16 + 9] = 1'b1;
       for (int full = 0; full < 2; full++) begin
         for (int scenario = 0; scenario < 6; scenario++) begin
@@ -1181,19 +1590,19 @@ package tl1_tb_pkg;
       c = make_line(32'h2, 5, 0);
       send(quad_of(4'b0111, 40'h050, 40'h151, 40'h252, word_t'(rng.next64())));
       drain();
-      model.expect_events(3, 6, 0, 0);
+      model.expect_events(0, 3, 0);
       expected = {a, b, c};
       expect_fill_order(expected, "counterexample 1");
       check_counters("counterexample 1");
 
-      // 2: a younger two-pass quad whose first line misses during the race replay
+      // 2: a younger two-pass quad whose first line misses during the replay
       reset(1'b1, 1'b0, 8, 0, 0.2);
       wait_ready(40, "after rst_n");
       fill_log.delete();
       send(quad_of(4'b0001, 40'h050, '0, '0, '0));
       send(quad_of(4'b0011, 40'h250, 40'h150, '0, '0));
       drain();
-      model.expect_events(3, 6, 0, 0);
+      model.expect_events(0, 3, 0);
       expected = {a, c, b};
       expect_fill_order(expected, "counterexample 2");
       check_counters("counterexample 2");
@@ -1204,7 +1613,7 @@ package tl1_tb_pkg;
       fill_log.delete();
       send(quad_of(4'b1101, 40'h050, word_t'(rng.next64()), 40'h250, 40'h251));
       drain();
-      model.expect_events(2, 4, 0, 0);
+      model.expect_events(0, 2, 0);
       expected = {a, c};
       expect_fill_order(expected, "counterexample 3");
       check_counters("counterexample 3");
@@ -1281,7 +1690,7 @@ package tl1_tb_pkg;
       memory.set_line_resp(poisoned_line, {RESP_SLVERR, RESP_OKAY, RESP_DECERR, RESP_EXOKAY});
       send(quad_of(4'b0111, word_in(poisoned_line, 0), word_in(poisoned_line, 1), word_in(poisoned_line, 3), '0));
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
       fill_line_now(fresh_line());
       check_all_registers("after the first events");
 
@@ -1372,7 +1781,7 @@ package tl1_tb_pkg;
       reg_expect(REG_STATUS, 32'h0000_0003, "with a fill outstanding");
       l2_pause = 1'b0;
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
       reg_expect(REG_STATUS, 32'h0, "after the fill");
       hit_cover("status_fill_busy");
 
@@ -1406,7 +1815,7 @@ package tl1_tb_pkg;
       send(quad_of(4'b0011, word_in(first, 1), word_in(first, 1), '0, '0));
       send(quad_of(4'b0011, word_in(second, 1), word_in(second, 1), '0, '0));
       drain();
-      model.expect_events(2, 4, 0, 0);
+      model.expect_events(0, 2, 0);
       reg_expect(REG_INJ_DATA, inj_data_reg, "after two fills");
       send(quad_of(4'b0101, word_in(first, 1), '0, word_in(second, 1), '0));
       drain();
@@ -1431,7 +1840,7 @@ package tl1_tb_pkg;
       expected.push_back(first);
       expected.push_back(second);
       expect_fill_order(expected, "one-shot tag injection");
-      model.expect_events(2, 6, 1, 1);
+      model.expect_events(0, 4, 1);
       check_all_registers("one-shot tag injection");
       clear_interrupts();
 
@@ -1449,7 +1858,7 @@ package tl1_tb_pkg;
       model.inject_into(line, {1'b1, 10'b0, 2'd1, 1'b1, 9'd140, 9'd100});
       l2_pause = 1'b0;
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
       reg_expect(REG_INJ_DATA, inj_data_reg, "after the fill in flight");
       send(quad_of(4'b1000, '0, '0, '0, word_in(line, 1)));
       drain();
@@ -1463,7 +1872,7 @@ package tl1_tb_pkg;
       arm_data(5, 0, 1'b0, 0);
       send(word_quad(word_in(line, 0), 4'b0001));
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
       for (int parity = 0; parity < 2; parity++) begin
         send_at_parity(word_quad(word_in(line, 0), 4'b0001), parity);
         check_counters($sformatf("one correction at phase %0d", parity));
@@ -1485,7 +1894,7 @@ package tl1_tb_pkg;
       arm_data(5, 200, 1'b1, 3);
       send(word_quad(word_in(line, 3), 4'b0001));
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
       for (int parity = 0; parity < 2; parity++) begin
         send_at_parity(word_quad(word_in(line, 3), 4'b1111), parity);
         check_counters($sformatf("eight corrections in a cycle at phase %0d", parity));
@@ -1503,7 +1912,7 @@ package tl1_tb_pkg;
       arm_data(3, 9, 1'b1, 2);
       send(word_quad(word_in(line, 2), 4'b0001));
       drain();
-      model.expect_events(1, 2, 0, 0);
+      model.expect_events(0, 1, 0);
       poisoned_line = fresh_line();
       memory.set_line_resp(poisoned_line, {RESP_SLVERR, RESP_OKAY, RESP_DECERR, RESP_EXOKAY});
       fill_line_now(poisoned_line);
@@ -1628,7 +2037,7 @@ package tl1_tb_pkg;
         end
         send(quad_of(4'hF, word_in(lines[0], 0), word_in(lines[1], 1), word_in(lines[2], 2), word_in(lines[3], 3)));
         drain();
-        model.expect_events(4, 8, 0, 0);
+        model.expect_events(0, 4, 0);
         for (int i = 0; i < 40; i++) begin
           send(quad_of(4'hF, word_in(lines[rng.below(2)], rng.below(4)), word_in(lines[2], rng.below(4)),
                        word_in(lines[3], rng.below(4)), word_in(lines[2], rng.below(4))));
@@ -1809,7 +2218,7 @@ package tl1_tb_pkg;
                 clean_line(line);
                 send(word_quad(word_in(line, 0), 4'b0011));
                 drain();
-                model.expect_events(1, 2, 0, 0);
+                model.expect_events(0, 1, 0);
               end
             endcase
             check_all_registers($sformatf("reset %0d in transfer kind %0d at offset %0d", domain, kind, offset));
@@ -1855,17 +2264,21 @@ package tl1_tb_pkg;
         "recheck": begin
           test_recheck();
           required = {"tag_upset_shadow", "tag_upset_primary", "tag_upset_mode0", "tag_upset_mode1", "tag_upset_mode2",
-                      "tag_upset_mode3"};
+                      "tag_upset_mode3", "invalidation_of_one_set_in_a_full_slice", "valid_bit_upset_in_every_way",
+                      "tag_upset_port1"};
         end
         "race": begin
           test_race();
-          required = {"race_offset3_same_way", "race_offset2_same_way", "race_offset1_same_way",
-                      "race_offset0_same_way", "race_offset3_other_way", "race_offset2_other_way",
-                      "race_offset1_other_way", "race_offset0_other_way", "race_offset2_same_way_oldest"};
+          required = {"race_offset3_other_way", "race_offset2_other_way", "race_offset1_other_way",
+                      "race_offset0_other_way_not_raced", "race_offset4_other_way_not_raced",
+                      "race_offset3_same_way", "race_offset2_same_way", "race_offset1_same_way",
+                      "race_offset0_same_way_not_raced", "race_offset3_same_way_in_missed_quad",
+                      "race_offset3_other_way_in_missed_quad", "race_oldest_of_two",
+                      "race_offset3_other_way_port1", "race_offset2_same_way_port1"};
         end
         "livelock": begin
           test_livelock();
-          required = {"livelock_three_lines", "livelock_four_lines", "livelock_four_lines_one_bank",
+          required = {"replacement_in_every_set", "livelock_three_lines", "livelock_four_lines", "livelock_four_lines_one_bank",
                       "two_misses_in_one_pass", "younger_miss_behind_raced_replay", "younger_miss_other_set",
                       "livelock_full_set"};
         end
