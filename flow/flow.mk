@@ -5,7 +5,7 @@
 
 -include tools/pnr.mk
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECK_RUN   ?= openroad -no_splash -exit
 
@@ -36,10 +36,7 @@ $(LEVELS:%=final-%): final-%: $(BUILD)/%/final.def
 # floorplan: outline, macros, rows and taps, scan flops, pins, power grid
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $(FLOW_COMMON) flow/scan_swap.tcl \
     flow/tl1_%/settings.tcl flow/tl1_%/floorplan.tcl flow/tl1_%/pins.tcl flow/tl1_%/pdn.tcl constraints/tl1_%.func.sdc
-	$(call flow_stage,$*,1_floorplan,SLICE_OUTLINE=$(BUILD)/slice/outline.txt,flow/tl1_$*/floorplan.tcl)
-
-# The sequencer is as tall as the slice.
-$(BUILD)/seq/1_floorplan.odb: $(BUILD)/slice/1_floorplan.odb
+	$(call flow_stage,$*,1_floorplan,,flow/tl1_$*/floorplan.tcl)
 
 # The top places the partitions' abstracts and reads their timing views.
 $(BUILD)/top/1_floorplan.odb: $(BUILD)/slice/views/written $(BUILD)/seq/views/written \

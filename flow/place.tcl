@@ -12,6 +12,12 @@ if {[info exists estimate_layers]} {
   set_wire_rc -signal -layers $estimate_layers
 }
 
+# Repair swaps cells to SLVT freely. Where a level's share would pass the
+# specification's 28%, each cell keeps the threshold voltage of synthesis.
+if {$keep_threshold} {
+  set_opt_config -keep_sizing_vt 1
+}
+
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
@@ -20,10 +26,6 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-
-# Setup repair swaps cells to SLVT freely; spare slack buys them back to
-# LVT, since SLVT may be at most 28% of the cells.
-repair_timing -recover_power 100
 detailed_placement
 check_placement
 

@@ -186,14 +186,21 @@ foreach box $boxes {
     rule "pins $name" [expr {$channel >= $min_row_run}] [format "pins face %.1f um of rows to the %s" $channel $pin_side]
   }
 
+  # Beside a macro the rows need a full run for their taps; above and
+  # below it they run the core's width, so a halo and a row will do.
   foreach side {west east south north} {
     set gap [clearance $box $side]
-    set ok [expr {$gap < $row_height || $gap >= $min_row_run}]
+    if {$side in {west east}} {
+      set least $min_row_run
+    } else {
+      set least [expr {$halo_y + $row_height}]
+    }
+    set ok [expr {$gap < $row_height || $gap >= $least}]
     if {[info exists channel_limit] && $gap <= $channel_limit} {
       set ok 1
     }
     if {!$ok} {
-      rule "keep-out $name $side" 0 [format "%.2f um to the next macro or the core edge, neither flush nor %.0f um" $gap $min_row_run]
+      rule "keep-out $name $side" 0 [format "%.2f um to the next macro or the core edge, neither flush nor %.2f um" $gap $least]
     }
   }
   if {[info exists channel_limit]} {

@@ -1,7 +1,8 @@
-# Sequencer floorplan. The partition is as tall as a slice; its width
-# follows from the utilization. The four retry-queue register files stand
-# in a column in the north-west corner, mirrored so that their pins face
-# the issue logic, which sits under the pins of the north edge.
+# Sequencer floorplan. The four retry-queue register files stand in two
+# columns against the north edge, the west one mirrored, so that their pins
+# face a channel under the pins, where the issue logic sits. The width is
+# set by the two columns with their channel or by the pins of the north
+# edge, whichever needs more; the height then follows from the utilization.
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -28,15 +29,11 @@ set macro_height [um [$macro_master getHeight]]
 # Standard-cell area as placed, with every plain flop already a scan flop
 lassign [netlist_areas $block] area macro_area
 
-# Core: the slice's height, and the width for the utilization, but no
-# narrower than a register file with a full run of rows beside it, nor
-# than the north edge's pins need
-set slice_outline [open $::env(SLICE_OUTLINE)]
-set core_height [dict get [read $slice_outline] core_height]
-close $slice_outline
+# Core
+set row_height 0.27
 set site_width 0.054
-set width_for_area [expr {($area / $utilization_target + $macro_area) / $core_height}]
-set width_for_macros [expr {$macro_width + [lindex $macro_halo 0] + $min_row_run + 10 * $site_width}]
+set channel_min [expr {$min_row_run + 2 * [lindex $macro_halo 0] + 10 * $site_width}]
+set width_for_macros [expr {2 * $macro_width + $channel_min}]
 set north_pins 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^(commit_|event_|stopped)} [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} {
@@ -44,31 +41,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 set width_for_pins [expr {$north_pins * $pin_pitch / 0.96}]
-set core_width [expr {max($width_for_area, $width_for_macros, $width_for_pins)}]
+set core_width [expr {max($width_for_macros, $width_for_pins)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set height_least [expr {2 * $macro_height + $south_rows_least}]
+set core_height [expr {($area / $utilization_target + $macro_area) / $core_width}]
+set core_height [expr {ceil(max($core_height, $height_least) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "sequencer floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $area $macro_area $core_width $core_height]
-puts [format "sequencer floorplan: utilization %.1f%% (width for the area %.1f um, the macros %.1f um, %d north pins %.1f um)" \
-  [expr {100 * $area / ($core_width * $core_height - $macro_area)}] $width_for_area $width_for_macros $north_pins $width_for_pins]
+puts [format "sequencer floorplan: utilization %.1f%% (width for the macros %.1f um, for %d north pins %.1f um)" \
+  [expr {100 * $area / ($core_width * $core_height - $macro_area)}] $width_for_macros $north_pins $width_for_pins]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Register files from the north-west corner down, their y on the M4 track
-# pitch so that their pins meet the tracks
+# Register files in two columns from the north edge down, lanes 0 and 1
+# west, 2 and 3 east, their y on the M4 track pitch so that their pins meet
+# the tracks
 set track_pitch 0.048
 set macro_pitch [expr {ceil($macro_height / $track_pitch) * $track_pitch}]
 set y_top [expr {floor(($core_margin + $core_height) / $track_pitch) * $track_pitch}]
+set x_east [expr {$core_margin + $core_width - $macro_width}]
 set index 0
 foreach inst $queue_macros {
-  incr index
-  set y [expr {$y_top - $index * $macro_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $core_margin $y] -orientation MY -exact
+  set column [expr {$index / 2}]
+  set y [expr {$y_top - ($index % 2 + 1) * $macro_pitch}]
+  if {$column == 0} {
+    place_macro -macro_name [$inst getName] -location [list $core_margin $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x_east $y] -orientation R0 -exact
+  }
   $inst setPlacementStatus FIRM
-  puts "sequencer floorplan: [$inst getName] [$inst getOrient] $core_margin $y"
+  puts "sequencer floorplan: [$inst getName] [$inst getOrient] [format %.3f [um [lindex [$inst getLocation] 0]]] [format %.3f $y]"
+  incr index
 }
 
 # Rows and taps

@@ -1,20 +1,22 @@
 # Sequencer settings by stage
 
-# Floorplan: the height is the slice's, so that the partitions line up
+# Floorplan
 set utilization_target 0.60
 set core_margin 1.08
 set macro_halo {1.08 0.54}
 set min_row_run 14.0
 set tap_distance 25
+set south_rows_least 5.4
 
-# Pins: the north edge's pins take M3 and M5 in turn, four tracks apart on
-# each layer
-set pin_pitch 0.096
+# Pins: the north edge's pins take M3 and M5 in turn, three M5 or four M3
+# tracks apart on each layer
+set pin_pitch 0.072
 
 # Power grid
 set strap_pitch 5.4
 
 # Placement
+set keep_threshold 1
 set place_density 0.66
 
 # Clock tree and repair

@@ -69,11 +69,6 @@ puts [format "slice floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f
 puts [format "slice floorplan: utilization %.1f%% (width for the area at the planned height %.1f um, for the macros %.1f um)" \
   [expr {100 * $area / ($core_width * $core_height - $macro_area)}] $width_for_area $width_for_macros]
 
-# The sequencer takes the same height.
-set outline [open $results/outline.txt w]
-puts $outline [list core_width $core_width core_height $core_height die_width $die_width die_height $die_height]
-close $outline
-
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -84,16 +79,19 @@ set check_channel $channel_min
 set bank_channel [expr {($core_width - $macro_run - $check_channel) / 2}]
 
 # Macro rows. A macro's y is kept on the M4 track pitch so that its pins,
-# which sit on that pitch, meet the tracks; this leaves 32 nm between the
-# stacked check macros.
+# which sit on that pitch, meet the tracks. Stacked macros stand at least
+# two tracks apart: the router cannot reach a pin at the edge of one macro
+# past the M4 obstruction of a macro abutting it, and a gap under the M4
+# spacing breaks the rules between the two obstructions.
 set track_pitch 0.048
 proc on_track {y} {
   global track_pitch
   return [expr {round($y / $track_pitch) * $track_pitch}]
 }
-set check_pitch [expr {ceil($check_height / $track_pitch) * $track_pitch}]
+set macro_gap [expr {2 * $track_pitch}]
+set check_pitch [expr {ceil(($check_height + $macro_gap) / $track_pitch) * $track_pitch}]
 set row_y [list [on_track [expr {$core_margin + $south_band}]]]
-lappend row_y [on_track [expr {[lindex $row_y 0] + $data_height}]]
+lappend row_y [on_track [expr {[lindex $row_y 0] + $data_height + $macro_gap}]]
 
 set x0 $core_margin
 set x_bank0_macro1 [expr {$x0 + $data_width + $bank_channel}]

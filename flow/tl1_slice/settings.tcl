@@ -14,6 +14,7 @@ set tap_distance 25
 set strap_pitch 5.4
 
 # Placement
+set keep_threshold 0
 set place_density 0.62
 
 # Clock tree and repair

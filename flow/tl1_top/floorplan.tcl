@@ -2,8 +2,10 @@
 # (request register, lookup and fill buses, clock trunk) and the south band
 # (return crossbar, response register): slices 0 and 1, the sequencer under
 # the request pins, then slices 2 and 3 mirrored, so that the lookup ports
-# of every slice face the sequencer. The fill unit and the register file
-# take the rows at the east end, by the AXI ports.
+# of every slice face the sequencer. The sequencer is shorter than a slice
+# and hangs from the north band; the rows under it join the south band. The
+# fill unit and the register file take the rows at the east end, by the AXI
+# ports.
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -28,8 +30,9 @@ if {[llength $slices] != 4 || $sequencer eq ""} {
 set slice_width [um [[[lindex $slices 0] getMaster] getWidth]]
 set partition_height [um [[[lindex $slices 0] getMaster] getHeight]]
 set sequencer_width [um [[$sequencer getMaster] getWidth]]
-if {abs([um [[$sequencer getMaster] getHeight]] - $partition_height) > 0.001} {
-  error "top floorplan: the sequencer is not as tall as a slice"
+set sequencer_height [um [[$sequencer getMaster] getHeight]]
+if {$sequencer_height > $partition_height} {
+  error "top floorplan: the sequencer is taller than a slice"
 }
 
 # Outline: the partitions' height with the two bands
@@ -71,7 +74,7 @@ if {$west_margin < $west_margin_least || $east_region < $east_region_least} {
 
 place_macro -macro_name [[lindex $slices 0] getName] -location [list $x_slice0 $y] -orientation R0 -exact
 place_macro -macro_name [[lindex $slices 1] getName] -location [list $x_slice1 $y] -orientation R0 -exact
-place_macro -macro_name [$sequencer getName] -location [list $x_sequencer $y] -orientation R0 -exact
+place_macro -macro_name [$sequencer getName] -location [list $x_sequencer [expr {$y + $partition_height - $sequencer_height}]] -orientation R0 -exact
 place_macro -macro_name [[lindex $slices 2] getName] -location [list $x_slice2 $y] -orientation MY -exact
 place_macro -macro_name [[lindex $slices 3] getName] -location [list $x_slice3 $y] -orientation MY -exact
 foreach inst [concat $slices [list $sequencer]] {

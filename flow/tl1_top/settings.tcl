@@ -7,7 +7,7 @@ set die_width 1000.08
 set core_margin 1.08
 set south_band 43.74
 set north_band 19.98
-set request_centre 440.0
+set request_centre 442.0
 set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
@@ -25,6 +25,7 @@ set upper_strap_pitch 10.8
 set top_strap_pitch 12.5
 
 # Placement: the top's long buses run on the middle layers
+set keep_threshold 1
 set place_density 0.45
 set estimate_layers {M4 M5}
 

@@ -1,0 +1,43 @@
+# Routing: global routing with repair on its wires, detailed routing,
+# fillers, then timing on extracted wires at both corners
+
+set corners {slow fast}
+set from_db $::env(RESULTS)/3_cts.odb
+source [file join [file dirname [info script]] common.tcl]
+set reports $results/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+filler_placement {FILLER* DECAP*}
+global_connect
+check_placement
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/route_hold.rpt
+set summary [open $reports/route_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner slow]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max -corner slow]]
+puts $summary [format "hold_wns_slow_ps %.1f" [worst_slack -min -corner slow]]
+puts $summary [format "hold_wns_fast_ps %.1f" [worst_slack -min -corner fast]]
+close $summary
+puts "route: [string trim [read [open $reports/route_summary.txt]]]"
+
+write_stage 4_route
