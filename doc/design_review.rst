@@ -36,7 +36,7 @@ covering tests or runs has been run yet.
        first replayed lookup now reads the primary in the cycle of the write,
        at offset 4, and is not raced.
      - Testbench run race, shadow writes at offsets 0 to 4, same way and other
-       way, on the base and the ECO 1 revision. Reached at commit df6bddf, but the oldest race was always the missed line on its own way, so the rules looked alike; the replay timing changed in 5622575 and the run's expectations are being updated. Fails at HEAD.
+       way, on the base and the ECO 1 revision. At commit df6bddf the oldest race was always the missed line on its own way, so the rules looked alike. After the replay timing change (5622575) the race run passes at commit 11bced4 with hits on other ways and on the missed line at offsets 3, 2 and 1, each the oldest race of its replay; a scratch copy of the RTL with the late change's compare fails it. The ECO 1 revision's bench is written down in tb/README.rst and not run.
    * - R2
      - One shadow tag bit of a resident line flips. Each hit on the line fails
        its re-check, replays, reads the same flops and fails again. No miss

@@ -258,8 +258,9 @@ inputs, then written into the macros):
      - 21
      - Check word, with any injected flips applied.
 
-Tag write bus (registered in the fill unit, registered again at the slice's
-inputs at edge X+1, primary write at edge X+2, shadow write at edge X+6):
+Tag write bus (driven by the fill unit's registers in cycle X+1, where X is
+the cycle of ``fill_done``; registered again at the slice's inputs at edge
+X+2, primary write at edge X+3, shadow write at edge X+7):
 
 .. list-table::
    :header-rows: 1

@@ -98,8 +98,54 @@ it.
      - 3,614
      - -
      - -
+   * - placement, commit f405a37
+     - tl1_slice
+     - placement
+     - -6.6
+     - -10.7
+     - -
+     - -
+     - -
+     - 9,398
+     - -
+     - 10.8%
+   * - placement, commit f405a37
+     - tl1_seq
+     - placement
+     - 16.1
+     - 0
+     - -
+     - -
+     - -
+     - 554
+     - -
+     - 16.9%
+   * - routed trial, commit f405a37
+     - tl1_seq
+     - detailed route
+     - 2.1
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - placement, commit f405a37
+     - tl1_top
+     - placement
+     - -93.6
+     - -10,623
+     - -
+     - -
+     - -
+     - 3,614
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
-checks.rst (the four-state and scan-shift checks). The layout pictures are
+checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
+slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst and
+top_first_placement.rst. The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png.
