@@ -38,6 +38,7 @@
       "rtl/tl1_counter.sv",
       "rtl/tl1_ecc_enc.sv",
       "rtl/tl1_fill.sv",
+      "rtl/tl1_fill_bus.sv",
       "rtl/tl1_icg.sv",
       "rtl/tl1_oneshot.sv",
       "rtl/tl1_pass_last.sv",

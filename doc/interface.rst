@@ -305,7 +305,8 @@ of the oldest quad that were already served, so each fill brings that quad at
 least one line nearer to completion.
 
 A fill beat is accepted in every cycle (``m_axi_rready`` is high while a fill
-is outstanding and the domain is out of reset). ``m_axi_arvalid`` stays high
+is outstanding and the domain is out of reset). ``m_axi_rready`` also stays
+high in the cycle after the last beat, when the port has no beat to give. ``m_axi_arvalid`` stays high
 until ``m_axi_arready`` is seen, as AXI requires.
 
 Ordering where requests meet

@@ -174,9 +174,9 @@ Sequencer to top
 Top (fill unit) to sequencer
 ----------------------------
 
-``fill_done`` is a one-cycle pulse, registered in the fill unit, in the cycle
-before the fill unit drives the tag write of a fill onto the tag write bus
-(cycle X). The tag write is on the bus in cycle X+1, the slice registers it at
+``fill_done`` is a one-cycle pulse, registered in the fill unit and again in
+the fill bus stage, in the cycle before the fill bus stage drives the tag
+write of a fill onto the tag write bus (cycle X). The tag write is on the bus in cycle X+1, the slice registers it at
 edge X+2 and its primary tag flops take it at edge X+3, so the write takes
 effect in cycle P = X+3. The sequencer registers ``fill_done`` at edge X+1 and
 loads the first replayed pass into its issue register at edge X+2, so that
@@ -230,8 +230,9 @@ edges later. An invalidation is never issued while a fill is outstanding.
 Fill unit to slices
 -------------------
 
-Data write bus (registered in the fill unit, registered again at the slice's
-inputs, then written into the macros):
+Data write bus (registered in the fill unit, again in the fill bus stage
+halfway along the north band, again at the slice's inputs, then written into
+the macros):
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +259,7 @@ inputs, then written into the macros):
      - 21
      - Check word, with any injected flips applied.
 
-Tag write bus (driven by the fill unit's registers in cycle X+1, where X is
+Tag write bus (driven by the fill bus stage's registers in cycle X+1, where X is
 the cycle of ``fill_done``; registered again at the slice's inputs at edge
 X+2, primary write at edge X+3, shadow write at edge X+7):
 

@@ -104,10 +104,16 @@ Glasgow-TL1 microarchitecture, section Pipeline.
 The spine from the request register to the response register cannot gain a
 stage, because two-pass quads already use the one spare cycle within the
 10-cycle limit (see Throughput and latency). Long wires therefore get a whole
-cycle each and no more. The longest are the fill write bus from the east end to
-slice 0 (about 850 um), the lookup bus from the sequencer to the far slices,
-and the crossbar from slice 3 to lane 0's quarter of the south edge, which the
-crossbar stage splits in two.
+cycle each and no more. The longest are the lookup bus from the sequencer to
+the far slices and the crossbar from slice 3 to lane 0's quarter of the south
+edge, which the crossbar stage splits in two.
+
+The fill path is off the spine and may take more stages. The fill unit takes
+each beat into a register at the pins and encodes it in the next cycle, and
+the fill write buses, which run about 850 um from the east end to slice 0,
+are registered once more halfway along the north band (``tl1_fill_bus``). A
+fill reaches the slices two cycles later than with one stage, which is small
+against a refill of tens of cycles.
 
 
 Memories

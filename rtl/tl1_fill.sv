@@ -1,8 +1,9 @@
 // The fill unit reads one line on the AXI4 port and writes it into its slice.
-// Each accepted beat is registered, encoded and then driven on the data write
-// bus with any armed data injection applied. fill_done goes out with the
-// fourth beat on that bus, and the tag write in the cycle after. Injections are
-// taken from the register file when the first beat of a fill is accepted.
+// Each accepted beat is registered at the pins, encoded in the next stage and
+// then driven on the data write bus with any armed data injection applied.
+// fill_done goes out with the fourth beat on that bus, and the tag write in
+// the cycle after. Injections are taken from the register file in the cycle
+// after the first beat of a fill is accepted.
 module tl1_fill
   import tl1_pkg::*;
 (
@@ -66,6 +67,10 @@ module tl1_fill
   logic [1:0]             beat_index;
   logic [WORD_BITS-1:0]   beat_data;
   logic                   beat_poison;
+  logic                   encoded_valid;
+  logic [1:0]             encoded_index;
+  logic [WORD_BITS-1:0]   encoded_data;
+  logic [CHECK_BITS-1:0]  encoded_check;
   logic                   dw_last;
   logic                   data_inject;
   logic [8:0]             flip_bit_a;
@@ -124,9 +129,12 @@ module tl1_fill
   end
 
   // data channel
-  assign beat_take = m_axi_rvalid & r_pending;
   assign m_axi_rready = r_pending & port_en;
+  assign beat_take = m_axi_rvalid & m_axi_rready;
 
+  // Beats are counted from the beat register, so m_axi_rvalid meets one gate
+  // before a flop. m_axi_rready therefore stays high for one cycle after the
+  // last beat, when no beat can come, because one fill is outstanding.
   always_ff @(posedge clk) begin
     if (!run) begin
       r_pending <= 1'b0;
@@ -134,14 +142,14 @@ module tl1_fill
     end else if (fill_req_valid) begin
       r_pending <= 1'b1;
       beat_count <= 2'd0;
-    end else if (beat_take) begin
+    end else if (beat_valid) begin
       r_pending <= (beat_count != 2'd3);
       beat_count <= beat_count + 2'd1;
     end
   end
 
-  // injections, taken with the first beat
-  assign inject_take = beat_take & (beat_count == 2'd0);
+  // injections, taken with the first registered beat
+  assign inject_take = beat_valid & (beat_index == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!run) begin
@@ -164,7 +172,7 @@ module tl1_fill
     end
   end
 
-  // beat register
+  // beat register at the pins
   always_ff @(posedge clk) begin
     if (!run) begin
       beat_valid <= 1'b0;
@@ -174,21 +182,37 @@ module tl1_fill
   end
 
   always_ff @(posedge clk) begin
-    beat_index <= beat_count;
     beat_data <= m_axi_rdata;
     beat_poison <= m_axi_rresp[1];
   end
 
+  assign beat_index = beat_count;
+
   assign event_fill_error = beat_valid & beat_poison;
 
-  // encode and flip the stored bits of the selected word
+  // encode stage
   tl1_ecc_enc u_enc (
     .data   (beat_data),
     .poison (beat_poison),
     .check  (check)
   );
 
-  assign flip_beat = data_inject & (beat_index == flip_bank);
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      encoded_valid <= 1'b0;
+    end else begin
+      encoded_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    encoded_index <= beat_index;
+    encoded_data <= beat_data;
+    encoded_check <= check;
+  end
+
+  // flip the stored bits of the selected word
+  assign flip_beat = data_inject & (encoded_index == flip_bank);
   assign flip_a = STORED_BITS'(flip_beat) << flip_bit_a;
   assign flip_b = STORED_BITS'(flip_beat & flip_double) << flip_bit_b;
   assign flip = flip_a | flip_b;
@@ -199,15 +223,15 @@ module tl1_fill
       dw_valid <= '0;
       dw_last <= 1'b0;
     end else begin
-      dw_valid <= beat_valid ? slice_select : '0;
-      dw_last <= beat_valid & (beat_index == 2'd3);
+      dw_valid <= encoded_valid ? slice_select : '0;
+      dw_last <= encoded_valid & (encoded_index == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    dw_bank <= beat_index;
-    dw_data <= beat_data ^ flip[WORD_BITS-1:0];
-    dw_check <= check ^ flip[STORED_BITS-1:WORD_BITS];
+    dw_bank <= encoded_index;
+    dw_data <= encoded_data ^ flip[WORD_BITS-1:0];
+    dw_check <= encoded_check ^ flip[STORED_BITS-1:WORD_BITS];
   end
 
   assign dw_set = line[5:2];
@@ -230,7 +254,7 @@ module tl1_fill
     if (!run) begin
       fill_done <= 1'b0;
     end else begin
-      fill_done <= beat_valid & (beat_index == 2'd3);
+      fill_done <= encoded_valid & (encoded_index == 2'd3);
     end
   end
 

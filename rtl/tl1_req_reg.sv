@@ -50,7 +50,7 @@ module tl1_req_reg
   // The register loads only on the ready that the source sees, which also
   // falls at once with either reset pin. A reset of reg_clk alone leaves
   // this logic running, so it must not take a quad that the port refused.
-  assign req_ready = run & port_en & ~issue_stop & free;
+  assign req_ready = port_en & ~issue_stop & free;
 
   always_ff @(posedge clk) begin
     if (!run) begin

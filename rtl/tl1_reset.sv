@@ -10,7 +10,8 @@ module tl1_reset
   output logic clk_run,
   output logic reg_run,
   output logic reg_run_clk,
-  output logic clk_port_en,
+  output logic fill_port_en,
+  output logic rsp_port_en,
   output logic req_port_en,
   output logic reg_port_en,
   output logic reg_response_en
@@ -21,6 +22,14 @@ module tl1_reset
   logic [RESET_STAGES-1:0] clk_stages;
   logic [RESET_STAGES-1:0] reg_stages;
   logic                    clk_run_reg;
+  logic                    fill_stage;
+  logic                    rsp_stage;
+  logic                    req_stage;
+  logic                    req_reg_stage;
+  logic                    fill_sync_n;
+  logic                    rsp_sync_n;
+  logic                    req_sync_n;
+  logic                    req_reg_sync_n;
 
   // synchronisers
   tl1_rst_sync u_clk_sync (
@@ -71,9 +80,49 @@ module tl1_reset
     clk_run_reg <= clk_run;
   end
 
+  // Each group of ports has its own synchronisers and its own copy of the
+  // last retiming stage, placed at its pins, because one set of flops cannot
+  // be at the north, south and east edges at once. A port's synchroniser may
+  // release a cycle later than the main one, but its enable still rises with
+  // its stage copy, on the same edge as clk_run or reg_run.
+  tl1_rst_sync u_fill_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (fill_sync_n)
+  );
+
+  tl1_rst_sync u_rsp_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rsp_sync_n)
+  );
+
+  tl1_rst_sync u_req_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (req_sync_n)
+  );
+
+  tl1_rst_sync u_req_reg_sync (
+    .clk       (reg_clk),
+    .rst_in_n  (reg_rst_n),
+    .rst_out_n (req_reg_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    fill_stage <= clk_stages[RESET_STAGES-2];
+    rsp_stage <= clk_stages[RESET_STAGES-2];
+    req_stage <= clk_stages[RESET_STAGES-2];
+  end
+
+  always_ff @(posedge reg_clk) begin
+    req_reg_stage <= reg_stages[RESET_STAGES-2];
+  end
+
   // port enables, which fall with the pin and rise after the logic behind them
-  assign clk_port_en = clk_sync_n & clk_run;
-  assign req_port_en = clk_port_en & reg_sync_n & reg_run;
+  assign fill_port_en = fill_sync_n & fill_stage;
+  assign rsp_port_en = rsp_sync_n & rsp_stage;
+  assign req_port_en = req_sync_n & req_stage & req_reg_sync_n & req_reg_stage;
   assign reg_port_en = reg_sync_n & reg_run & clk_on_reg_sync_n & clk_run_reg;
 
   // A committed register response stays valid through a reset of clk alone,

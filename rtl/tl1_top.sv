@@ -67,7 +67,8 @@ module tl1_top
   logic                                   clk_run;
   logic                                   reg_run;
   logic                                   reg_run_clk;
-  logic                                   clk_port_en;
+  logic                                   fill_port_en;
+  logic                                   rsp_port_en;
   logic                                   req_port_en;
   logic                                   reg_port_en;
   logic                                   reg_response_en;
@@ -106,6 +107,20 @@ module tl1_top
   logic [LINE_BITS-1:0]                   fill_req_line;
   logic [WAY_BITS-1:0]                    fill_req_way;
   logic                                   fill_done;
+  logic                                   unit_fill_done;
+  logic [SLICES-1:0]                      unit_dw_valid;
+  logic [1:0]                             unit_dw_bank;
+  logic [SET_BITS-1:0]                    unit_dw_set;
+  logic [WAY_BITS-1:0]                    unit_dw_way;
+  logic [WORD_BITS-1:0]                   unit_dw_data;
+  logic [CHECK_BITS-1:0]                  unit_dw_check;
+  logic [SLICES-1:0]                      unit_tw_valid;
+  logic [SET_BITS-1:0]                    unit_tw_set;
+  logic [WAY_BITS-1:0]                    unit_tw_way;
+  logic [TAG_BITS-1:0]                    unit_tw_tag;
+  logic                                   unit_tw_flip;
+  logic                                   unit_tw_flip_copy;
+  logic [5:0]                             unit_tw_flip_bit;
   logic [SLICES-1:0]                      dw_valid;
   logic [1:0]                             dw_bank;
   logic [SET_BITS-1:0]                    dw_set;
@@ -164,7 +179,8 @@ module tl1_top
     .clk_run     (clk_run),
     .reg_run     (reg_run),
     .reg_run_clk (reg_run_clk),
-    .clk_port_en (clk_port_en),
+    .fill_port_en (fill_port_en),
+    .rsp_port_en (rsp_port_en),
     .req_port_en (req_port_en),
     .reg_port_en (reg_port_en),
     .reg_response_en (reg_response_en)
@@ -389,11 +405,11 @@ module tl1_top
   tl1_fill u_fill (
     .clk              (clk),
     .run              (clk_run),
-    .port_en          (clk_port_en),
+    .port_en          (fill_port_en),
     .fill_req_valid   (fill_req_valid),
     .fill_req_line    (fill_req_line),
     .fill_req_way     (fill_req_way),
-    .fill_done        (fill_done),
+    .fill_done        (unit_fill_done),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
     .m_axi_araddr     (m_axi_araddr),
@@ -406,22 +422,57 @@ module tl1_top
     .tag_armed        (tag_armed),
     .tag_fields       (tag_fields),
     .inject_take      (inject_take),
-    .dw_valid         (dw_valid),
-    .dw_bank          (dw_bank),
-    .dw_set           (dw_set),
-    .dw_way           (dw_way),
-    .dw_data          (dw_data),
-    .dw_check         (dw_check),
-    .tw_valid         (tw_valid),
-    .tw_set           (tw_set),
-    .tw_way           (tw_way),
-    .tw_tag           (tw_tag),
-    .tw_flip          (tw_flip),
-    .tw_flip_copy     (tw_flip_copy),
-    .tw_flip_bit      (tw_flip_bit),
+    .dw_valid         (unit_dw_valid),
+    .dw_bank          (unit_dw_bank),
+    .dw_set           (unit_dw_set),
+    .dw_way           (unit_dw_way),
+    .dw_data          (unit_dw_data),
+    .dw_check         (unit_dw_check),
+    .tw_valid         (unit_tw_valid),
+    .tw_set           (unit_tw_set),
+    .tw_way           (unit_tw_way),
+    .tw_tag           (unit_tw_tag),
+    .tw_flip          (unit_tw_flip),
+    .tw_flip_copy     (unit_tw_flip_copy),
+    .tw_flip_bit      (unit_tw_flip_bit),
     .busy             (fill_busy),
     .event_fill       (event_fill),
     .event_fill_error (event_fill_error)
+  );
+
+  // The fill buses cross the die from the east end to slice 0, so they are
+  // retimed once on the way. fill_done is retimed with them.
+  tl1_fill_bus u_fill_bus (
+    .clk             (clk),
+    .run             (clk_run),
+    .fill_done_in    (unit_fill_done),
+    .dw_valid_in     (unit_dw_valid),
+    .dw_bank_in      (unit_dw_bank),
+    .dw_set_in       (unit_dw_set),
+    .dw_way_in       (unit_dw_way),
+    .dw_data_in      (unit_dw_data),
+    .dw_check_in     (unit_dw_check),
+    .tw_valid_in     (unit_tw_valid),
+    .tw_set_in       (unit_tw_set),
+    .tw_way_in       (unit_tw_way),
+    .tw_tag_in       (unit_tw_tag),
+    .tw_flip_in      (unit_tw_flip),
+    .tw_flip_copy_in (unit_tw_flip_copy),
+    .tw_flip_bit_in  (unit_tw_flip_bit),
+    .fill_done       (fill_done),
+    .dw_valid        (dw_valid),
+    .dw_bank         (dw_bank),
+    .dw_set          (dw_set),
+    .dw_way          (dw_way),
+    .dw_data         (dw_data),
+    .dw_check        (dw_check),
+    .tw_valid        (tw_valid),
+    .tw_set          (tw_set),
+    .tw_way          (tw_way),
+    .tw_tag          (tw_tag),
+    .tw_flip         (tw_flip),
+    .tw_flip_copy    (tw_flip_copy),
+    .tw_flip_bit     (tw_flip_bit)
   );
 
   // One INCR burst of four 32-byte beats. m_axi_rlast is not read, because
@@ -492,7 +543,7 @@ module tl1_top
   tl1_rsp_reg u_rsp_reg (
     .clk               (clk),
     .run               (clk_run),
-    .port_en           (clk_port_en),
+    .port_en           (rsp_port_en),
     .lane_data         (xbar_data),
     .lane_err          (xbar_err),
     .lane_dbl          (xbar_dbl),

@@ -8,6 +8,7 @@ rtl/tl1_counter.sv
 rtl/tl1_ecc_dec.sv
 rtl/tl1_ecc_enc.sv
 rtl/tl1_fill.sv
+rtl/tl1_fill_bus.sv
 rtl/tl1_icg.sv
 rtl/tl1_lane_path.sv
 rtl/tl1_oneshot.sv
