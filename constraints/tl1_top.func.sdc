@@ -58,11 +58,17 @@ top_outputs $reg_clk_outside [get_ports irq] 709
 # 260 for the input buffer and the wire to the divider.
 top_inputs $clk_outside [get_ports reg_clk_en] 355
 
-# Scan ports carry no traffic in this mode, and the shift mode times them.
-# They get a tenth of the cycle outside, so that a chain's end may cross
-# the die from slice 3 to the west edge.
+# scan ports, a tenth of the cycle outside
 top_inputs $clk_outside [get_ports {scan_in*}] 70
 top_outputs $clk_outside [get_ports {scan_out*}] 70
+
+# Scan data has no setup check in this mode. scan_en is held low above, a
+# scan input reaches only scan inputs of flops and partitions through
+# buffers, and every scan enable comes from scan_en through buffers (the
+# floorplan check's chain and enable rules), so no flop takes scan data. The
+# shift mode times these paths, and hold stays checked here.
+set_false_path -setup -from [get_ports {scan_in*}]
+set_false_path -setup -to [get_ports {scan_out*}]
 
 # resets
 set resets [get_ports {rst_n reg_rst_n}]

@@ -476,5 +476,73 @@ set lengths [lsearch -all -inline -not -exact $lengths 0]
 rule "scan chains" [expr {[llength $chain_faults] == 0 && $off == 0 && [llength $chain_inputs] > 0}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] {; }] : "[llength $chain_inputs] chains, the level's own of [join $lengths {, }] flops, $off of $scan_flops scan flops off them"}]
 
+# Scan enables: every scan flop's SE and every partition's scan_en is driven
+# from the scan_en port through buffers, or an even number of inverters, so
+# that holding scan_en low holds every scan multiplexer on its data input.
+# The functional mode's setup exception on the scan ports rests on this rule
+# and on the chain rule above.
+proc enable_source {iterm} {
+  set inversions 0
+  set steps 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $steps < 64} {
+    incr steps
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [list undriven $inversions]
+    }
+    set inst [$driver getInst]
+    if {![single_input_cell $inst]} {
+      return [list [$inst getName] $inversions]
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr inversions
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return [list unconnected $inversions]
+}
+
+set enable_pins 0
+set enable_faults {}
+foreach inst [$block getInsts] {
+  set pin ""
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set pin SE
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pin scan_en
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  incr enable_pins
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    lappend enable_faults "[$inst getName] has no $pin"
+    continue
+  }
+  lassign [enable_source $iterm] source inversions
+  if {$source ne "scan_en" || $inversions % 2 != 0} {
+    lappend enable_faults "[$inst getName]/$pin from $source with $inversions inversions"
+  }
+}
+rule "scan enables" [expr {[llength $enable_faults] == 0 && $enable_pins > 0}] \
+  [expr {[llength $enable_faults] ? [join [lrange $enable_faults 0 4] {; }] : "$enable_pins enable pins driven from scan_en"}]
+
 puts "floorplan check of $level: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

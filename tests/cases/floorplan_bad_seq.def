@@ -46,9 +46,10 @@ PINS 7 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 16428 147918 ) N ;
 END PINS
-NETS 9 ;
+NETS 10 ;
     - clk ( PIN clk ) ( flop0 CLK ) ( flop1 CLK ) ( flop2 CLK ) ( queue0 rclk ) ( queue0 wclk ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( flop0 SE ) ( flop1 SE ) ( flop2 SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( flop0 SE ) ( flop1 SE ) + USE SIGNAL ;
+    - scan_en_lost ( flop2 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop0 SI ) + USE SIGNAL ;
     - chain0 ( flop0 QN ) ( flop1 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( flop1 QN ) + USE SIGNAL ;
