@@ -92,22 +92,66 @@ tapcell -distance $tap_distance \
 
 source $flow_dir/scan_swap.tcl
 
-# The fill unit and the register file stay in the east region, by the
-# AXI ports, once their flops are scan flops: left free, the placer pulls them west after the slices they
-# feed, and their port paths grow longer than the budgets.
+# Placement regions, made once the flops are scan flops, because the swap
+# makes each flop again and so drops it from any group
+proc keep_in_region {name box members} {
+  global block micron
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "top floorplan: %d cells kept in %s (%.1f %.1f %.1f %.1f)" [llength $members] $name {*}$box]
+}
+
+# The fill unit and the register file stay in the east region, by the AXI
+# ports. Left free, the placer pulls them west after the slices they feed,
+# and their port paths grow longer than the budgets.
 set east_x [expr {$x_slice3 + $slice_width + $partition_gap}]
-set region [odb::dbRegion_create $block east_end]
-odb::dbBox_create $region [expr {round($east_x * $micron)}] [expr {round($y * $micron)}] \
-  [expr {round(($die_width - $core_margin) * $micron)}] [expr {round(($y + $partition_height) * $micron)}]
-set group [odb::dbGroup_create $region east_end]
-set members 0
+set members {}
 foreach inst [$block getInsts] {
   if {[regexp $east_units [$inst getName]]} {
-    $group addInst $inst
-    incr members
+    lappend members $inst
   }
 }
-puts "top floorplan: $members cells of $east_units kept in the east region"
+keep_in_region east_end [list $east_x $y [expr {$die_width - $core_margin}] [expr {$y + $partition_height}]] $members
+
+# The fill bus stage halves the fill buses' run from the east region to
+# slice 0, so it stands in the north band halfway between them.
+set fill_bus_centre [expr {($x_slice0 + $slice_width / 2 + $east_x) / 2}]
+set north_y [expr {$y + $partition_height}]
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match u_fill_bus.* [$inst getName]]} {
+    lappend members $inst
+  }
+}
+keep_in_region fill_bus [list [expr {$fill_bus_centre - $fill_bus_width / 2}] $north_y \
+  [expr {$fill_bus_centre + $fill_bus_width / 2}] [expr {$north_y + $north_band}]] $members
+
+# Each lane of the response register stands in the lowest rows of the
+# quarter of the south band above its pins, so that it drives them within
+# the output budget. The regions act as fences for every other cell, so the
+# crossbar stage and the enables' buffers keep the rest of the band, and the
+# crossbar stage has a whole cycle to reach the register.
+set quarter [expr {($die_width - 2 * $core_margin) / 4}]
+set lane_members [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_rsp_reg\.data_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    dict lappend lane_members [expr {$bit / 256}] $inst
+  } elseif {[regexp {^u_rsp_reg\.err_q\\?\[([0-9]+)\\?\]} $name -> lane]} {
+    dict lappend lane_members $lane $inst
+  }
+}
+foreach lane {0 1 2 3} {
+  set x0 [expr {$core_margin + $lane * $quarter}]
+  keep_in_region response_lane$lane [list $x0 $core_margin [expr {$x0 + $quarter}] [expr {$core_margin + $response_rows}]] \
+    [dict get $lane_members $lane]
+}
 
 source $flow_dir/$level/pins.tcl
 source $flow_dir/$level/pdn.tcl
