@@ -92,7 +92,10 @@ $(LEVELS:%=synth-%): synth-%: $(BUILD)/%/synth.v
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage is redone when its inputs' content changes, not
-# their dates.
+# their dates. The line that calls it starts with +, so that make -n runs it
+# too and lists only the stages whose stamps changed. Every stamp is an
+# explicit target, because make takes an intermediate file with a FORCE
+# prerequisite as changed for all but the first target that reads it.
 define stamp
 @mkdir -p $(@D)
 @{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
@@ -102,8 +105,8 @@ endef
 .PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/synth.v
 FORCE:
 
-$(BUILD)/%/synth.hash: FORCE
-	$(call stamp,$(RTL_$*) $(call SDC_func,$*) tools/synth.tcl /opt/signoff/sdc.tcl $(call macro_libs,$*), \
+$(LEVELS:%=$(BUILD)/%/synth.hash): $(BUILD)/%/synth.hash: FORCE
+	+$(call stamp,$(RTL_$*) $(call SDC_func,$*) tools/synth.tcl /opt/signoff/sdc.tcl $(call macro_libs,$*), \
 	  '$(SYNTH_RUN)' "$$($(SYNTH_VERSION))" '$(SLOW_LIBS)' '$(DONT_USE)' '$(DEFINES)' '$(BLACKBOXES_$*)' \
 	  '$(SYNTH_SLVT_PRICE)')
 

@@ -2,6 +2,11 @@
 # database of the one before and writes its own, with a DEF beside it, into
 # the level's build folder: 1_floorplan, 2_place, 3_cts, 4_route. The
 # partitions come first, since the top places their abstracts.
+#
+# A stage is redone when its stamp (STAGE.hash) changes, not when a file
+# gets a newer date. The stamp covers the stage's scripts, settings,
+# constraints and command line, and the stamp of the stage before it. That
+# stage's database is only an order-only prerequisite.
 
 -include tools/pnr.mk
 
@@ -14,17 +19,33 @@ VIEW_STAGE ?= 2_place
 
 flow_env = LEVEL=tl1_$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call SDC_func,$(1)) \
            $(if $(filter top,$(1)),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(BUILD)/slice/views $(BUILD)/seq/views")
+view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
+
+# Command line of each stage, for its recipe and its stamp
+stage_command     = $(call flow_env,$(1)) $(2) $(call PNR_RUN,$(3))
+floorplan_command = $(call stage_command,$(1),,flow/tl1_$(1)/floorplan.tcl)
+place_command     = $(call stage_command,$(1),,flow/place.tcl)
+cts_command       = $(call stage_command,$(1),,flow/cts.tcl)
+route_command     = $(call stage_command,$(1),,flow/route.tcl)
+final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def
+view_sdc_command  = grep -v set_driving_cell $(call SDC_func,$(1)) > $(BUILD)/$(1)/views/tl1_$(1).sdc
+view_command      = $(call stage_command,$(1),$(call view_env,$(1),$(2)),flow/views.tcl)
 
 # One stage of one level in the place-and-route tool, its log beside it
 define flow_stage
 	@echo "$(2) of tl1_$(1)"
 	@mkdir -p $(BUILD)/$(1)
-	@$(call flow_env,$(1)) $(3) $(call PNR_RUN,$(4)) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	@$(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
+# Stamp of a stage from the files among its prerequisites, its command
+# lines, the version of the tool and the kit's folder
+flow_stamp = $(call stamp,$(filter-out FORCE,$^),'$(1)' "$$($(PNR_VERSION))" '$(FLOW_HOME)')
+
 .PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=cts-%) $(LEVELS:%=route-%) $(LEVELS:%=final-%)
 .PHONY: $(LEVELS:%=views-%) $(LEVELS:%=pictures-%) $(LEVELS:%=floorplan-check-%) pictures floorplan-check
+.PHONY: floorplan-check-selftest
 .PRECIOUS: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_place.odb $(BUILD)/%/3_cts.odb $(BUILD)/%/4_route.odb
 
 $(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/1_floorplan.odb
@@ -34,54 +55,87 @@ $(LEVELS:%=route-%): route-%: $(BUILD)/%/4_route.odb
 $(LEVELS:%=final-%): final-%: $(BUILD)/%/final.def
 
 # floorplan: outline, macros, rows and taps, scan flops, pins, power grid
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $(FLOW_COMMON) flow/scan_swap.tcl \
-    flow/tl1_%/settings.tcl flow/tl1_%/floorplan.tcl flow/tl1_%/pins.tcl flow/tl1_%/pdn.tcl constraints/tl1_%.func.sdc
-	$(call flow_stage,$*,1_floorplan,,flow/tl1_$*/floorplan.tcl)
+$(LEVELS:%=$(BUILD)/%/1_floorplan.hash): $(BUILD)/%/1_floorplan.hash: $(BUILD)/%/synth.hash $(FLOW_COMMON) \
+    flow/scan_swap.tcl flow/tl1_%/settings.tcl flow/tl1_%/floorplan.tcl flow/tl1_%/pins.tcl flow/tl1_%/pdn.tcl \
+    constraints/tl1_%.func.sdc FORCE
+	+$(call flow_stamp,$(call floorplan_command,$*))
+
+$(LEVELS:%=$(BUILD)/%/1_floorplan.odb): $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.hash | $(BUILD)/%/synth.v
+	$(call flow_stage,$*,1_floorplan,$(call floorplan_command,$*))
 
 # The top places the partitions' abstracts and reads their timing views.
-$(BUILD)/top/1_floorplan.odb: $(BUILD)/slice/views/written $(BUILD)/seq/views/written \
+$(BUILD)/top/1_floorplan.hash: $(BUILD)/slice/views.hash $(BUILD)/seq/views.hash \
     flow/pin_order/north.pins flow/pin_order/south.pins
+$(BUILD)/top/1_floorplan.odb: | $(BUILD)/slice/views/written $(BUILD)/seq/views/written
 
 # placement with scan stitching, at the slow corner
-$(BUILD)/%/2_place.odb: $(BUILD)/%/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/tl1_%/settings.tcl
-	$(call flow_stage,$*,2_place,,flow/place.tcl)
+$(LEVELS:%=$(BUILD)/%/2_place.hash): $(BUILD)/%/2_place.hash: $(BUILD)/%/1_floorplan.hash $(FLOW_COMMON) \
+    flow/place.tcl flow/scan_stitch.tcl flow/tl1_%/settings.tcl FORCE
+	+$(call flow_stamp,$(call place_command,$*))
+
+$(LEVELS:%=$(BUILD)/%/2_place.odb): $(BUILD)/%/2_place.odb: $(BUILD)/%/2_place.hash | $(BUILD)/%/1_floorplan.odb
+	$(call flow_stage,$*,2_place,$(call place_command,$*))
 
 # clock tree, then setup and hold repair at both corners
-$(BUILD)/%/3_cts.odb: $(BUILD)/%/2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/tl1_%/settings.tcl
-	$(call flow_stage,$*,3_cts,,flow/cts.tcl)
+$(LEVELS:%=$(BUILD)/%/3_cts.hash): $(BUILD)/%/3_cts.hash: $(BUILD)/%/2_place.hash $(FLOW_COMMON) \
+    flow/cts.tcl flow/tl1_%/settings.tcl FORCE
+	+$(call flow_stamp,$(call cts_command,$*))
+
+$(LEVELS:%=$(BUILD)/%/3_cts.odb): $(BUILD)/%/3_cts.odb: $(BUILD)/%/3_cts.hash | $(BUILD)/%/2_place.odb
+	$(call flow_stage,$*,3_cts,$(call cts_command,$*))
 
 # global and detailed routing
-$(BUILD)/%/4_route.odb: $(BUILD)/%/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/tl1_%/settings.tcl
-	$(call flow_stage,$*,4_route,,flow/route.tcl)
+$(LEVELS:%=$(BUILD)/%/4_route.hash): $(BUILD)/%/4_route.hash: $(BUILD)/%/3_cts.hash $(FLOW_COMMON) \
+    flow/route.tcl flow/tl1_%/settings.tcl FORCE
+	+$(call flow_stamp,$(call route_command,$*))
 
-$(BUILD)/%/final.def: $(BUILD)/%/4_route.odb
-	cp $(BUILD)/$*/4_route.def $@
+$(LEVELS:%=$(BUILD)/%/4_route.odb): $(BUILD)/%/4_route.odb: $(BUILD)/%/4_route.hash | $(BUILD)/%/3_cts.odb
+	$(call flow_stage,$*,4_route,$(call route_command,$*))
+
+$(LEVELS:%=$(BUILD)/%/final.hash): $(BUILD)/%/final.hash: $(BUILD)/%/4_route.hash FORCE
+	+$(call stamp,$(filter-out FORCE,$^),'$(call final_command,$*)')
+
+$(LEVELS:%=$(BUILD)/%/final.def): $(BUILD)/%/final.def: $(BUILD)/%/final.hash | $(BUILD)/%/4_route.odb
+	$(call final_command,$*)
 
 # Partition views: the abstract, and one timing view a corner, each written
 # in a session of its own from constraints without the driving cells, which
 # would count the port's driver into every arc.
 $(LEVELS:%=views-%): views-%: $(BUILD)/%/views/written
-view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
 
-$(BUILD)/%/views/written: $(BUILD)/%/$(VIEW_STAGE).odb $(FLOW_COMMON) flow/views.tcl constraints/tl1_%.func.sdc
+$(LEVELS:%=$(BUILD)/%/views.hash): $(BUILD)/%/views.hash: $(BUILD)/%/$(VIEW_STAGE).hash $(FLOW_COMMON) \
+    flow/views.tcl constraints/tl1_%.func.sdc FORCE
+	+$(call flow_stamp,$(call view_sdc_command,$*) $(foreach corner,slow typical fast,$(call view_command,$*,$(corner))))
+
+$(LEVELS:%=$(BUILD)/%/views/written): $(BUILD)/%/views/written: $(BUILD)/%/views.hash | $(BUILD)/%/$(VIEW_STAGE).odb
 	@mkdir -p $(BUILD)/$*/views
-	grep -v set_driving_cell constraints/tl1_$*.func.sdc > $(BUILD)/$*/views/tl1_$*.sdc
-	$(call flow_stage,$*,views_slow,$(call view_env,$*,slow),flow/views.tcl)
-	$(call flow_stage,$*,views_typical,$(call view_env,$*,typical),flow/views.tcl)
-	$(call flow_stage,$*,views_fast,$(call view_env,$*,fast),flow/views.tcl)
+	$(call view_sdc_command,$*)
+	$(call flow_stage,$*,views_slow,$(call view_command,$*,slow))
+	$(call flow_stage,$*,views_typical,$(call view_command,$*,typical))
+	$(call flow_stage,$*,views_fast,$(call view_command,$*,fast))
 	@touch $@
 
 # Pictures of each stage from its DEF, and the placement's copy in runs/
-$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
-	DEF=$(abspath $(BUILD)/$*.def) PICTURE=$(abspath $@) \
-	  $(if $(filter top/%,$*),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(abspath $(BUILD)/slice/views $(BUILD)/seq/views)") \
-	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*.png.log 2>&1 || { tail -n 20 $(BUILD)/$*.png.log; exit 1; }
+PICTURE_STAGES := 1_floorplan 2_place 3_cts 4_route
+PICTURES := $(foreach level,$(LEVELS),$(PICTURE_STAGES:%=$(BUILD)/$(level)/%.png))
+picture_command = DEF=$(abspath $(BUILD)/$(1).def) PICTURE=$(abspath $(BUILD)/$(1).png) \
+  $(if $(filter top/%,$(1)),BLOCKS="tl1_slice tl1_seq" \
+  BLOCK_VIEWS="$(abspath $(BUILD)/slice/views $(BUILD)/seq/views)") $(PICTURE_RUN) flow/picture.tcl
+
+# The picture's stamp leaves out the checkout's own path, which the command
+# line holds, so that a checkout in another folder keeps the pictures.
+$(PICTURES:%=%.hash): $(BUILD)/%.png.hash: $(BUILD)/%.hash flow/picture.tcl FORCE
+	+$(call stamp,$(filter-out FORCE,$^),'$(subst $(CURDIR)/,,$(call picture_command,$*))')
+
+$(PICTURES): $(BUILD)/%.png: $(BUILD)/%.png.hash | $(BUILD)/%.odb
+	$(call picture_command,$*) > $(BUILD)/$*.png.log 2>&1 || { tail -n 20 $(BUILD)/$*.png.log; exit 1; }
 
 $(LEVELS:%=pictures-%): pictures-%: $(BUILD)/%/1_floorplan.png $(BUILD)/%/2_place.png
 	cp $(BUILD)/$*/2_place.png runs/tl1_$*_place.png
 pictures: $(LEVELS:%=pictures-%)
 
-# Our own check of floorplan and scan targets on the placed design
+# Our own check of floorplan and scan targets on the placed design, run on
+# every call like the other checks
 $(LEVELS:%=floorplan-check-%): floorplan-check-%: $(BUILD)/%/2_place.odb scripts/check_floorplan.tcl
 	LEVEL=tl1_$* DEF=$(BUILD)/$*/2_place.def \
 	  $(if $(filter top,$*),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(BUILD)/slice/views $(BUILD)/seq/views") \
