@@ -267,15 +267,25 @@ module tl1_seq_control
   end
 
   // Checks of the ordering rules
-  a_recheck_head: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks wait for the first reset, because a random start state can
+  // break what a reset sets up. Synthesis drops this flag with the checks.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_recheck_head: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     recheck_live |-> at_recheck.entry == head[QUEUE_INDEX_BITS-1:0]);
-  a_release_held: assert property (@(posedge clk) disable iff (!reset_n)
+  a_release_held: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     release_fill |-> mode == HOLD);
-  a_fill_expected: assert property (@(posedge clk) disable iff (!reset_n)
+  a_fill_expected: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     fill_done |-> mode == FILL && !fill_done_seen);
-  a_fill_quiet: assert property (@(posedge clk) disable iff (!reset_n)
+  a_fill_quiet: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     mode == FILL |-> !recheck_live && !hit_live);
-  a_replay_source: assert property (@(posedge clk) disable iff (!reset_n)
+  a_replay_source: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     (mode == REPLAY || (mode == FILL && fill_done_seen)) && !kill_recheck |-> source_valid);
 
 endmodule

@@ -114,10 +114,20 @@ module tl1_tag_write
     end
   end
 
+  // The checks wait for the first reset, because a random start state can
+  // break what a reset sets up. Synthesis drops this flag with the checks.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The last stage loads only with a fill and then holds it. Fills reach the
   // slice at least five cycles apart (four data beats precede each tag
   // write), so it still holds the fill at the end of its race window.
-  fill_spacing: assert property (@(posedge clk) disable iff (!reset_n)
+  fill_spacing: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       tw_valid |-> !(fill_valid_q || fill_stage_valid[1] || fill_stage_valid[2] || fill_stage_valid[3]));
 
   always_ff @(posedge clk) begin
