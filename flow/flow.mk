@@ -17,6 +17,14 @@ CHECK_RUN   ?= openroad -no_splash -exit
 # Views of a partition for the top come from this stage.
 VIEW_STAGE ?= 2_place
 
+# GDS: the routed DEF with the kit's cell layouts, and at the top the
+# partitions' own GDS
+GDS_RUN ?= klayout -b
+KIT_LAYOUTS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds_lefs = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) \
+           $(if $(filter top,$(1)),$(BUILD)/slice/views/tl1_slice.lef $(BUILD)/seq/views/tl1_seq.lef)
+gds_layouts = $(KIT_LAYOUTS) $(if $(filter top,$(1)),$(BUILD)/slice/final.gds $(BUILD)/seq/final.gds)
+
 flow_env = LEVEL=tl1_$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call SDC_func,$(1)) \
            $(if $(filter top,$(1)),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(BUILD)/slice/views $(BUILD)/seq/views")
 view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
@@ -27,7 +35,11 @@ floorplan_command = $(call stage_command,$(1),,flow/tl1_$(1)/floorplan.tcl)
 place_command     = $(call stage_command,$(1),,flow/place.tcl)
 cts_command       = $(call stage_command,$(1),,flow/cts.tcl)
 route_command     = $(call stage_command,$(1),,flow/route.tcl)
-final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def
+final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def && $(call gds_command,$(1))
+gds_command       = $(GDS_RUN) -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+                    -rd technology_file=$(KIT)/KLayout/asap7.lyt -rd lefs="$(call gds_lefs,$(1))" \
+                    -rd layouts="$(call gds_layouts,$(1))" > $(BUILD)/$(1)/final_gds.log 2>&1 \
+                    || { tail -n 20 $(BUILD)/$(1)/final_gds.log; exit 1; }
 view_sdc_command  = grep -v set_driving_cell $(call SDC_func,$(1)) > $(BUILD)/$(1)/views/tl1_$(1).sdc
 view_command      = $(call stage_command,$(1),$(call view_env,$(1),$(2)),flow/views.tcl)
 
@@ -92,7 +104,7 @@ $(LEVELS:%=$(BUILD)/%/4_route.hash): $(BUILD)/%/4_route.hash: $(BUILD)/%/3_cts.h
 $(LEVELS:%=$(BUILD)/%/4_route.odb): $(BUILD)/%/4_route.odb: $(BUILD)/%/4_route.hash | $(BUILD)/%/3_cts.odb
 	$(call flow_stage,$*,4_route,$(call route_command,$*))
 
-$(LEVELS:%=$(BUILD)/%/final.hash): $(BUILD)/%/final.hash: $(BUILD)/%/4_route.hash FORCE
+$(LEVELS:%=$(BUILD)/%/final.hash): $(BUILD)/%/final.hash: $(BUILD)/%/4_route.hash flow/gds.py FORCE
 	+$(call stamp,$(filter-out FORCE,$^),'$(call final_command,$*)')
 
 $(LEVELS:%=$(BUILD)/%/final.def): $(BUILD)/%/final.def: $(BUILD)/%/final.hash | $(BUILD)/%/4_route.odb

@@ -28,8 +28,16 @@ filler_placement {FILLER* DECAP*}
 global_connect
 check_placement
 
+# The database is written before extraction, which drops the router's
+# patches.
+write_stage 4_route
+
 # Reports on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/4_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/4_route.spef
+}
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/route_hold.rpt
 set summary [open $reports/route_summary.txt w]
@@ -39,5 +47,3 @@ puts $summary [format "hold_wns_slow_ps %.1f" [worst_slack -min -corner slow]]
 puts $summary [format "hold_wns_fast_ps %.1f" [worst_slack -min -corner fast]]
 close $summary
 puts "route: [string trim [read [open $reports/route_summary.txt]]]"
-
-write_stage 4_route
