@@ -27,18 +27,18 @@ set_load 4 [all_outputs]
 
 # Partition ports: every path between partitions runs from a flop through the
 # top's wiring to a flop. Of the 688 ps left after uncertainty the launching
-# side takes 110, the wire 448 and the capturing side 130, so an input sees
-# 558 ps outside and an output 578. The request register stands in the north
+# side takes 140, the wire 398 and the capturing side 150, so an input sees
+# 538 ps outside and an output 548. The request register stands in the north
 # band right above the sequencer, so its wire takes 60 ps and the sequencer
-# keeps 518 for the pass split and issue. The slices' result pins face the
+# keeps 488 for the pass split and issue. The slices' result pins face the
 # sequencer at most about 250 um away, so their wire takes 200 ps and the
-# sequencer keeps 378 to act on the results in the cycle they arrive.
+# sequencer keeps 348 to act on the results in the cycle they arrive.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set input_outside [expr {110 + 448}]
-set output_outside [expr {448 + 130}]
-set request_outside [expr {110 + 60}]
-set result_outside [expr {110 + 200}]
+set input_outside [expr {140 + 398}]
+set output_outside [expr {398 + 150}]
+set request_outside [expr {140 + 60}]
+set result_outside [expr {140 + 200}]
 
 proc seq_inputs {ports delay} {
   set_input_delay {*}$::clk_outside -max $delay [get_ports $ports]

@@ -28,12 +28,12 @@ set_load 4 [all_outputs]
 
 # Partition ports: every path between partitions runs from a flop through the
 # top's wiring to a flop. Of the 688 ps left after uncertainty the launching
-# side takes 110, the wire 448 and the capturing side 130, so an input sees
-# 558 ps outside and an output 578.
+# side takes 140, the wire 398 and the capturing side 150, so an input sees
+# 538 ps outside and an output 548.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set input_outside [expr {110 + 448}]
-set output_outside [expr {448 + 130}]
+set input_outside [expr {140 + 398}]
+set output_outside [expr {398 + 150}]
 
 proc slice_inputs {ports delay} {
   set_input_delay {*}$::clk_outside -max $delay [get_ports $ports]

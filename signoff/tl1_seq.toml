@@ -16,26 +16,26 @@ name = "shift"
 sdc = ["constraints/tl1_seq.shift.sdc"]
 
 # Partition budgets: of the 688 ps left after uncertainty the launching side
-# takes 110, the top's wire 448 and the capturing side 130. The request
+# takes 140, the top's wire 398 and the capturing side 150. The request
 # register stands right above the sequencer, so its wire takes 60, and the
 # slices' result pins face the sequencer, so theirs takes 200.
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [0.0, 0.170]
+input_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sl_*"
 modes = ["func"]
-input_ns = [0.0, 0.310]
+input_ns = [0.0, 0.340]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.558]
-output_ns = [0.0, 0.578]
+input_ns = [0.0, 0.538]
+output_ns = [0.0, 0.548]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 

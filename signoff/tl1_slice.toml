@@ -16,12 +16,12 @@ name = "shift"
 sdc = ["constraints/tl1_slice.shift.sdc"]
 
 # Partition budgets: of the 688 ps left after uncertainty the launching side
-# takes 110, the top's wire 448 and the capturing side 130.
+# takes 140, the top's wire 398 and the capturing side 150.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.558]
-output_ns = [0.0, 0.578]
+input_ns = [0.0, 0.538]
+output_ns = [0.0, 0.548]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
