@@ -27,7 +27,10 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# Setup is repaired with a few picoseconds in hand, because sign-off
+# extracts the wires afresh.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

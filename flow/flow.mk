@@ -14,8 +14,10 @@ FLOW_COMMON := flow/common.tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECK_RUN   ?= openroad -no_splash -exit
 
-# Views of a partition for the top come from this stage.
-VIEW_STAGE ?= 2_place
+# Views of a partition for the top come from this stage, the routed one
+# once the partition routes.
+VIEW_STAGE_slice ?= 2_place
+VIEW_STAGE_seq   ?= 4_route
 
 # GDS: the routed DEF with the kit's cell layouts, and at the top the
 # partitions' own GDS
@@ -27,7 +29,7 @@ gds_layouts = $(KIT_LAYOUTS) $(if $(filter top,$(1)),$(BUILD)/slice/final.gds $(
 
 flow_env = LEVEL=tl1_$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call SDC_func,$(1)) \
            $(if $(filter top,$(1)),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(BUILD)/slice/views $(BUILD)/seq/views")
-view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
+view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
 
 # Command line of each stage, for its recipe and its stamp
 stage_command     = $(call flow_env,$(1)) $(2) $(call PNR_RUN,$(3))
@@ -115,11 +117,14 @@ $(LEVELS:%=$(BUILD)/%/final.def): $(BUILD)/%/final.def: $(BUILD)/%/final.hash | 
 # would count the port's driver into every arc.
 $(LEVELS:%=views-%): views-%: $(BUILD)/%/views/written
 
-$(LEVELS:%=$(BUILD)/%/views.hash): $(BUILD)/%/views.hash: $(BUILD)/%/$(VIEW_STAGE).hash $(FLOW_COMMON) \
-    flow/views.tcl constraints/tl1_%.func.sdc FORCE
+$(BUILD)/slice/views.hash: $(BUILD)/slice/$(VIEW_STAGE_slice).hash
+$(BUILD)/seq/views.hash: $(BUILD)/seq/$(VIEW_STAGE_seq).hash
+$(LEVELS:%=$(BUILD)/%/views.hash): $(BUILD)/%/views.hash: $(FLOW_COMMON) flow/views.tcl constraints/tl1_%.func.sdc FORCE
 	+$(call flow_stamp,$(call view_sdc_command,$*) $(foreach corner,slow typical fast,$(call view_command,$*,$(corner))))
 
-$(LEVELS:%=$(BUILD)/%/views/written): $(BUILD)/%/views/written: $(BUILD)/%/views.hash | $(BUILD)/%/$(VIEW_STAGE).odb
+$(BUILD)/slice/views/written: | $(BUILD)/slice/$(VIEW_STAGE_slice).odb
+$(BUILD)/seq/views/written: | $(BUILD)/seq/$(VIEW_STAGE_seq).odb
+$(LEVELS:%=$(BUILD)/%/views/written): $(BUILD)/%/views/written: $(BUILD)/%/views.hash
 	@mkdir -p $(BUILD)/$*/views
 	$(call view_sdc_command,$*)
 	$(call flow_stage,$*,views_slow,$(call view_command,$*,slow))

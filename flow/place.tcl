@@ -18,12 +18,13 @@ if {$keep_threshold} {
   set_opt_config -keep_sizing_vt 1
 }
 
-# A buffer at every signal port, so that each neighbour sees one small
-# known load and drive
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
+
+# A buffer at every signal port, so that each neighbour sees one small
+# known load and drive. The scan ports are only joined to the chains by the
+# stitching above, so this comes after it.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 estimate_parasitics -placement
 repair_design

@@ -17,7 +17,10 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# Setup is repaired with a few picoseconds in hand, because sign-off
+# extracts the wires afresh.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

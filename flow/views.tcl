@@ -11,13 +11,13 @@ source [file join [file dirname [info script]] common.tcl]
 
 # A placed partition is timed with ideal clocks and estimated wires, a
 # partition behind its tree with propagated clocks, and a routed one with
-# extracted wires.
+# the wires that the route stage extracted.
 regexp {([0-9])_[a-z]+\.odb$} $from_db -> stage
 if {$stage >= 3} {
   set_propagated_clock [all_clocks]
 }
 if {$stage >= 4} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef [file rootname $from_db].spef
 } else {
   estimate_parasitics -placement
 }
