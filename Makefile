@@ -209,16 +209,21 @@ signoff: signoff-top
 # continuous integration: every step in order, with a count at the end;
 # the layout as far as it goes, then the own checks on it
 
-CI_LAYOUT ?= $(LEVELS:%=place-%) $(LEVELS:%=gate-%) gate-selftest floorplan-check floorplan-check-selftest \
-             xcheck scan-shift
+# Each level goes as far as it routes: the sequencer to its GDS, the slice
+# and the top to placement.
+CI_STAGE_slice ?= place
+CI_STAGE_seq   ?= final
+CI_STAGE_top   ?= place
+CI_LAYOUT ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) $(LEVELS:%=gate-%) gate-selftest \
+             floorplan-check floorplan-check-selftest xcheck scan-shift
 
 # Negative slack of the last layout stage passes only where signoff/pending
 # lists it; the gate must fail on a negative summary with nothing pending.
-GATE_STAGE ?= place
+gate_summary = $(BUILD)/$(1)/reports/$(if $(filter final,$(CI_STAGE_$(1))),route,$(CI_STAGE_$(1)))_summary.txt
 
 .PHONY: $(LEVELS:%=gate-%) gate-selftest
-$(LEVELS:%=gate-%): gate-%: $(BUILD)/%/2_place.odb
-	python3 scripts/stage_gate.py tl1_$* $(BUILD)/$*/reports/$(GATE_STAGE)_summary.txt
+$(LEVELS:%=gate-%): gate-%:
+	python3 scripts/stage_gate.py tl1_$* $(call gate_summary,$*)
 
 gate-selftest:
 	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_negative.txt tests/cases/pending_empty

@@ -4,7 +4,7 @@
 usage: stage_gate.py LEVEL SUMMARY [PENDING]
 
 SUMMARY is a stage's summary (lines 'name value'); every figure whose name
-ends in _wns_ps is a worst slack. A negative one passes only where PENDING has
+holds _wns (setup_wns_ps, hold_wns_fast_ps) is a worst slack. A negative one passes only where PENDING has
 a row for LEVEL:slack. A missing or unreadable file fails.
 """
 
@@ -25,7 +25,7 @@ def main(argv):
             print(f"{summary}:{number}: unread line: {line!r}")
             return 1
         figures[words[0]] = float(words[1])
-    slacks = {name: value for name, value in figures.items() if name.endswith("_wns_ps")}
+    slacks = {name: value for name, value in figures.items() if "_wns" in name}
     if not slacks:
         print(f"{summary}: no worst slack in the summary")
         return 1
