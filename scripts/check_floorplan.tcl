@@ -524,7 +524,7 @@ foreach inst [$block getInsts] {
   set pin ""
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set pin SE
-  } elseif {[[$inst getMaster] isBlock]} {
+  } elseif {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm scan_en] ne "NULL"} {
     set pin scan_en
   }
   if {$pin eq ""} {
