@@ -21,6 +21,16 @@ if {$keep_threshold} {
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
+# Placement regions have done their work once the cells stand in them. The
+# buffers that repair and the clock tree add join no region, and a region
+# keeps every other cell out, so the regions go before any buffer comes.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # A buffer at every signal port, so that each neighbour sees one small
 # known load and drive. The scan ports are only joined to the chains by the
 # stitching above, so this comes after it.
