@@ -1,39 +1,19 @@
 // Whether the next pass of a quad is its last, as tl1_pass_split decides it,
-// in fewer logic levels for req_ready
+// from the lanes' pairwise line and bank matches, which the request register
+// keeps beside the quad
 module tl1_pass_last
   import tl1_pkg::*;
 (
-  input  logic [159:0] addr,
-  input  logic [3:0]   pending,
-  output logic         last
+  input  logic [3:0][3:0] same_line,
+  input  logic [3:0][3:0] same_place,
+  input  logic [3:0]      pending,
+  output logic            last
 );
 
-  logic [LINE_BITS-1:0] line [LANES];
-  logic [4:0]           place [LANES];
-  logic [3:0]           same_line [LANES];
-  logic [3:0]           same_place [LANES];
-  logic [3:0]           rest;
-  logic                 one_line;
-  logic                 clash;
-  logic [3:0]           last_after;
-
-  // Pairwise line match and bank place. A[4] picks the data macro only at
-  // 8 ways.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      line[lane] = addr[40*lane+2 +: LINE_BITS];
-      place[lane] = addr[40*lane +: 5];
-      if (WAYS != 8) begin
-        place[lane][4] = 1'b0;
-      end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        same_line[lane][other] = (line[lane] == line[other]);
-        same_place[lane][other] = (place[lane] == place[other]);
-      end
-    end
-  end
+  logic [3:0] rest;
+  logic       one_line;
+  logic       clash;
+  logic [3:0] last_after;
 
   // For each choice of first lane, the lanes outside its line must share one
   // line and have no bank conflict with it.

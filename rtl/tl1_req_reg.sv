@@ -21,9 +21,16 @@ module tl1_req_reg
   input  logic         issue_flush
 );
 
-  logic [3:0] pass_lanes;
-  logic       last;
-  logic       issue;
+  logic [3:0]           pass_lanes;
+  logic                 split_last;
+  logic [LINE_BITS-1:0] line [LANES];
+  logic [4:0]           place [LANES];
+  logic [3:0][3:0]      same_line;
+  logic [3:0][3:0]      same_place;
+  logic [3:0][3:0]      same_line_q;
+  logic [3:0][3:0]      same_place_q;
+  logic                 last;
+  logic                 issue;
   logic       free;
   logic       started;
 
@@ -33,14 +40,33 @@ module tl1_req_reg
     .pending     (rq_pending),
     .pass_lanes  (pass_lanes),
     .port1_lanes (),
-    .last        ()
+    .last        (split_last)
   );
 
-  // The split's own last is too deep for req_ready.
+  // The lanes' pairwise line and bank matches are registered with the quad,
+  // because req_ready has only the output budget after the clock edge. A[4]
+  // picks the data macro only at 8 ways.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      line[lane] = req_addr[40*lane+2 +: LINE_BITS];
+      place[lane] = req_addr[40*lane +: 5];
+      if (WAYS != 8) begin
+        place[lane][4] = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        same_line[lane][other] = (line[lane] == line[other]);
+        same_place[lane][other] = (place[lane] == place[other]);
+      end
+    end
+  end
+
   tl1_pass_last u_last (
-    .addr    (rq_addr),
-    .pending (rq_pending),
-    .last    (last)
+    .same_line  (same_line_q),
+    .same_place (same_place_q),
+    .pending    (rq_pending),
+    .last       (last)
   );
 
   assign issue = rq_valid & ~issue_stop;
@@ -71,9 +97,23 @@ module tl1_req_reg
       rq_addr <= req_addr;
       rq_lane_valid <= req_lane_valid;
       rq_pending <= req_lane_valid;
+      same_line_q <= same_line;
+      same_place_q <= same_place;
     end else if (issue) begin
       rq_pending <= rq_pending & ~pass_lanes;
     end
   end
+
+  // The last pass from the registered matches must be the split's own.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!run) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  last_registered: assert property (@(posedge clk) disable iff (!run || !checks_armed)
+    rq_valid |-> last == split_last);
 
 endmodule
