@@ -5,9 +5,11 @@
 # half it snakes across bands of four rows.
 #
 # Each chain starts at the flop nearest its scan input and ends at the flop
-# nearest its scan output. The scan output is timed in the functional mode
-# too, against the port's budget, while the hops into SI are not (the scan
-# enable is held low there), so only the last flop needs to be near its pin.
+# nearest its scan output, because the partitions time their scan ports in
+# the functional mode against the ports' budgets. The top holds its scan
+# ports without a setup check there, while every hop into SI is timed, so
+# there ($scan_ends_in_stripe) a chain's ends are the flops of its own
+# stripe nearest its pins and only the port's own wire is long.
 
 set micron [$block getDbUnitsPerMicron]
 set band [expr {round(1.08 * $micron)}]
@@ -158,8 +160,9 @@ proc output_net {inst} {
 }
 
 # The flop nearest a pin, taken out of the pool
-proc take_nearest {port} {
-  global block pool
+proc take_nearest {port {pool_name pool}} {
+  global block
+  upvar #0 $pool_name pool
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -181,10 +184,12 @@ proc take_nearest {port} {
 
 set pool $flops
 set chain_ends {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [take_nearest [lindex $chain_outputs $chain]]
-  set start [take_nearest [lindex $chain_inputs $chain]]
-  lappend chain_ends [list $start $end]
+if {![info exists scan_ends_in_stripe] || !$scan_ends_in_stripe} {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [take_nearest [lindex $chain_outputs $chain]]
+    set start [take_nearest [lindex $chain_inputs $chain]]
+    lappend chain_ends [list $start $end]
+  }
 }
 
 set by_x [lsort -integer -index 0 $pool]
@@ -194,6 +199,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $pool_count / $chain_count}]
   set last [expr {($chain + 1) * $pool_count / $chain_count - 1}]
   set stripe [lrange $by_x $first $last]
+  if {[info exists scan_ends_in_stripe] && $scan_ends_in_stripe} {
+    set end [take_nearest [lindex $chain_outputs $chain] stripe]
+    set start [take_nearest [lindex $chain_inputs $chain] stripe]
+    lappend chain_ends [list $start $end]
+  }
   set middle [expr {[llength $stripe] / 2}]
   lassign [lindex $chain_ends $chain] start end
   set order [concat [list $start] \

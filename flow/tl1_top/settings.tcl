@@ -26,9 +26,11 @@ set strap_pitch 5.4
 set upper_strap_pitch 10.8
 set top_strap_pitch 12.5
 
-# Placement: the top's long buses run on the middle layers
+# Placement: the top's long buses run on the middle layers. The top's own
+# chains end on the flops of their stripes nearest the scan pins.
 set keep_threshold 1
 set place_density 0.45
+set scan_ends_in_stripe 1
 set estimate_layers {M4 M5}
 
 # Clock tree and repair
