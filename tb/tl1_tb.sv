@@ -377,7 +377,7 @@ module tl1_tb;
       end
       bench.beat_offered = 1'b0;
       bench.fill_beat++;
-      bench.fill_wait = bench.rng.below(bench.l2_gap_max + 1);
+      bench.fill_wait = bench.l2_rng.below(bench.l2_gap_max + 1);
       if (bench.fill_wait > 0) begin
         bench.hit_cover("fill_beat_gap");
       end
@@ -405,7 +405,7 @@ module tl1_tb;
       bench.fill_active = 1'b1;
       bench.fill_line = line;
       bench.fill_beat = 0;
-      bench.fill_wait = bench.rng.range(bench.l2_latency_min, bench.l2_latency_max) - 1;
+      bench.fill_wait = bench.l2_rng.range(bench.l2_latency_min, bench.l2_latency_max) - 1;
       bench.hit_cover("fill");
     end
     bench.ar_pending = m_axi_arvalid === 1'b1 && !m_axi_arready;
@@ -418,12 +418,12 @@ module tl1_tb;
     if (bench.l2_hold_left > 0) begin
       bench.l2_hold_left--;
       m_axi_arready <= 1'b0;
-    end else if (bench.l2_hold_percent > 0 && bench.rng.chance(bench.l2_hold_percent)) begin
-      bench.l2_hold_left = bench.rng.range(1, bench.l2_hold_max);
+    end else if (bench.l2_hold_percent > 0 && bench.l2_rng.chance(bench.l2_hold_percent)) begin
+      bench.l2_hold_left = bench.l2_rng.range(1, bench.l2_hold_max);
       m_axi_arready <= 1'b0;
       bench.hit_cover("fill_arready_held_low");
     end else begin
-      m_axi_arready <= bench.rng.chance(bench.l2_ar_percent);
+      m_axi_arready <= bench.l2_rng.chance(bench.l2_ar_percent);
     end
 
     // next beat

@@ -23,6 +23,9 @@ package tl1_tb_pkg;
     string test_name;
     int seed;
     tl1_random rng;
+    // The L2 draws from its own generator in every cycle, so that a change of
+    // the design's timing does not move the tests' own random choices.
+    tl1_random l2_rng;
     tl1_random noise;
     tl1_memory memory;
     tl1_model model;
@@ -110,6 +113,7 @@ package tl1_tb_pkg;
       test_name = name;
       seed = run_seed;
       rng = new(64'(run_seed) ^ 64'h7431_5F74_6573_7400);
+      l2_rng = new(64'(run_seed) ^ 64'h4C32_5F66_6162_7269);
       noise = new(64'(run_seed) + 64'h6E6F_6973_65);
       memory = new(64'(run_seed));
       model = new(memory);
@@ -910,6 +914,23 @@ package tl1_tb_pkg;
 
     int tag_slices [$];
 
+    // The tag cases take their sets from two slices. A random pick could
+    // use up one slice's 16 sets, so the one with more unused sets is taken,
+    // and a tie is broken at random.
+    function int tag_slice();
+      int chosen;
+      int room;
+      chosen = tag_slices[rng.below(tag_slices.size())];
+      room = free_sets(chosen, 0) + free_sets(chosen, 1);
+      foreach (tag_slices[i]) begin
+        if (free_sets(tag_slices[i], 0) + free_sets(tag_slices[i], 1) > room) begin
+          chosen = tag_slices[i];
+          room = free_sets(chosen, 0) + free_sets(chosen, 1);
+        end
+      end
+      return chosen;
+    endfunction
+
     // tag re-check: an upset written with the next fill. A younger quad
     // either hits a resident line of the same set (mode 1), which the fault's
     // invalidation then removes, or misses a line of another set (mode 2),
@@ -924,7 +945,7 @@ package tl1_tb_pkg;
       int set;
       int slice;
       logic [31:0] value;
-      slice = tag_slices[rng.below(tag_slices.size())];
+      slice = tag_slice();
       set = free_set(slice);
       line = fresh_line(slice, set);
       other = fresh_line(slice, mode == 2 ? free_set(slice) : set);
@@ -1102,7 +1123,7 @@ package tl1_tb_pkg;
       line_t expected [$];
       int slice;
       int parity;
-      slice = tag_slices[rng.below(tag_slices.size())];
+      slice = tag_slice();
       parity = free_sets(slice, 0) >= 2 ? 0 : 1;
       first_line = fresh_line(slice, free_set(slice, parity));
       second_line = fresh_line(slice, free_set(slice, parity));
