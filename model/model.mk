@@ -2,7 +2,7 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= $(or $(BUILD),build)/model
-MODEL_THREADS ?= 8
+MODEL_THREADS ?= 4
 MODEL_LIMIT   ?= 300
 MODEL_CC      ?= cc
 RUMUR         ?= $(shell command -v rumur)
@@ -23,16 +23,16 @@ pipeline-quad-late.set := RACE_SAME_WAY=1
 pipeline-quad-late.expect := pass
 
 pipeline-quad-any-upset.model :=
-pipeline-quad-any-upset.set := UPSET=2 REPLAY_MAX=10
+pipeline-quad-any-upset.set := UPSET=2
 pipeline-quad-any-upset.expect := pass
 
 # two quads of two lanes in one bank
 pipeline-pair.model :=
-pipeline-pair.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=6
+pipeline-pair.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=4
 pipeline-pair.expect := pass
 
 pipeline-pair-late.model :=
-pipeline-pair-late.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=6 RACE_SAME_WAY=1
+pipeline-pair-late.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=4 RACE_SAME_WAY=1
 pipeline-pair-late.expect := pass
 
 messages.model := messages
@@ -40,18 +40,19 @@ messages.set :=
 messages.expect := pass
 
 # Each rule below was shown wrong, and its run must end in the error named
-# here, so that every check is seen to fail once.
+# here, so that every check is seen to fail once. These runs use one thread,
+# because with more the first error found can change from run to run.
 pipeline-whole-quad.model :=
 pipeline-whole-quad.set := DONE_LANES=0 UPSET=0
 pipeline-whole-quad.expect := quad replayed without end
 
 pipeline-fill-at-miss.model :=
-pipeline-fill-at-miss.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=6 FILL_AFTER_RECHECK=0 UPSET=0 FILL_STALL_MAX=2
-pipeline-fill-at-miss.expect := quad replayed without end
+pipeline-fill-at-miss.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=4 FILL_AFTER_RECHECK=0 UPSET=0 FILL_STALL_MAX=2
+pipeline-fill-at-miss.expect := second fill requested while one is outstanding
 
 pipeline-fill-at-miss-from-miss.model :=
-pipeline-fill-at-miss-from-miss.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=6 FILL_AFTER_RECHECK=0 UPSET=0 REPLAY_FROM_MISS=1
-pipeline-fill-at-miss-from-miss.expect := quad replayed without end
+pipeline-fill-at-miss-from-miss.set := QUADS=2 LANES=2 WORDS=1 REPLAY_MAX=4 FILL_AFTER_RECHECK=0 UPSET=0 REPLAY_FROM_MISS=1
+pipeline-fill-at-miss-from-miss.expect := response register holds lanes of another quad
 
 pipeline-split-as-written.model :=
 pipeline-split-as-written.set := SPLIT_WHOLE_LINE=0 UPSET=0
@@ -77,7 +78,7 @@ $(MODEL_RUNS:%=model-%): model-%: $(MODEL_DIR)/tl1_pipeline.m $(MODEL_DIR)/tl1_m
 	  grep -q "^  $$name: " $$out.m || { echo "model-$*: no constant $$name"; exit 1; }; \
 	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $$out.m; \
 	done; \
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$out.c $$out.m; \
+	$(RUMUR) --quiet --threads $(if $(filter pass,$($*.expect)),$(MODEL_THREADS),1) --output $$out.c $$out.m; \
 	$(MODEL_CC) -O2 -mcx16 -o $$out $$out.c -lpthread; \
 	status=0; \
 	timeout $(MODEL_LIMIT) $$out > $$out.log 2>&1 || status=$$?; \

@@ -7,8 +7,8 @@ const
   QUADS: 2;
   PASSES: 2;
   INPUT_DEPTH: 2;
-  SHADOW_DEPTH: 2;
-  REPLAY_MAX: 6;
+  SHADOW_DEPTH: 3;
+  REPLAY_MAX: 4;
 
   -- rules (1 is the chosen rule, 0 the plan's original)
   DONE_LANES: 1;
@@ -121,6 +121,9 @@ var
   -- the shadow copy's four-cycle delay, as a queue in input order
   shadow: array[0..SHADOW_DEPTH-1] of SliceMessage;
   shadow_count: 0..SHADOW_DEPTH;
+
+  -- the last message taken was a fill's tag write
+  tag_taken_last: boolean;
 
   -- slice to sequencer
   results: array[PassIndex] of Result;
@@ -449,6 +452,7 @@ begin
   input_count := 0;
   undefine shadow;
   shadow_count := 0;
+  tag_taken_last := false;
   undefine results;
   result_count := 0;
   undefine rechecks;
@@ -672,10 +676,13 @@ begin
             m.port[p].way := way;
             r.port[p].way := way;
             r.port[p].data := data[way];
-            -- a fill tag write still on its way to the shadow races this hit
+            -- A fill's tag write still on its way to the shadow races this
+            -- hit, unless the hit is the lookup taken right after it. That
+            -- one reads the primary in the cycle of the write, at offset 4.
             for s: 0..SHADOW_DEPTH-1 do
               if s < shadow_count then
                 if shadow[s].kind = M_TAG
+                   & !(tag_taken_last & s = shadow_count - 1)
                    & (RACE_SAME_WAY = 0 | shadow[s].way = way) then
                   m.race[p] := true;
                 endif;
@@ -693,9 +700,7 @@ begin
       data[m.way].good := true;
       data[m.way].line := m.line;
     case M_TAG:
-      if m.way = ptr then
-        ptr := (ptr + 1) % WAYS;
-      endif;
+      ptr := (ptr + 1) % WAYS;
       ApplyTag(prim, 0, m);
       Flip(prim, 0, m.way, flip, flip_line);
       PushShadow(m);
@@ -703,6 +708,7 @@ begin
       ApplyTag(prim, 0, m);
       PushShadow(m);
   endswitch;
+  tag_taken_last := m.kind = M_TAG;
 end;
 end;
 

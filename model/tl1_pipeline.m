@@ -5,7 +5,7 @@ const
   LANES: 4;
   WORDS: 2;
   QUADS: 1;
-  REPLAY_MAX: 9;
+  REPLAY_MAX: 6;
 
   -- extra cycles a fill may wait for the fabric
   FILL_STALL_MAX: 0;
@@ -567,6 +567,7 @@ ruleset stall: boolean do
     release: boolean;
     h_miss: boolean;
     fill_done: boolean;
+    fill_idle: boolean;
     issue: boolean;
     issue_pass: Pass;
     replay_end: boolean;
@@ -690,8 +691,8 @@ ruleset stall: boolean do
       endif;
     end;
 
-    -- fill unit drives the tag write bus
-    fill_done := fill_state = F_DONE;
+    -- fill done goes out with the last data beat, a cycle ahead of the tag write
+    fill_done := fill_state = F_BEAT3;
     if fill_done & FILL_AFTER_RECHECK = 1 then
       assert mode = FILLING "fill done while no fill was awaited";
       assert forall a: Age do !pipe[a].valid end "fill done with passes in flight";
@@ -783,9 +784,43 @@ ruleset stall: boolean do
       endif;
     endif;
 
-    -- sequencer mode
     undefine next_write;
     next_write.kind := W_NONE;
+    fill_idle := fill_state = F_IDLE;
+
+    -- Fill unit, one data beat a cycle on the bus. It runs ahead of the
+    -- sequencer so that a request made in this cycle starts in the next.
+    -- The macros take each beat two edges after its bus cycle.
+    switch fill_state
+      case F_WAIT:
+        if stall then
+          fill_stalls := fill_stalls + 1;
+        else
+          fill_state := F_BEAT0;
+        endif;
+      case F_BEAT0:
+        fill_state := F_BEAT1;
+      case F_BEAT1:
+        data[fill_way].good := false;
+        undefine data[fill_way].line;
+        fill_state := F_BEAT2;
+      case F_BEAT2:
+        fill_state := F_BEAT3;
+      case F_BEAT3:
+        fill_state := F_DONE;
+        next_write.kind := W_FILL;
+        next_write.way := fill_way;
+        next_write.line := fill_line;
+      case F_DONE:
+        data[fill_way].good := true;
+        data[fill_way].line := fill_line;
+        fill_state := F_IDLE;
+        fill_stalls := 0;
+        undefine fill_line;
+        undefine fill_way;
+    endswitch;
+
+    -- sequencer mode
     if mode = REPLAY & replay_end then
       mode := RUN;
       undefine rp_quad;
@@ -793,12 +828,12 @@ ruleset stall: boolean do
     endif;
     if k_event then
       if k_fault then
-        assert fill_state = F_IDLE "invalidation while a fill is outstanding";
+        assert fill_idle "invalidation while a fill is outstanding";
         next_write.kind := W_INV;
       endif;
       StartReplay(OldestOpen());
     elsif release then
-      assert fill_state = F_IDLE "second fill requested while one is outstanding";
+      assert fill_idle "second fill requested while one is outstanding";
       fill_state := F_WAIT;
       fill_stalls := 0;
       mode := FILLING;
@@ -834,41 +869,11 @@ ruleset stall: boolean do
       undefine miss_quad;
     endif;
 
-    -- fill unit
-    switch fill_state
-      case F_WAIT:
-        if stall then
-          fill_stalls := fill_stalls + 1;
-        else
-          fill_state := F_BEAT0;
-        endif;
-      case F_BEAT0:
-        data[fill_way].good := false;
-        undefine data[fill_way].line;
-        fill_state := F_BEAT1;
-      case F_BEAT1:
-        fill_state := F_BEAT2;
-      case F_BEAT2:
-        fill_state := F_BEAT3;
-      case F_BEAT3:
-        data[fill_way].good := true;
-        data[fill_way].line := fill_line;
-        fill_state := F_DONE;
-        next_write.kind := W_FILL;
-        next_write.way := fill_way;
-        next_write.line := fill_line;
-      case F_DONE:
-        fill_state := F_IDLE;
-        fill_stalls := 0;
-        undefine fill_line;
-        undefine fill_way;
-    endswitch;
-
     -- tag writes: primary two cycles after the bus, shadow four after that
     prim_now := false;
     undefine prim_way;
     if tw[1].kind != W_NONE then
-      if tw[1].kind = W_FILL & tw[1].way = ptr then
+      if tw[1].kind = W_FILL then
         ptr := (ptr + 1) % WAYS;
       endif;
       ApplyWrite(prim, 0, tw[1]);
