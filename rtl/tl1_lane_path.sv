@@ -18,17 +18,25 @@ module tl1_lane_path
   output logic [1:0]                                  lane_corr
 );
 
-  // word select
-  logic [READ_WORD_BITS-1:0] selected;
-  logic [READ_WORD_BITS-1:0] word_q;
-  logic                      served_q;
+  // Word select in two halves, even and odd banks. The macros of each half
+  // face one channel, so a half's gates can stay beside their pins and only
+  // its result crosses to the other channel. The halves are kept as wires
+  // because synthesis would otherwise pair sources across the channels.
+  (* keep *)
+  logic [1:0][READ_WORD_BITS-1:0] half_selected;
+  logic [READ_WORD_BITS-1:0]      selected;
+  logic [READ_WORD_BITS-1:0]      word_q;
+  logic                           served_q;
 
   always_comb begin
-    selected = '0;
+    half_selected = '0;
     for (int source = 0; source < LANE_SOURCES; source++) begin
-      selected = selected | (source_word[source] & {READ_WORD_BITS{source_select[source]}});
+      half_selected[(source / BANK_MACROS) % 2] = half_selected[(source / BANK_MACROS) % 2]
+          | (source_word[source] & {READ_WORD_BITS{source_select[source]}});
     end
   end
+
+  assign selected = half_selected[0] | half_selected[1];
 
   always_ff @(posedge clk) begin
     word_q <= selected;

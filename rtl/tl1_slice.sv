@@ -274,8 +274,8 @@ module tl1_slice
   logic [BANKS-1:0][BANK_MACROS-1:0][BANK_INDEX_BITS-1:0]  read_index_q;
   logic [2:1][LANES-1:0]           lane_served_q;
   logic [LANES-1:0]                lane_port_q;
-  logic [2:1][LANES-1:0][1:0]      lane_bank_q;
-  logic [2:1][LANES-1:0]           lane_macro_q;
+  logic [LANES-1:0][1:0]           lane_bank_q;
+  logic [LANES-1:0]                lane_macro_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -298,8 +298,8 @@ module tl1_slice
     stage_way <= {stage_way[3:1], primary_way};
     read_index_q <= read_index_next;
     lane_port_q <= look_lane_port;
-    lane_bank_q <= {lane_bank_q[1], look_lane_bank};
-    lane_macro_q <= {lane_macro_q[1], lane_macro};
+    lane_bank_q <= look_lane_bank;
+    lane_macro_q <= lane_macro;
     lk_victim <= victim;
   end
 
@@ -307,19 +307,29 @@ module tl1_slice
   assign lk_miss = stage_miss[1];
 
   // A lane's data are read when its port hit. This is formed after edge 3 to
-  // keep it off the lookup cycle.
-  logic [LANES-1:0] lane_read;
-  logic [LANES-1:0] lane_read_q;
+  // keep it off the lookup cycle, and registered at edge 4 as one select per
+  // lane and macro. Each select then drives only the gates beside its own
+  // macro's pins, where a decoded bank number would fan out over all eight.
+  logic [LANES-1:0]                   lane_read;
+  logic [LANES-1:0][LANE_SOURCES-1:0] source_select_next;
+  logic [LANES-1:0][LANE_SOURCES-1:0] source_select_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_read
     assign lane_read[lane] = lane_served_q[1][lane] & stage_hit[1][lane_port_q[lane]];
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_select
+      for (genvar macro = 0; macro < BANK_MACROS; macro++) begin : g_macro_select
+        assign source_select_next[lane][bank*BANK_MACROS+macro] = lane_read[lane]
+            && lane_bank_q[lane] == 2'(bank) && lane_macro_q[lane] == 1'(macro);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lane_read_q <= '0;
+      source_select_q <= '0;
     end else begin
-      lane_read_q <= lane_read;
+      source_select_q <= source_select_next;
     end
   end
 
@@ -366,20 +376,11 @@ module tl1_slice
 
   // lane paths (edges 5 to 7)
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [LANE_SOURCES-1:0] source_select;
-
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_select
-      for (genvar macro = 0; macro < BANK_MACROS; macro++) begin : g_macro_select
-        assign source_select[bank*BANK_MACROS+macro] = lane_read_q[lane]
-            && lane_bank_q[2][lane] == 2'(bank) && lane_macro_q[2][lane] == 1'(macro);
-      end
-    end
-
     tl1_lane_path u_lane (
       .clk           (clk),
       .reset_n       (reset_n),
       .source_word   (bank_word),
-      .source_select (source_select),
+      .source_select (source_select_q[lane]),
       .served        (lane_served_q[2][lane]),
       .lane_valid    (lane_valid[lane]),
       .lane_data     (lane_data[lane*WORD_BITS+:WORD_BITS]),
