@@ -41,33 +41,28 @@ set check_height [um [$check_master getHeight]]
 # Standard-cell area as placed, with every plain flop already a scan flop
 lassign [netlist_areas $block] area macro_area
 
-# Core. The planned height keeps the column of tag strip, two macro rows
-# and south band; the width then follows from the utilization. Where that
-# width is narrower than the macro rows with their minimum channels, the
-# rows set the width and the height follows from the utilization instead,
-# down to the least column.
+# Core. The height is the column: south band, two macro rows and the tag
+# strip. The width then follows from the utilization of the placed cells,
+# which are the netlist's and the buffers that placement adds, but never
+# falls below the macro rows with their channels. The bank channels carry
+# both rows' read data and the write data past the macros' pins, so they
+# are wider than the check channel.
 set row_height 0.27
 set site_width 0.054
 set channel_min [expr {$min_row_run + 2 * [lindex $macro_halo 0] + 10 * $site_width}]
 set macro_run [expr {4 * $data_width + 2 * $check_width}]
-set width_for_macros [expr {$macro_run + 3 * $channel_min}]
-set height_planned [expr {$planned_rows * $row_height}]
-set height_least [expr {$south_band + 2 * $data_height + $tag_strip_least}]
-set needed [expr {$area / $utilization_target + $macro_area}]
-set width_for_area [expr {$needed / $height_planned}]
-if {$width_for_area >= $width_for_macros} {
-  set core_width [expr {ceil($width_for_area / $site_width) * $site_width}]
-  set core_height $height_planned
-} else {
-  set core_width [expr {ceil($width_for_macros / $site_width) * $site_width}]
-  set core_height [expr {ceil($needed / $core_width / $row_height) * $row_height}]
-  set core_height [expr {max($core_height, ceil($height_least / $row_height) * $row_height)}]
-}
+set width_for_macros [expr {$macro_run + $channel_min + 2 * max($channel_min, $bank_channel_least)}]
+set column [expr {$south_band + 2 * $data_height + $tag_strip}]
+set core_height [expr {ceil($column / $row_height) * $row_height}]
+set placed_area [expr {$area * $placement_growth}]
+set width_for_area [expr {($placed_area / $utilization_target + $macro_area) / $core_height}]
+set core_width [expr {ceil(max($width_for_area, $width_for_macros) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set free_area [expr {$core_width * $core_height - $macro_area}]
 puts [format "slice floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $area $macro_area $core_width $core_height]
-puts [format "slice floorplan: utilization %.1f%% (width for the area at the planned height %.1f um, for the macros %.1f um)" \
-  [expr {100 * $area / ($core_width * $core_height - $macro_area)}] $width_for_area $width_for_macros]
+puts [format "slice floorplan: utilization %.1f%% of the netlist, %.1f%% as placed (width for the area %.1f um, for the macros %.1f um)" \
+  [expr {100 * $area / $free_area}] [expr {100 * $placed_area / $free_area}] $width_for_area $width_for_macros]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -2,16 +2,18 @@
 
 # Floorplan
 set utilization_target 0.56
+set placement_growth 1.05
 set core_margin 1.08
-set planned_rows 540
 set south_band 16.2
-set tag_strip_least 24.0
+set tag_strip 38.0
 set macro_halo {1.08 0.54}
 set min_row_run 14.0
+set bank_channel_least 21.0
 set tap_distance 25
 
 # Power grid
 set strap_pitch 5.4
+set macro_strap_pitch 10.8
 
 # Placement
 set keep_threshold 0
