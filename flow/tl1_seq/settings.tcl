@@ -12,8 +12,11 @@ set south_rows_least 5.4
 # tracks apart on each layer
 set pin_pitch 0.072
 
-# Power grid
-set strap_pitch 5.4
+# Power grid: core M5 pairs at most this far apart, M6 pins, register-file
+# straps
+set strap_pitch 3.0
+set pin_strap_pitch 2.7
+set macro_strap_pitch 1.08
 
 # Placement
 set keep_threshold 1
