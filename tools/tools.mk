@@ -27,6 +27,7 @@ SIM_VERSION  = $(SIM_TOOL) --version
 EQUIV_TOOL    := eqcheck
 EQUIV_RUN      = $(EQUIV_TOOL) --config $(1)
 EQUIV_VERSION  = $(EQUIV_TOOL) --version
+EQUIV_FINAL   := tools/equiv_final.sh
 
 # place and route: takes OpenROAD's command line and scripts
 PNR_TOOL    := laypnr
