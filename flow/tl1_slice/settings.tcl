@@ -13,7 +13,7 @@ set tap_distance 25
 
 # Power grid
 set strap_pitch 5.4
-set macro_strap_pitch 10.8
+set pin_strap_pitch 10.8
 
 # Placement
 set keep_threshold 0
