@@ -3,7 +3,7 @@
 # (return crossbar, response register): slices 0 and 1, the sequencer under
 # the request pins, then slices 2 and 3 mirrored, so that the lookup ports
 # of every slice face the sequencer. The sequencer is shorter than a slice
-# and hangs from the north band; the rows under it join the south band. The
+# and hangs from the north band; the rows under it stay empty. The
 # fill unit and the register file take the rows at the east end, by the AXI
 # ports.
 
@@ -80,6 +80,15 @@ place_macro -macro_name [[lindex $slices 3] getName] -location [list $x_slice3 $
 foreach inst [concat $slices [list $sequencer]] {
   $inst setPlacementStatus FIRM
 }
+
+# The rows under the sequencer stay empty. Cells there can be reached only
+# through the column's mouth on the south band, and the placer had put
+# crossbar lanes there, whose 1,032 bits then met in that mouth at 2,218%
+# of its tracks.
+set column_x0 [expr {$x_slice1 + $slice_width}]
+set column_x1 $x_slice2
+odb::dbBlockage_create $block [expr {round($column_x0 * $micron)}] [expr {round($y * $micron)}] \
+  [expr {round($column_x1 * $micron)}] [expr {round(($y + $partition_height - $sequencer_height) * $micron)}]
 
 # Rows and taps. The channels between partitions are too narrow for rows,
 # so they carry wires only.

@@ -6,13 +6,13 @@
 set die_width 1000.08
 set core_margin 1.08
 set south_band 43.74
-set north_band 19.98
+set north_band 32.4
 set request_centre 442.0
 set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
 set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage)}
-set fill_bus_width 80.0
+set fill_bus_width 160.0
 set response_rows 10.8
 set partition_halo {1.08 0.54}
 set min_row_run 14.0
