@@ -123,6 +123,19 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 
 # equivalence of each netlist with its RTL, in the real folder of the job
 
+# equivalence of each level's last netlist, from its final DEF, with its RTL
+.PHONY: $(LEVELS:%=equiv-final-%) equiv-final-selftest
+$(LEVELS:%=equiv-final-%): equiv-final-%: $(BUILD)/%/final.def
+	LIBS="$(SLOW_LIBS) $(call macro_libs,$*)" BOXES="$(BLACKBOXES_$*)" \
+	  $(EQUIV_FINAL) tl1_$* $(BUILD)/$*/final.v $(BUILD)/$*/equiv_final $(RTL_$*)
+
+# The check must fail on a netlist with one gate changed.
+equiv-final-selftest: $(BUILD)/seq/final.def
+	sed '0,/ NAND2x1_ASAP7_75t_L /s// NOR2x1_ASAP7_75t_L /' $(BUILD)/seq/final.v > $(BUILD)/seq/final_bad.v
+	! grep -q ' NAND2x1_ASAP7_75t_L ' $(BUILD)/seq/final_bad.v || ! cmp -s $(BUILD)/seq/final.v $(BUILD)/seq/final_bad.v
+	! LIBS="$(SLOW_LIBS) $(call macro_libs,seq)" \
+	  $(EQUIV_FINAL) tl1_seq $(BUILD)/seq/final_bad.v $(BUILD)/seq/equiv_final_bad $(RTL_seq)
+
 $(LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth.v
 	cd $$(realpath $(BUILD)/$*/equiv) && $(call EQUIV_RUN,job.yaml)
 
@@ -211,7 +224,7 @@ signoff: signoff-top
 
 # Each level goes as far as it routes: the sequencer to its GDS, the slice
 # and the top to placement.
-CI_STAGE_slice ?= place
+CI_STAGE_slice ?= final
 CI_STAGE_seq   ?= final
 CI_STAGE_top   ?= place
 CI_LAYOUT ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) $(LEVELS:%=gate-%) gate-selftest \
@@ -227,6 +240,7 @@ $(LEVELS:%=gate-%): gate-%:
 
 gate-selftest:
 	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_negative.txt tests/cases/pending_empty
+	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_violations.txt tests/cases/pending_empty
 CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) \
            $(LEVELS:%=check-%) $(LEVELS:%=early-%)
 

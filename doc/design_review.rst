@@ -47,8 +47,8 @@ covering tests or runs has been run yet.
        before the replay. The replay misses and the refill rewrites both
        copies.
      - Testbench run recheck, an injected shadow-tag upset on a resident line.
-       The data are right after one refill and the watchdog stays quiet. Not
-       run yet.
+       The data are right after one refill and the watchdog stays quiet.
+       Passes at 8, 4 and 2 ways (commit 6018131).
    * - R3
      - At 2 ways, one quad has lanes in three lines of one set (word addresses
        0x050, 0x151, 0x252). Each fill evicts a line that a whole-quad replay
@@ -127,7 +127,10 @@ covering tests or runs has been run yet.
        recomputed at the first synthesis. The specification, section Floorplan,
        now derives a slice core of 207 x 145.8 um.
      - Slice floorplan at the planned column, tag-strip density after global
-       placement and overflow after global route. Slice placed at 58.6% (commit fe2020c); global route not run yet.
+       placement and overflow after global route. The slice's column is now
+       derived from its cells (a 38 um tag strip, die 204.93 x 150.12 um);
+       global route has no overflow and detailed routing ends clean, with
+       setup at -56.9 ps (commit 9b690c5, runs/slice_route.rst).
    * - R10
      - A split of 2.0% at the top and 1.0% in a partition. At an estimated 1.3
        to 1.6 W/mm2, one feed point per bump on a 50 um M9 array reads about
@@ -135,14 +138,16 @@ covering tests or runs has been run yet.
      - medium
      - 2.4% at the top and 0.6% in a partition. Each bump is modelled as points
        on the straps under its 16 um pad.
-     - Top power and IR analysis with the planned feed points. Not run yet.
+     - Top power and IR analysis with the planned feed points. Not run yet at
+       the top. The sequencer's own drop is 0.30% (runs/seq_power_grid.rst);
+       the slice's is not measured on its present grid.
    * - R11
      - The plan said the limits hold a level to twice its planned cells, but a
        ``cells`` of twice the plan lets the size check (1.5 times ``cells``)
        pass three times the plan.
      - low
      - ``cells`` is 4/3 of the planned count, so the ceiling is twice the plan.
-     - Sign-off's size check at each level on the first netlist. Synthesis at every level is under the ceiling (runs/synthesis.rst); the sign-off size check not run yet.
+     - Sign-off's size check at each level on the first netlist. Synthesis at every level is under the ceiling (runs/synthesis.rst); sign-off's size check passes at the sequencer (runs/seq_signoff.rst) and was not run at the slice and top.
    * - R12
      - With synchronous resets behind a two-stage synchroniser,
        ``m_axi_arvalid``, ``s_axil_rvalid`` and ``s_axil_bvalid`` stay high for
@@ -155,7 +160,8 @@ covering tests or runs has been run yet.
        of each port low.
      - Testbench run resets, each reset asserted in each cycle of a transfer on
        each port. No valid or ready is high after the reset pin falls. Passed
-       at commit df6bddf.
+       at commit df6bddf, and again after each port group got its own
+       synchronisers (commit bf3b6ec).
    * - S1
      - At 8 ways Q0 misses line A. The fill's primary tag write takes effect in
        cycle P, Q0 is replayed at P+1 and Q1 at P+2, and Q1 misses line B,

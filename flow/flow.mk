@@ -16,7 +16,7 @@ CHECK_RUN   ?= openroad -no_splash -exit
 
 # Views of a partition for the top come from this stage, the routed one
 # once the partition routes.
-VIEW_STAGE_slice ?= 2_place
+VIEW_STAGE_slice ?= 4_route
 VIEW_STAGE_seq   ?= 4_route
 
 # GDS: the routed DEF with the kit's cell layouts, and at the top the
@@ -37,7 +37,10 @@ floorplan_command = $(call stage_command,$(1),,flow/tl1_$(1)/floorplan.tcl)
 place_command     = $(call stage_command,$(1),,flow/place.tcl)
 cts_command       = $(call stage_command,$(1),,flow/cts.tcl)
 route_command     = $(call stage_command,$(1),,flow/route.tcl)
-final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def && $(call gds_command,$(1))
+final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def && $(call gds_command,$(1)) && $(call netlist_command,$(1))
+netlist_command   = DEF=$(BUILD)/$(1)/final.def NETLIST_OUT=$(BUILD)/$(1)/final.v LEFS="$(call gds_lefs,$(1))" \
+                    $(call PNR_RUN,flow/netlist.tcl) > $(BUILD)/$(1)/final_netlist.log 2>&1 \
+                    || { tail -n 20 $(BUILD)/$(1)/final_netlist.log; exit 1; }
 gds_command       = $(GDS_RUN) -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
                     -rd technology_file=$(KIT)/KLayout/asap7.lyt -rd lefs="$(call gds_lefs,$(1))" \
                     -rd layouts="$(call gds_layouts,$(1))" > $(BUILD)/$(1)/final_gds.log 2>&1 \
@@ -106,7 +109,7 @@ $(LEVELS:%=$(BUILD)/%/4_route.hash): $(BUILD)/%/4_route.hash: $(BUILD)/%/3_cts.h
 $(LEVELS:%=$(BUILD)/%/4_route.odb): $(BUILD)/%/4_route.odb: $(BUILD)/%/4_route.hash | $(BUILD)/%/3_cts.odb
 	$(call flow_stage,$*,4_route,$(call route_command,$*))
 
-$(LEVELS:%=$(BUILD)/%/final.hash): $(BUILD)/%/final.hash: $(BUILD)/%/4_route.hash flow/gds.py FORCE
+$(LEVELS:%=$(BUILD)/%/final.hash): $(BUILD)/%/final.hash: $(BUILD)/%/4_route.hash flow/gds.py flow/netlist.tcl FORCE
 	+$(call stamp,$(filter-out FORCE,$^),'$(call final_command,$*)')
 
 $(LEVELS:%=$(BUILD)/%/final.def): $(BUILD)/%/final.def: $(BUILD)/%/final.hash | $(BUILD)/%/4_route.odb

@@ -43,7 +43,11 @@ foreach corner $corners {
 }
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/route_hold.rpt
+set drc [open $reports/route_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
 set summary [open $reports/route_summary.txt w]
+puts $summary "router_violations $router_violations"
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner slow]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max -corner slow]]
 puts $summary [format "hold_wns_slow_ps %.1f" [worst_slack -min -corner slow]]

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Fail a layout stage whose slack is negative unless signoff/pending lists it.
+"""Fail a layout stage whose slack is negative, or whose route has router
+violations, unless signoff/pending lists it.
 
 usage: stage_gate.py LEVEL SUMMARY [PENDING]
 
 SUMMARY is a stage's summary (lines 'name value'); every figure whose name
 holds _wns (setup_wns_ps, hold_wns_fast_ps) is a worst slack. A negative one passes only where PENDING has
-a row for LEVEL:slack. A missing or unreadable file fails.
+a row for LEVEL:slack, and router_violations above zero only where it has one for LEVEL:routing. A missing
+or unreadable file fails.
 """
 
 import pathlib
@@ -41,6 +43,16 @@ def main(argv):
             verdict = "negative and not listed: FAIL"
             failed = True
         print(f"{level} {name} {value:.1f} ps: {verdict}")
+    if "router_violations" in figures:
+        count = figures["router_violations"]
+        if count == 0:
+            verdict = "none"
+        elif f"{level}:routing" in keys:
+            verdict = f"listed in {pending}"
+        else:
+            verdict = "not listed: FAIL"
+            failed = True
+        print(f"{level} router_violations {count:.0f}: {verdict}")
     return 1 if failed else 0
 
 
