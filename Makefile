@@ -241,7 +241,10 @@ $(LEVELS:%=gate-%): gate-%:
 gate-selftest:
 	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_negative.txt tests/cases/pending_empty
 	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_violations.txt tests/cases/pending_empty
-CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) \
+CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(level))),equiv-final-$(level))) \
+                 equiv-final-selftest
+
+CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
            $(LEVELS:%=check-%) $(LEVELS:%=early-%)
 
 ci:

@@ -81,15 +81,6 @@ foreach inst [concat $slices [list $sequencer]] {
   $inst setPlacementStatus FIRM
 }
 
-# The rows under the sequencer stay empty. Cells there can be reached only
-# through the column's mouth on the south band, and the placer had put
-# crossbar lanes there, whose 1,032 bits then met in that mouth at 2,218%
-# of its tracks.
-set column_x0 [expr {$x_slice1 + $slice_width}]
-set column_x1 $x_slice2
-odb::dbBlockage_create $block [expr {round($column_x0 * $micron)}] [expr {round($y * $micron)}] \
-  [expr {round($column_x1 * $micron)}] [expr {round(($y + $partition_height - $sequencer_height) * $micron)}]
-
 # Rows and taps. The channels between partitions are too narrow for rows,
 # so they carry wires only.
 tapcell -distance $tap_distance \
@@ -98,6 +89,25 @@ tapcell -distance $tap_distance \
   -halo_width_x [lindex $partition_halo 0] \
   -halo_width_y [lindex $partition_halo 1] \
   -row_min_width $min_row_run
+
+# The rows under the sequencer stay empty. Cells there can be reached only
+# through the column's mouth on the south band, and the placer had put
+# crossbar lanes there, whose 1,032 bits then met in that mouth at 2,218%
+# of its tracks.
+set column_x0 [expr {$x_slice1 + $slice_width}]
+set column_x1 $x_slice2
+set column_y1 [expr {$y + $partition_height - $sequencer_height}]
+odb::dbBlockage_create $block [expr {round($column_x0 * $micron)}] [expr {round($y * $micron)}] \
+  [expr {round($column_x1 * $micron)}] [expr {round($column_y1 * $micron)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} {
+    continue
+  }
+  lassign [$inst getLocation] tap_x tap_y
+  if {$tap_x >= round($column_x0 * $micron) && $tap_x < round($column_x1 * $micron) && $tap_y >= round($y * $micron) && $tap_y < round($column_y1 * $micron)} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 source $flow_dir/scan_swap.tcl
 
