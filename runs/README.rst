@@ -142,10 +142,112 @@ it.
      - 3,614
      - -
      - -
+   * - placement, commit eb6bd0c
+     - tl1_top
+     - placement
+     - 23.4
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - whole sign-off, commit 32d06b3
+     - tl1_seq
+     - GDS
+     - 13.9
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 646
+     - 3,466
+     - 16.2%
+   * - grid trial (runs/seq_power_grid.rst)
+     - tl1_seq
+     - GDS
+     - 14.2
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - clock-tree trial (runs/top_clock_tree.rst)
+     - tl1_top
+     - clock tree
+     - -51.5
+     - -2,073
+     - 10.1
+     - -
+     - -
+     - 3,844
+     - -
+     - -
+   * - route, commit dfabb04 (runs/slice_route.rst)
+     - tl1_slice
+     - GDS
+     - -54.7
+     - -2,727
+     - -0.1
+     - 0
+     - 0
+     - -
+     - 54,622
+     - 1.4%
+   * - placement, commit dfabb04
+     - tl1_slice
+     - placement
+     - -2.9
+     - -2.9
+     - -
+     - -
+     - -
+     - 9,545
+     - 54,622
+     - 1.4%
+   * - placement, commit dfabb04
+     - tl1_seq
+     - placement
+     - 12.9
+     - 0
+     - -
+     - -
+     - -
+     - 587
+     - 3,466
+     - 16.2%
+   * - placement on placed views, commit dfabb04
+     - tl1_top
+     - placement
+     - 11.1
+     - 0
+     - -
+     - -
+     - -
+     - 4,004
+     - 12,765
+     - 0.7%
+   * - route, commit dfabb04
+     - tl1_top
+     - global route
+     - -163.4 (tree)
+     - -30,049
+     - 10.0
+     - 19% of the die
+     - -
+     - -
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
 checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
-slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst and
-top_first_placement.rst. The layout pictures are
-tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png.
+slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst,
+top_first_placement.rst, and from the second revision top_placement.rst,
+seq_signoff.rst, seq_power_grid.rst, slice_route.rst and
+top_clock_tree.rst. The layout pictures are tl1_slice_place.png,
+tl1_seq_place.png, tl1_top_place.png, tl1_seq_route.png and
+tl1_slice_route.png.
