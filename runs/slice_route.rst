@@ -177,3 +177,27 @@ The sign-off's slack and electrical checks on this layout agree::
 
 The slew misses are on the same long write data wires. The scan outputs
 have no buffer because repair leaves ports without a slew limit alone.
+
+A whole sign-off run on commit ``dfabb04``
+------------------------------------------
+
+The flow of commit ``dfabb04`` adds port buffers after scan stitching and a
+grid whose macro grids hold M5 alone (the earlier macro grid's own M6 was
+cut from the core's, and left all 32 macro supply pins unconnected). The
+slice routed clean again in 25 rounds (``router_violations 0``), and the
+routed netlist is proved equal to the RTL (``make equiv-final-slice``). A
+whole ``signoff run signoff/tl1_slice.toml --record`` passes every check but
+three::
+
+    fail setup/func/SS: -0.044474 ns (at least 0), g_lane[3].u_lane.word_q[126]$_DFF_P_/QN
+         to g_lane[3].u_lane.data_q[56]$_DFF_P_/D; 138 of 27996 endpoints miss
+    fail hold/func/FF: -0.002128 ns (at least 0), dw_data[227] to write_data_q[227]$_DFF_P_/D
+    fail slew/func/SS: 9 pins over; worst _077264_/A 0.3938 ns (at most 0.32)
+    fail drop/VDD: 2.1749 % (at most 0.6), 15.2 mV at rebuffer7269 (69.498, 112.05)
+
+The worst setup path has moved from the write data to the ECC stage of the
+lane path, and the slew misses are still on the write-data nets. The drop
+sits at repair buffers at the row ends along the bank channels, which the
+sequencer's grid cures with strap pairs at each channel end
+(runs/seq_power_grid.rst); the slice does not have them yet. None of these
+was tried in this revision.

@@ -97,17 +97,12 @@ tapcell -distance $tap_distance \
 set column_x0 [expr {$x_slice1 + $slice_width}]
 set column_x1 $x_slice2
 set column_y1 [expr {$y + $partition_height - $sequencer_height}]
-odb::dbBlockage_create $block [expr {round($column_x0 * $micron)}] [expr {round($y * $micron)}] \
-  [expr {round($column_x1 * $micron)}] [expr {round($column_y1 * $micron)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} {
-    continue
-  }
-  lassign [$inst getLocation] tap_x tap_y
-  if {$tap_x >= round($column_x0 * $micron) && $tap_x < round($column_x1 * $micron) && $tap_y >= round($y * $micron) && $tap_y < round($column_y1 * $micron)} {
-    odb::dbInst_destroy $inst
-  }
-}
+set column_blockage [odb::dbBlockage_create $block [expr {round($column_x0 * $micron)}] [expr {round($y * $micron)}] \
+  [expr {round($column_x1 * $micron)}] [expr {round($column_y1 * $micron)}]]
+
+# The blockage is soft, so the rows keep their taps and repair may still put
+# a buffer there; global placement keeps every cell out.
+$column_blockage setSoft
 
 source $flow_dir/scan_swap.tcl
 
