@@ -219,10 +219,10 @@ it.
      - 587
      - 3,466
      - 16.2%
-   * - placement on placed views, commit dfabb04
+   * - placement on placed views, commit 4ec5820
      - tl1_top
      - placement
-     - 11.1
+     - 35.4
      - 0
      - -
      - -

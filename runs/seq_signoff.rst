@@ -109,3 +109,19 @@ The last run's report, without the per-run lines of the gate-level check::
 Three mutants survive above the bars (survivors 23, 27 and 99 above); they
 are on the retry queue's occupancy and read pointer and need better tests.
 The routed layout is in runs/tl1_seq_route.png.
+
+Sign-off on the new grid
+------------------------
+
+With the grid of runs/seq_power_grid.rst (commit ``1fe9c54`` onward), a whole
+``signoff run signoff/tl1_seq.toml --record`` on the flow of commit
+``dfabb04`` passes every check, static IR drop included, and the pending
+list has no row left for the sequencer::
+
+    PASS  ir           2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS tl1_seq: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The sequencer is signed off at this revision. Its figures are in
+runs/signoff.csv.
