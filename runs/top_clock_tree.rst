@@ -78,6 +78,20 @@ where the fill buses come in from the east, leave their stage for slices 2
 and 3 and meet the lookup bus. The north band is now 32.4 um high instead of
 19.98, and the fill bus region 160 um wide instead of 80.
 
+On the routed partitions' views (commit ``dfabb04``) the route stopped
+again, this time with 18% of the die over capacity and up to 2,218% at
+(462.8, 45.6) um, the foot of slice 2's west edge, where the column under
+the sequencer opens on the south band. The placer had put crossbar lanes in
+that column, and a blockage now keeps the column empty (soft, so its rows
+keep their taps). The crossbar then stayed in the south band, but the next
+route (commit ``4ec5820``) stopped at the same place, at 2,292% and then
+2,668%. The report names horizontal congestion in the gcells just inside
+the partition row, on both sides of the column's mouth, where the slices'
+abstracts leave no horizontal track; which nets seek those gcells, and why,
+was not found in this revision. The tree on those views reached -157.7 ps,
+against -51.5 ps on the slice's tree-stage views, because the routed views'
+arcs carry the partitions' latency and the top's placement now sits on them.
+
 Open: a shorter tree for the port registers. The partitions' own latency
 sets the top's registers at about 580 ps, so every top port loses about
 60 ps to the derates until the trunk is made shorter or the port registers
