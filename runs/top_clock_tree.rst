@@ -89,8 +89,8 @@ route (commit ``4ec5820``) stopped at the same place, at 2,292% and then
 the partition row, on both sides of the column's mouth, where the slices'
 abstracts leave no horizontal track; which nets seek those gcells, and why,
 was not found in this revision. The tree on those views reached -157.7 ps,
-against -51.5 ps on the slice's tree-stage views, because the routed views'
-arcs carry the partitions' latency and the top's placement now sits on them.
+against -51.5 ps on the slice's tree-stage views; its paths were not read
+in this revision.
 
 Open: a shorter tree for the port registers. The partitions' own latency
 sets the top's registers at about 580 ps, so every top port loses about
