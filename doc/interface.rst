@@ -375,6 +375,14 @@ the failing lookup in both copies, and replays the quad's unserved lanes and
 all younger quads. The lanes then miss and are filled again, which rewrites
 both copies.
 
+When both lookups of one pass fail, the set of port 0's lookup is
+invalidated, and port 1's slice joins in only when the two lookups have the
+same set number. Otherwise port 1's line is left as it was. It fails its
+re-check again on the replay, once port 0's line has been filled again, and
+is invalidated then. CNT_FAULT counts each pass that fails once, so such a
+quad adds 2 to it with different set numbers and 1 with equal ones. The data
+of every lane are correct in both cases.
+
 Fill race
 ~~~~~~~~~
 

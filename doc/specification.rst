@@ -975,8 +975,8 @@ away a tied-low input. The ECO adds the OR gates and the sequencer's port.
 Verification
 ------------
 
-The specification and a reference model come before the RTL. No result of the
-runs below is recorded yet, and their results go to runs/.
+The specification and a reference model come before the RTL. The results of
+the runs below are in the testbench's README and in runs/.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -991,7 +991,7 @@ Model checking
 
 The retry queue, miss blocking, fill release, fill race and shadow re-check are
 model-checked in Murphi before the sequencer's RTL, at the smallest size at
-which requests collide (one set, two ways and three lines). We plan two models:
+which requests collide (one set, two ways and three lines). We keep two models:
 
 * A message model of the sequencer, the slices and the fill unit, in which a
   message that a state does not expect is an error.
@@ -1003,9 +1003,10 @@ Both check ownership (no line in two ways, no fill of a line already present),
 data (a lane returns the filled word), order (responses in acceptance order)
 and deadlock (each quad is answered). ``make model`` runs them outside CI. A
 model that runs past five minutes is cut down, and this section then says what
-it leaves out. Each counterexample becomes a case in tests/cases/ and a
-testbench check. The models' findings, and the choices their writer had to
-make, are recorded here once they have run.
+it leaves out. Each counterexample becomes a check of the testbench's
+counterexamples run, and a one-line break of the sequencer that the check
+catches is kept in tests/cases/. The models' findings, and the choices their
+writer had to make, are in the record Replay and ordering models.
 
 Testbench
 ~~~~~~~~~
@@ -1032,13 +1033,17 @@ stand.
      - A flip of each of the 277 stored bits on clean and poisoned words, and
        double flips in each code.
    * - recheck
-     - Tag upsets in either copy of a resident line, and multiple hits. The
-       data are right after one refill and the watchdog stays quiet.
+     - Tag upsets in either copy of a resident line, multiple hits, and two
+       faults in one pass in two slices. The data are right after the refills
+       and the watchdog stays quiet.
    * - race
      - Shadow writes at offsets 0 to 4 of a hit's window, same way and other
        way, and a replay that overlaps a younger quad's miss.
    * - livelock
      - Three- and four-line quads in one set.
+   * - counterexamples
+     - The models' counterexamples, each from an empty cache, with their fill
+       order, counters and answer order.
    * - registers
      - The register map, byte strobes, injections on both ``reg_clk`` phases
        and back to back, counters and sticky bits against the scoreboard.
@@ -1046,6 +1051,10 @@ stand.
      - Each reset alone, both together, at the minimum length, in mid-traffic,
        in each cycle of a transfer on each port and between the clocks, from a
        random start, and an access in the first cycle after each reset ends.
+   * - reset_transfer
+     - Each reset asserted in each cycle of a register transfer. Transfers
+       survive ``rst_n``, and a counter clear or an injection cut by
+       ``reg_rst_n`` takes effect whole or not at all.
 
 The testbench is also built at the two other WAYS settings (make with WAYS set
 to 2 or 4), where the livelock and random runs are repeated.

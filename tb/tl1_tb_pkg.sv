@@ -1186,6 +1186,134 @@ package tl1_tb_pkg;
       hit_cover("valid_bit_upset_in_every_way");
     endtask
 
+    // Two re-check faults in one pass, on lines of two slices. The quad
+    // names A, B and L, where A is resident and B is in bank conflict with A,
+    // so its passes are (A, L) and then (B). L is filled with an upset, and
+    // the replayed pass (B, L) misses B on port 0, so L's re-check is not
+    // judged. B is then filled with an upset of its shadow copy, which keeps
+    // its primary hit, and the next replay of (B, L) fails on both ports.
+    // The fills are L, B, B, L whether the first fault invalidates L's set
+    // as well as B's or L faults once more first. Which of the two happens,
+    // and so CNT_FAULT, is left open by the interface.
+    task two_fault_case(bit same_set);
+      line_t a;
+      line_t b;
+      line_t line;
+      line_t expected [$];
+      tl1_quad quad;
+      int first_slice;
+      int second_slice;
+      int set_a;
+      int set_b;
+      int set_l;
+      int first_fill;
+      int failures_before;
+      logic [31:0] value;
+      logic [31:0] start_count [COUNTERS];
+      int fault_rise;
+      int replay_rise;
+      string where;
+      failures_before = failures;
+      where = $sformatf("two faults in one pass, %s set numbers", same_set ? "equal" : "different");
+      first_slice = tag_slice();
+      second_slice = tag_slices[0] == first_slice ? tag_slices[1] : tag_slices[0];
+      if (same_set) begin
+        set_b = free_set_pair(first_slice, second_slice);
+        set_l = set_b;
+      end else begin
+        set_b = free_set(first_slice);
+        set_l = -1;
+        for (int set = 0; set < 16 && set_l < 0; set++) begin
+          if (!set_used[second_slice * 16 + set] && set != set_b) begin
+            set_l = set;
+          end
+        end
+        if (set_l < 0) begin
+          fail($sformatf("no unused set left in slice %0d", second_slice));
+          return;
+        end
+        set_used[second_slice * 16 + set_l] = 1'b1;
+      end
+      set_a = free_set(first_slice, set_b % 2);
+      a = fresh_line(first_slice, set_a);
+      b = fresh_line(first_slice, set_b);
+      line = fresh_line(second_slice, set_l);
+      clean_line(a);
+      clean_line(b);
+      clean_line(line);
+      fill_line_now(a);
+      check_counters({where, ", before"});
+      for (int i = 0; i < COUNTERS; i++) begin
+        start_count[i] = counter_read[i];
+      end
+
+      value = {1'b1, 22'b0, rng.chance(50), 2'b0, 6'(rng.below(33))};
+      reg_write(REG_INJ_TAG, value);
+      reg_expect(REG_INJ_TAG, value, "armed for L");
+      model.set_unknown[set_key(b)] = 1'b1;
+      model.set_unknown[set_key(line)] = 1'b1;
+      first_fill = fill_log.size();
+      quad = quad_of(4'b0111, word_in(a, 0), word_in(b, 0), word_in(line, rng.below(4)), word_t'(rng.next64()));
+      if (quad.passes != 2) begin
+        fail($sformatf("%s: model splits the quad into %0d passes", where, quad.passes));
+      end
+      send(quad);
+      send(quad_of(4'b0001, word_in(a, 1), '0, '0, '0));
+
+      // B's fill waits for its data until the second upset is armed
+      while ((fill_log.size() < first_fill + 1 || fill_active) && busy()) begin
+        tick();
+      end
+      l2_pause = 1'b1;
+      while (fill_log.size() < first_fill + 2 && busy()) begin
+        tick();
+      end
+      reg_expect(REG_INJ_TAG, {1'b0, value[30:0]}, "after L's fill");
+      value = {1'b1, 22'b0, 1'b1, 2'b0, 6'(rng.below(33))};
+      reg_write(REG_INJ_TAG, value);
+      reg_expect(REG_INJ_TAG, value, "armed for B");
+      l2_pause = 1'b0;
+      drain();
+      reg_expect(REG_INJ_TAG, {1'b0, value[30:0]}, "after B's fill");
+
+      expected = {};
+      for (int i = 0; i < first_fill; i++) begin
+        expected.push_back(fill_log[i]);
+      end
+      expected.push_back(line);
+      expected.push_back(b);
+      expected.push_back(b);
+      expected.push_back(line);
+      expect_fill_order(expected, where);
+
+      // one replay for each fill and each fault, and no race
+      read_counters();
+      fault_rise = int'(counter_read[CNT_FAULT] - start_count[CNT_FAULT]);
+      replay_rise = int'(counter_read[CNT_REPLAY] - start_count[CNT_REPLAY]);
+      $display("tl1_tb: %s: CNT_FAULT +%0d CNT_REPLAY +%0d", where, fault_rise, replay_rise);
+      // the second slice joins the first invalidation only on an equal set number
+      if (fault_rise != (same_set ? 1 : 2)) begin
+        fail($sformatf("%s: CNT_FAULT rose by %0d, expected %0d", where, fault_rise, same_set ? 1 : 2));
+      end
+      if (replay_rise != fill_log.size() - first_fill + fault_rise) begin
+        fail($sformatf("%s: CNT_REPLAY rose by %0d with %0d fills and CNT_FAULT up by %0d", where, replay_rise,
+                       fill_log.size() - first_fill, fault_rise));
+      end
+      model.expect_events(0, replay_rise, fault_rise);
+      check_counters(where);
+      check_interrupt(where);
+      clear_interrupts();
+
+      // every line now hits
+      hit_lines({a});
+      hit_lines({b});
+      hit_lines({line});
+      check_counters({where, ", hits afterwards"});
+      if (failures == failures_before) begin
+        hit_cover(same_set ? "two_faults_equal_sets" : "two_faults_different_sets");
+      end
+    endtask
+
     task test_recheck();
       int invalidated;
       int upset;
@@ -1199,6 +1327,8 @@ package tl1_tb_pkg;
       end
       invalidation_sweep(invalidated);
       valid_sweep(upset);
+      two_fault_case(1'b1);
+      two_fault_case(1'b0);
       tag_case(0, 1'b1, 0);
       tag_case(31, 1'b1, 1);
       tag_case(32, 1'b1, 0);
@@ -1597,6 +1727,30 @@ package tl1_tb_pkg;
       check_counters("after the one-set stream");
     endtask
 
+    // each counterexample starts from an empty cache
+    task restart_empty();
+      reset(1'b1, 1'b0, 8, 0, 0.2);
+      wait_ready(40, "after rst_n");
+      fill_log.delete();
+    endtask
+
+    // Ticks until the fill of the given number has been taken, and fails if
+    // the quad was not answered by then.
+    task expect_answered_before_fill(tl1_quad quad, int fill_index, string where);
+      longint start;
+      start = cycle;
+      while (fill_log.size() <= fill_index) begin
+        tick();
+        if (cycle > start + 4000) begin
+          fail($sformatf("%s: fill %0d never taken", where, fill_index));
+          return;
+        end
+      end
+      if (quad.answered < 0) begin
+        fail($sformatf("%s: fill %0d taken before %s was answered", where, fill_index, quad.describe()));
+      end
+    endtask
+
     // the counterexamples of the replay model, in slice 0 set 5
     task test_counterexamples();
       line_t a;
@@ -1604,8 +1758,11 @@ package tl1_tb_pkg;
       line_t c;
       line_t expected [$];
       tl1_quad quad;
+      tl1_quad older;
+      int failures_before;
 
       // 1: three lines of one set in one quad
+      failures_before = failures;
       a = make_line(32'h0, 5, 0);
       b = make_line(32'h1, 5, 0);
       c = make_line(32'h2, 5, 0);
@@ -1615,23 +1772,47 @@ package tl1_tb_pkg;
       expected = {a, b, c};
       expect_fill_order(expected, "counterexample 1");
       check_counters("counterexample 1");
+      if (failures == failures_before) begin
+        hit_cover("counterexample_1");
+      end
 
-      // 2: a younger two-pass quad whose first line misses during the replay
-      reset(1'b1, 1'b0, 8, 0, 0.2);
-      wait_ready(40, "after rst_n");
-      fill_log.delete();
+      // 2 as the first revision of the models had it: a younger two-pass
+      // quad whose first line misses during the replay
+      restart_empty();
       send(quad_of(4'b0001, 40'h050, '0, '0, '0));
       send(quad_of(4'b0011, 40'h250, 40'h150, '0, '0));
       drain();
       model.expect_events(0, 3, 0);
       expected = {a, c, b};
+      expect_fill_order(expected, "counterexample 2, first revision");
+      check_counters("counterexample 2, first revision");
+
+      // 2: B resident, then a two-pass quad on A and B and a younger quad on
+      // C. B is raced at offset 3 after A's fill and C misses at offset 2.
+      // The race drops C's held request, so the older quad is answered
+      // before C is requested.
+      restart_empty();
+      failures_before = failures;
+      fill_line_now(b);
+      older = quad_of(4'b0011, 40'h050, 40'h150, '0, '0);
+      if (older.passes != 2) begin
+        fail($sformatf("model splits the older quad of counterexample 2 into %0d passes", older.passes));
+      end
+      send(older);
+      send(quad_of(4'b0001, 40'h250, '0, '0, '0));
+      expect_answered_before_fill(older, 2, "counterexample 2");
+      drain();
+      model.expect_events(1, 3, 0);
+      expected = {b, a, c};
       expect_fill_order(expected, "counterexample 2");
       check_counters("counterexample 2");
+      if (failures == failures_before) begin
+        hit_cover("counterexample_2");
+      end
 
       // 3: the second line is taken only when none of its lanes conflicts
-      reset(1'b1, 1'b0, 8, 0, 0.2);
-      wait_ready(40, "after rst_n");
-      fill_log.delete();
+      restart_empty();
+      failures_before = failures;
       send(quad_of(4'b1101, 40'h050, word_t'(rng.next64()), 40'h250, 40'h251));
       drain();
       model.expect_events(0, 2, 0);
@@ -1651,6 +1832,54 @@ package tl1_tb_pkg;
       drain();
       exact_ready = 1'b0;
       fills_forbidden = 1'b0;
+      if (failures == failures_before) begin
+        hit_cover("counterexample_3");
+      end
+
+      // 4: a one-line quad on B and a two-pass quad on B and C right behind
+      // it. The younger B is raced on its own way at offset 3, its C misses
+      // at offset 2, and the race drops that held request.
+      restart_empty();
+      failures_before = failures;
+      older = quad_of(4'b0001, 40'h150, '0, '0, '0);
+      quad = quad_of(4'b0011, 40'h150, 40'h250, '0, '0);
+      if (quad.passes != 2) begin
+        fail($sformatf("model splits the younger quad of counterexample 4 into %0d passes", quad.passes));
+      end
+      send(older);
+      send(quad);
+      expect_answered_before_fill(older, 1, "counterexample 4");
+      drain();
+      model.expect_events(1, 3, 0);
+      expected = {b, c};
+      expect_fill_order(expected, "counterexample 4");
+      check_counters("counterexample 4");
+      if (failures == failures_before) begin
+        hit_cover("counterexample_4");
+      end
+
+      // 5: A filled with its primary valid bit cleared, so the replayed
+      // lookup misses in the primary copy and hits in the shadow. Its
+      // re-check faults and the set is invalidated before A is filled again.
+      restart_empty();
+      failures_before = failures;
+      set_mask(4'b0100);
+      reg_write(REG_INJ_TAG, 32'h8000_0020);
+      reg_expect(REG_INJ_TAG, 32'h8000_0020, "armed");
+      model.set_unknown[set_key(a)] = 1'b1;
+      send(quad_of(4'b0001, 40'h051, '0, '0, '0));
+      drain();
+      reg_expect(REG_INJ_TAG, 32'h0000_0020, "after its fill");
+      model.expect_events(0, 3, 1);
+      expected = {a, a};
+      expect_fill_order(expected, "counterexample 5");
+      check_counters("counterexample 5");
+      check_interrupt("counterexample 5");
+      clear_interrupts();
+      set_mask(4'b0000);
+      if (failures == failures_before) begin
+        hit_cover("counterexample_5");
+      end
     endtask
 
     // registers
@@ -2286,7 +2515,7 @@ package tl1_tb_pkg;
           test_recheck();
           required = {"tag_upset_shadow", "tag_upset_primary", "tag_upset_mode0", "tag_upset_mode1", "tag_upset_mode2",
                       "tag_upset_mode3", "invalidation_of_one_set_in_a_full_slice", "valid_bit_upset_in_every_way",
-                      "tag_upset_port1"};
+                      "tag_upset_port1", "two_faults_different_sets", "two_faults_equal_sets"};
         end
         "race": begin
           test_race();
@@ -2305,7 +2534,8 @@ package tl1_tb_pkg;
         end
         "counterexamples": begin
           test_counterexamples();
-          required = {"fill"};
+          required = {"counterexample_1", "counterexample_2", "counterexample_3", "counterexample_4",
+                      "counterexample_5"};
         end
         "registers": begin
           test_registers();
