@@ -8,6 +8,7 @@
 # make early-LEVEL    sign-off's early check of the constraints on the netlist
 # make check-LEVEL    sign-off's lock, design, bench and mutant checks
 # make floorplan, place, cts, route, final   the layout, from flow/flow.mk
+# make flat-timing    the whole design timed flat, from scripts/checks.mk
 # make ci             the checks of continuous integration
 #
 # WAYS=2 or 4 builds the design at another size (the package's TL1_WAYS);
@@ -217,7 +218,10 @@ $(LEVELS:%=signoff-%): signoff-%: final-%
 
 # the partitions first: the top's level check reads their runs
 signoff-top: signoff-slice signoff-seq
+
+# then our own checks of the whole design
 signoff: signoff-top
+	$(MAKE) -k --no-print-directory flat-timing slvt-share
 
 # continuous integration: every step in order, with a count at the end;
 # the layout as far as it goes, then the own checks on it
@@ -228,7 +232,8 @@ CI_STAGE_slice ?= final
 CI_STAGE_seq   ?= final
 CI_STAGE_top   ?= place
 CI_LAYOUT ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) $(LEVELS:%=gate-%) gate-selftest \
-             floorplan-check floorplan-check-selftest xcheck scan-shift
+             floorplan-check floorplan-check-selftest slvt-share slvt-share-selftest flat-timing-selftest \
+             xcheck scan-shift
 
 # Negative slack of the last layout stage passes only where signoff/pending
 # lists it; the gate must fail on a negative summary with nothing pending.

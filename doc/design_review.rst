@@ -69,8 +69,14 @@ covering tests or runs has been run yet.
      - ``reg_clk`` is made inside as a gated branch of the ``clk`` tree
        (``tl1_icg``), enabled by the phase input ``reg_clk_en``, and declared
        as a generated clock. The tree builder balances it with ``clk``.
-     - Flat timing after the clock tree, ``clk`` to ``reg_clk`` setup at SS and
-       hold at FF. Not run yet (no clock tree at the top).
+     - Flat timing after the clock tree (``make flat-timing``), ``clk`` to
+       ``reg_clk`` setup at SS and hold at FF. Run on the databases of
+       commit ba7aa07, the top's clock tree with estimated top wires and the
+       routed partitions: setup +63.1 ps, hold +17.4 ps, ``reg_clk`` to
+       ``clk`` hold +19.8 ps, and leaves that exchange data at most 11.9 ps
+       apart. ``reg_clk`` to ``clk`` setup misses by 130 ps on the long wire
+       from one reset synchroniser. The routed top is not run yet
+       (runs/flat_timing.rst).
    * - R5
      - ``reg_clk`` rises at ``clk`` edges 0, 2 and 4. An error flag that lives
        for the ``clk`` cycle from edge 2 is gone before edge 4 and is never

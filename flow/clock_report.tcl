@@ -1,8 +1,8 @@
-# Clock arrival at the registers of one level after its tree, by group: the
-# first name of each register's instance path, and each partition's clock
-# pin. Run in the stage's session or on its database with STAGE set.
+# Clock arrival at the registers by group, after the tree. Run on a level's
+# database with STAGE set, or sourced by the flat timing with
+# clock_report_file set.
 
-if {![info exists from_db]} {
+if {![info exists clock_report_file]} {
   set corners {slow}
   set from_db $::env(RESULTS)/$::env(STAGE).odb
   source [file join [file dirname [info script]] common.tcl]
@@ -15,48 +15,104 @@ if {![info exists from_db]} {
   } else {
     estimate_parasitics -placement
   }
+  set clock_report_file $::env(RESULTS)/reports/clock_arrival.txt
 }
 
-proc clock_group {pin} {
-  set name [get_full_name $pin]
-  set parts [split $name ./]
-  if {[llength $parts] > 2} {
+# A register's group is its partition instance in a flat design, or else
+# the first name of its instance path (the unit of the top or the
+# partition).
+proc clock_group {name} {
+  set slash [string first / $name]
+  if {$slash >= 0} {
+    return [string range $name 0 [expr {$slash - 1}]]
+  }
+  set parts [split $name .]
+  if {[llength $parts] > 1} {
     return [lindex $parts 0]
   }
   return top
 }
 
-# registers' clock pins, and the partitions' clock pins
-set arrivals [dict create]
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
-    continue
+proc clock_row {report group clock values} {
+  set values [lsort -real $values]
+  if {[llength $values] == 0} {
+    puts $report [format "%-28s %-8s %7d" $group $clock 0]
+    return
   }
-  dict lappend arrivals [clock_group $pin] $arrival
-}
-foreach inst [get_cells -filter "is_hierarchical == false"] {
-  set master [get_property $inst ref_name]
-  if {[lsearch -exact $block_masters $master] < 0} {
-    continue
-  }
-  set pin [get_pins [get_full_name $inst]/clk]
-  dict lappend arrivals "[get_full_name $inst] (pin)" [get_property $pin arrival_max_rise]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $report [format "%-28s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $group $clock [llength $values] \
+    [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
-set report [open $::env(RESULTS)/reports/clock_arrival.txt w]
-puts $report [format "%-28s %7s %9s %9s %9s" group sinks min_ps mean_ps max_ps]
-set all {}
-dict for {group values} $arrivals {
-  set values [lsort -real $values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts $report [format "%-28s %7d %9.1f %9.1f %9.1f" $group [llength $values] [lindex $values 0] $mean [lindex $values end]]
-  if {![string match "*(pin)" $group]} {
-    lappend all {*}$values
+# Each clock pin's arrival is taken midway between its early and late
+# arrival, which leaves the derates out. Clock gates are no leaves, and the
+# macros' clock pins are kept apart from the flops.
+set register_clock_pins {}
+if {[llength [get_clocks -quiet reg_clk]] > 0} {
+  foreach pin [all_registers -clock reg_clk -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
   }
 }
-set all [lsort -real $all]
-puts $report [format "%-28s %7d %9.1f %9.1f %9.1f" "all registers" [llength $all] [lindex $all 0] \
-  [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [lindex $all end]]
+set arrivals [dict create]
+set leaf_arrival [dict create]
+set untimed 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_clock_gate]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    incr untimed
+    continue
+  }
+  set arrival [expr {($early + $late) / 2}]
+  set name [get_full_name $cell]
+  dict set leaf_arrival $name $arrival
+  set group [clock_group $name]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    dict lappend arrivals [list macros clk] $arrival
+  } elseif {[dict exists $register_clock_pins [get_full_name $pin]]} {
+    dict lappend arrivals [list "reg_clk registers" reg_clk] $arrival
+  } else {
+    dict lappend arrivals [list $group clk] $arrival
+    dict lappend arrivals [list "all clk registers" clk] $arrival
+    if {[string first / $name] < 0} {
+      dict lappend arrivals [list "$level own registers" clk] $arrival
+    }
+  }
+}
+
+set report [open $clock_report_file w]
+puts $report "clock arrival at register clock pins, ps, midway between early and late"
+puts $report [format "%-28s %-8s %7s %9s %9s %9s %9s" group clock sinks min mean max spread]
+foreach key [lsort [dict keys $arrivals]] {
+  lassign $key group clock
+  if {[string match "* registers" $group] || $group eq "macros"} {
+    continue
+  }
+  clock_row $report $group $clock [dict get $arrivals $key]
+}
+foreach key [list [list "$level own registers" clk] [list "reg_clk registers" reg_clk] [list "all clk registers" clk] [list macros clk]] {
+  if {[dict exists $arrivals $key]} {
+    clock_row $report {*}$key [dict get $arrivals $key]
+  }
+}
+
+# A partition's clock pin, where the level places partitions as blocks
+if {[info exists block_masters]} {
+  foreach inst [get_cells -filter "is_hierarchical == false"] {
+    if {[lsearch -exact $block_masters [get_property $inst ref_name]] < 0} {
+      continue
+    }
+    set pin [get_pins [get_full_name $inst]/clk]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    clock_row $report "[get_full_name $inst] (pin)" clk [list $arrival]
+  }
+}
+if {$untimed > 0} {
+  puts $report "$untimed register clock pins have no clock arrival"
+}
 close $report
-puts [read [open $::env(RESULTS)/reports/clock_arrival.txt]]
+puts [read [open $clock_report_file]]

@@ -62,7 +62,7 @@ flow_stamp = $(call stamp,$(filter-out FORCE,$^),'$(1)' "$$($(PNR_VERSION))" '$(
 
 .PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=cts-%) $(LEVELS:%=route-%) $(LEVELS:%=final-%)
 .PHONY: $(LEVELS:%=views-%) $(LEVELS:%=pictures-%) $(LEVELS:%=floorplan-check-%) pictures floorplan-check
-.PHONY: floorplan-check-selftest
+.PHONY: floorplan-check-selftest $(LEVELS:%=clock-report-%)
 .PRECIOUS: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_place.odb $(BUILD)/%/3_cts.odb $(BUILD)/%/4_route.odb
 
 $(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/1_floorplan.odb
@@ -153,6 +153,17 @@ $(PICTURES): $(BUILD)/%.png: $(BUILD)/%.png.hash | $(BUILD)/%.odb
 $(LEVELS:%=pictures-%): pictures-%: $(BUILD)/%/1_floorplan.png $(BUILD)/%/2_place.png
 	cp $(BUILD)/$*/2_place.png runs/tl1_$*_place.png
 pictures: $(LEVELS:%=pictures-%)
+
+# Clock arrival by group of registers on a level's own database, the routed
+# one where it exists, else the one behind the tree
+clock_stage = $(if $(wildcard $(BUILD)/$(1)/4_route.odb),4_route,3_cts)
+
+$(LEVELS:%=clock-report-%): clock-report-%:
+	@test -f $(BUILD)/$*/$(call clock_stage,$*).odb || { echo "no clock tree in $(BUILD)/$* (make cts-$*)"; exit 1; }
+	@$(call flow_env,$*) STAGE=$(call clock_stage,$*) $(call PNR_RUN,flow/clock_report.tcl) \
+	  > $(BUILD)/$*/clock_report.log 2>&1 || { tail -n 20 $(BUILD)/$*/clock_report.log; exit 1; }
+	@echo "tl1_$*, $(call clock_stage,$*)"
+	@cat $(BUILD)/$*/reports/clock_arrival.txt
 
 # Our own check of floorplan and scan targets on the placed design, run on
 # every call like the other checks

@@ -241,13 +241,25 @@ it.
      - -
      - -
      - -
+   * - flat timing on commit ba7aa07, top wires estimated (flat_timing.rst)
+     - whole design
+     - top tree, partitions routed
+     - -130.4
+     - -16,917
+     - -4.4
+     - -
+     - -
+     - -
+     - 290,562
+     - 12.7%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
 checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
 slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst,
 top_first_placement.rst, and from the second revision top_placement.rst,
-seq_signoff.rst, seq_power_grid.rst, slice_route.rst and
-top_clock_tree.rst. The layout pictures are tl1_slice_place.png,
+seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
+top_clock_tree.rst and flat_timing.rst (the whole design timed flat, and
+its SLVT share). The layout pictures are tl1_slice_place.png,
 tl1_seq_place.png, tl1_top_place.png, tl1_seq_route.png and
 tl1_slice_route.png.

@@ -3,8 +3,11 @@
 # make xcheck       four-state simulation: no control output unknown after reset,
 #                   on the RTL and on each level's synthesized netlist
 # make scan-shift   scan shift through every chain of each level's stitched layout
+# make slvt-share   SLVT share of every level and of the whole design
+# make flat-timing  timing of the whole design flat, from every level's routed netlist
 #
-# Each ends with a run on a bad input, which must fail. Results go to build/checks/.
+# The first two end with a run on a bad input, which must fail, and the
+# others have a -selftest target for theirs. Results go to build/checks/.
 # The broken chain is simulated against the chains of the good netlist, so
 # both its trace and its shift must fail.
 
@@ -23,7 +26,8 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CHECK_VIEWS := $(CELL_MODELS) $(MACRO_VIEWS)
 MODEL_LIST  := $(subst $(space),$(comma),$(strip $(CHECK_VIEWS)))
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift slvt-share slvt-share-selftest
+.PHONY: flat-timing flat-timing-estimate flat-timing-selftest
 
 # Cell models from the slow Liberty files. Yosys leaves out the clock gate,
 # which is a statetable in the Liberty, so its view comes from tb/macros.
@@ -87,7 +91,8 @@ xcheck: $(CELL_MODELS) $(LEVELS:%=$(BUILD)/%/synth.v)
 SCAN_NETLIST_RUN ?= openroad -no_splash -exit
 SCAN_SEED        ?= 1
 
-scan_def = $(firstword $(shell ls -t $(foreach stage,final 4_route 3_cts 2_place,$(BUILD)/$(1)/$(stage).def) 2>/dev/null))
+newest_def = $(firstword $(shell ls -t $(foreach stage,final 4_route 3_cts 2_place,$(BUILD)/$(1)/$(stage).def) 2>/dev/null))
+scan_def = $(newest_def)
 scan_lefs_slice = $(call macro_lefs,slice)
 scan_lefs_seq   = $(call macro_lefs,seq)
 scan_lefs_top   = $(BUILD)/slice/views/tl1_slice.lef $(BUILD)/seq/views/tl1_seq.lef
@@ -142,3 +147,110 @@ scan-shift: $(CELL_MODELS)
 	@cp $(CHECKS)/scan/seq/scan_chains.svh $(CHECKS)/scan/broken/
 	$(call scan_run,broken,seq,$(CHECKS)/scan/broken/netlist.v,FAIL)
 	@! grep -q '^FAIL' $(CHECKS)/scan.txt
+
+# SLVT share
+#
+# Cells of every level's newest layout, each partition counted once for
+# each of its instances in the top. The bad input has a slice over the
+# limit, which must take the whole design over it too.
+
+slvt_def = $(or $(call newest_def,$(1)),$(BUILD)/$(1)/2_place.def)
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/slvt_share.tcl tl1_top $(call slvt_def,top) tl1_slice $(call slvt_def,slice) \
+	  tl1_seq $(call slvt_def,seq) | tee $(CHECKS)/slvt_share.txt
+
+slvt-share-selftest:
+	@mkdir -p $(CHECKS)
+	@! tclsh scripts/slvt_share.tcl tl1_top tests/cases/slvt_over/top.def tl1_slice tests/cases/slvt_over/slice.def \
+	  tl1_seq tests/cases/slvt_over/seq.def > $(CHECKS)/slvt_share_bad.txt
+	@grep '^FAIL  overall' $(CHECKS)/slvt_share_bad.txt
+
+# Flat timing
+#
+# The whole design in one session for each mode and corner: the final
+# netlist of every level, the top's extracted wires, and each partition's
+# under every one of its instances. Any FAIL line fails the target, and so
+# does a session that stops (a missing file, a partition instance without
+# its SPEF). flat-timing-estimate runs the same sessions with the top from
+# its newest unrouted database, its wires estimated from the placement,
+# to try the run before the top routes; its results never count for
+# sign-off.
+
+FLAT_MODES       := func shift
+FLAT_CORNERS     := slow fast
+FLAT_PARTITIONS  := $(BUILD)/slice/final.v $(BUILD)/seq/final.v
+FLAT_SPEFS       := tl1_slice $(BUILD)/slice/4_route.spef tl1_seq $(BUILD)/seq/4_route.spef
+FLAT_ESTIMATE    := $(CHECKS)/flat_estimate/top
+FLAT_TOP_NETLIST := $(FLAT_ESTIMATE)/tl1_top.v
+FLAT_TOP_SPEF    := $(FLAT_ESTIMATE)/tl1_top.spef
+FLAT_ESTIMATE_DB ?= $(firstword $(shell ls -t $(BUILD)/top/3_cts.odb $(BUILD)/top/2_place.odb 2>/dev/null))
+
+# One session: $(1) folder, $(2) top netlist, $(3) top SPEF, $(4) partition SPEFs, $(5) mode, $(6) corner
+flat_session = CORNER=$(6) MODE=$(5) FLAT_OUT=$(1) SDC=$(call SDC_$(5),top) \
+  NETLISTS="$(2) $(FLAT_PARTITIONS)" TOP_SPEF=$(3) PARTITION_SPEFS="$(4)" \
+  $(call PNR_RUN,scripts/flat_timing.tcl) > $(1)/$(5)_$(6).log 2>&1
+
+# Its verdicts, or a FAIL line where it stopped
+define flat_verdicts
+	@if [ -f $(1)/$(2)_$(3)/summary.txt ]; then cat $(1)/$(2)_$(3)/summary.txt >> $(4); fi; \
+	if ! grep -q '^flat timing $(2) $(3): ' $(1)/$(2)_$(3).log; then \
+	  printf 'FAIL  %-5s %-5s %-34s %s\n' $(2) $(3) stopped "$$(grep -m 1 '^Error' $(1)/$(2)_$(3).log || echo 'no end, see $(1)/$(2)_$(3).log')" >> $(4); \
+	fi
+endef
+
+# Every session and the summary: $(1) folder, $(2) summary, $(3) top netlist, $(4) top SPEF, $(5) its title
+define flat_run
+	@rm -rf $(1)/*_*
+	@mkdir -p $(1)
+	@{ echo "flat timing of tl1_top, $(5)"; \
+	   echo "  top         $(3) $(4)"; \
+	   for part in $(FLAT_PARTITIONS); do echo "  partition   $$part"; done; \
+	   echo "  parasitics  $(FLAT_SPEFS)"; } > $(2)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),@echo "flat timing, $(mode) mode, $(corner) corner"; \
+	  $(call flat_session,$(1),$(3),$(4),$(FLAT_SPEFS),$(mode),$(corner)) || true$(newline)$(call flat_verdicts,$(1),$(mode),$(corner),$(2))$(newline)))
+	@for corner in $(FLAT_CORNERS); do \
+	  if [ -f $(1)/func_$$corner/clock_arrival.txt ]; then echo; echo "func, $$corner:"; cat $(1)/func_$$corner/clock_arrival.txt; fi; \
+	done >> $(2)
+	@echo "$$(grep -c '^pass' $(2)) passed, $$(grep -c '^FAIL' $(2)) failed" >> $(2)
+	@cat $(2)
+	@! grep -q '^FAIL' $(2)
+endef
+
+flat-timing:
+	$(call flat_run,$(CHECKS)/flat,$(CHECKS)/flat_timing.txt,$(BUILD)/top/final.v,$(BUILD)/top/4_route.spef,routed)
+
+# The top's netlist and estimated wires from its newest unrouted database
+define flat_estimate_top
+	@test -n "$(FLAT_ESTIMATE_DB)" || { echo "flat timing: no placed database of the top in $(BUILD)/top"; exit 1; }
+	@mkdir -p $(FLAT_ESTIMATE)
+	@echo "top netlist and estimated wires from $(FLAT_ESTIMATE_DB)"
+	@$(call flow_env,top) ESTIMATE_DB=$(FLAT_ESTIMATE_DB) ESTIMATE_OUT=$(FLAT_ESTIMATE) \
+	  $(call PNR_RUN,scripts/flat_estimate.tcl) > $(FLAT_ESTIMATE)/estimate.log 2>&1 \
+	  || { tail -n 20 $(FLAT_ESTIMATE)/estimate.log; exit 1; }
+endef
+
+FLAT_ESTIMATE_TITLE = top from $(notdir $(FLAT_ESTIMATE_DB)) with estimated wires (not for sign-off)
+
+flat-timing-estimate:
+	$(flat_estimate_top)
+	$(call flat_run,$(CHECKS)/flat_estimate,$(CHECKS)/flat_timing_estimate.txt,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_ESTIMATE_TITLE))
+
+# Bad inputs, on the estimated top at one corner: the slices' SPEF left out
+# of the list must stop the run, and a sequencer SPEF with nets left out
+# must fail it on the sequencer's nets.
+FLAT_SELFTEST := $(CHECKS)/flat_selftest
+
+FLAT_SPEFS_MISSING := tl1_seq $(BUILD)/seq/4_route.spef
+FLAT_SPEFS_DROPPED := tl1_slice $(BUILD)/slice/4_route.spef tl1_seq $(FLAT_SELFTEST)/dropped/tl1_seq.spef
+
+flat-timing-selftest:
+	$(flat_estimate_top)
+	@rm -rf $(FLAT_SELFTEST)
+	@mkdir -p $(FLAT_SELFTEST)/missing $(FLAT_SELFTEST)/dropped
+	@! $(call flat_session,$(FLAT_SELFTEST)/missing,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SPEFS_MISSING),func,slow)
+	@grep 'no parasitics for u_slice0 (tl1_slice)' $(FLAT_SELFTEST)/missing/func_slow.log
+	@awk -f tests/cases/spef_drop_nets.awk $(BUILD)/seq/4_route.spef > $(FLAT_SELFTEST)/dropped/tl1_seq.spef
+	@! $(call flat_session,$(FLAT_SELFTEST)/dropped,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SPEFS_DROPPED),func,slow)
+	@grep '^FAIL .* parasitics .*u_seq [1-9]' $(FLAT_SELFTEST)/dropped/func_slow/summary.txt
