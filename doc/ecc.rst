@@ -95,8 +95,9 @@ Timing in the slice
 -------------------
 
 The lane's stored word is registered at edge 5. In cycle 5 both syndromes are
-computed and the data and poison bits corrected. Edge 6 registers the
-corrected word and the two syndromes, and the error class is decoded from the
-registered syndromes in cycle 6, which keeps the classification out of the
-correction cycle. The lane flags are registered with the
-data at edge 7.
+computed, and edge 6 registers them beside the word as it was read. In cycle 6
+each syndrome is decoded into the bit it names, that bit of the data or the
+poison bit is inverted, and the error class is decoded. Edge 7 registers the
+corrected data with the lane flags. The syndrome trees alone take most of
+cycle 5, so the correction waits for cycle 6, which otherwise carries only the
+wire to the lane outputs.

@@ -71,10 +71,10 @@ quad. "Cycle n" is the cycle that starts at edge n.
      - Lane data selected from the macro outputs
      - slice
    * - 6
-     - ECC corrected
+     - ECC syndromes, beside the word as read
      - slice
    * - 7
-     - Lane output register, and re-check result (shadow lookup made in
+     - Lane output register with the corrected word, and re-check result (shadow lookup made in
        cycle 6)
      - slice, south and north
    * - 8

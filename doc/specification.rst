@@ -95,10 +95,10 @@ Pipeline
 ~~~~~~~~
 
 A one-pass quad captured at edge 0 is issued at edge 1, looks up its tags in
-cycle 2, reads the macros at edge 4, is corrected by edge 6, leaves the slice
-at edge 7, crosses the crossbar stage at edge 8 and is in the response register
-at edge 9. The shadow re-check of the same lookup is made in cycle 6, four
-cycles after the primary one. The register placement of each edge is in the
+cycle 2, reads the macros at edge 4, has its syndromes by edge 6, leaves the
+slice corrected at edge 7, crosses the crossbar stage at edge 8 and is in the
+response register at edge 9. The shadow re-check of the same lookup is made
+in cycle 6, four cycles after the primary one. The register placement of each edge is in the
 Glasgow-TL1 microarchitecture, section Pipeline.
 
 The spine from the request register to the response register cannot gain a

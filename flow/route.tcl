@@ -26,7 +26,9 @@ detailed_placement
 global_route -end_incremental
 
 set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+set route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer]
+detailed_route {*}$route_args
+tool_hook after_detailed_route
 filler_placement {FILLER* DECAP*}
 global_connect
 check_placement

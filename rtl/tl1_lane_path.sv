@@ -1,4 +1,4 @@
-// One response lane of a slice: word select, ECC correction, lane output register
+// One response lane of a slice: word select, ECC syndromes, correction into the lane output register
 module tl1_lane_path
   import tl1_pkg::*;
   import tl1_ecc_pkg::*;
@@ -42,30 +42,29 @@ module tl1_lane_path
     word_q <= selected;
   end
 
-  // correction (edge 6)
-  logic [ECC_LOWER_BITS-1:0] lower_corrected;
-  logic [ECC_UPPER_BITS-1:0] upper_corrected;
+  // syndromes (edge 6)
   logic [ECC_CHECK_BITS-1:0] lower_syndrome;
   logic [ECC_CHECK_BITS-1:0] upper_syndrome;
 
   tl1_ecc_dec #(
     .DATA_BITS (ECC_LOWER_BITS)
   ) u_lower (
-    .data      (word_q[127:0]),
-    .check     (word_q[WORD_BITS+8:WORD_BITS]),
-    .corrected (lower_corrected),
-    .syndrome  (lower_syndrome)
+    .data     (word_q[127:0]),
+    .check    (word_q[WORD_BITS+8:WORD_BITS]),
+    .syndrome (lower_syndrome)
   );
 
   tl1_ecc_dec #(
     .DATA_BITS (ECC_UPPER_BITS)
   ) u_upper (
-    .data      ({word_q[WORD_BITS+18], word_q[255:128]}),
-    .check     (word_q[WORD_BITS+17:WORD_BITS+9]),
-    .corrected (upper_corrected),
-    .syndrome  (upper_syndrome)
+    .data     ({word_q[WORD_BITS+18], word_q[255:128]}),
+    .check    (word_q[WORD_BITS+17:WORD_BITS+9]),
+    .syndrome (upper_syndrome)
   );
 
+  // The word passes edge 6 as read and is corrected on its way to the lane
+  // output register. The syndrome trees fill the cycle before, and with the
+  // correction in it as well that cycle missed setup after routing.
   logic [WORD_BITS-1:0]      data_q;
   logic                      poison_q;
   logic [ECC_CHECK_BITS-1:0] lower_syndrome_q;
@@ -73,14 +72,29 @@ module tl1_lane_path
   logic                      served_corrected_q;
 
   always_ff @(posedge clk) begin
-    data_q <= {upper_corrected[127:0], lower_corrected};
-    poison_q <= upper_corrected[128];
+    data_q <= word_q[WORD_BITS-1:0];
+    poison_q <= word_q[WORD_BITS+18];
     lower_syndrome_q <= lower_syndrome;
     upper_syndrome_q <= upper_syndrome;
   end
 
-  // Error class from the registered syndromes, to keep it off the correction
-  // cycle. A nonzero syndrome that names no single bit is uncorrectable.
+  // correction (cycle 6)
+  logic [ECC_LOWER_BITS-1:0] lower_flip;
+  logic [ECC_UPPER_BITS-1:0] upper_flip;
+  logic                      poison;
+
+  for (genvar column = 0; column < ECC_LOWER_BITS; column++) begin : g_lower_flip
+    assign lower_flip[column] = lower_syndrome_q == ECC_COLUMNS[column];
+  end
+
+  for (genvar column = 0; column < ECC_UPPER_BITS; column++) begin : g_upper_flip
+    assign upper_flip[column] = upper_syndrome_q == ECC_COLUMNS[column];
+  end
+
+  assign poison = poison_q ^ upper_flip[128];
+
+  // Error class from the registered syndromes. A nonzero syndrome that names
+  // no single bit is uncorrectable.
   logic lower_single;
   logic upper_single;
   logic lower_double;
@@ -93,8 +107,8 @@ module tl1_lane_path
 
   // lane outputs (edge 7)
   always_ff @(posedge clk) begin
-    lane_data <= data_q;
-    lane_err <= lower_double | upper_double | poison_q;
+    lane_data <= data_q ^ {upper_flip[127:0], lower_flip};
+    lane_err <= lower_double | upper_double | poison;
     lane_dbl <= lower_double | upper_double;
     lane_corr <= {upper_single, lower_single};
   end

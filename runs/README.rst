@@ -252,6 +252,17 @@ it.
      - -
      - 290,562
      - 12.7%
+   * - sign-off run, ECC correction into the lane register, new grid (slice_signoff.rst)
+     - tl1_slice
+     - GDS, whole sign-off
+     - 6.6
+     - 0
+     - -3.9
+     - 23% of the die
+     - 0
+     - 9,834
+     - 53,818
+     - 0.4%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -259,7 +270,7 @@ checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
 slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst,
 top_first_placement.rst, and from the second revision top_placement.rst,
 seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
-top_clock_tree.rst and flat_timing.rst (the whole design timed flat, and
-its SLVT share). The layout pictures are tl1_slice_place.png,
-tl1_seq_place.png, tl1_top_place.png, tl1_seq_route.png and
+top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
+its SLVT share) and slice_signoff.rst. The layout pictures are
+tl1_slice_place.png, tl1_seq_place.png, tl1_top_place.png, tl1_seq_route.png and
 tl1_slice_route.png.

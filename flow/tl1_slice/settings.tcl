@@ -11,9 +11,10 @@ set min_row_run 14.0
 set bank_channel_least 21.0
 set tap_distance 25
 
-# Power grid
+# Power grid: core M5 pairs at most this far apart in the channels, and
+# half as far over the macro columns
 set strap_pitch 5.4
-set pin_strap_pitch 10.8
+set band_strap_pitch 2.7
 
 # Placement
 set keep_threshold 0
@@ -28,3 +29,8 @@ set hold_margin 10
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Rounds of repair on extracted wires after detailed routing. The router's
+# detours cost the lane paths up to 35 ps against the global route's
+# estimate, and the slew of a few long crossing nets passed the limit.
+set routed_repair_rounds 3
