@@ -353,7 +353,9 @@ Registered at edge 7 in the slice, for each lane i:
      - Corrected single error in the lower (bit 0) and upper (bit 1) code.
 
 A slice drives zeros on every lane that it did not serve, so the crossbar ORs
-the four slices' lanes. The crossbar stage registers the OR at edge 8, and the
+the four slices' lanes. It ORs slices 0 and 1, and slices 2 and 3, beside
+them and then the two halves, so that each bit crosses the middle of the south
+band on one wire. The crossbar stage registers the OR at edge 8, and the
 response register takes lane i at edge 9 where ``commit_lane_en[i]`` is high.
 ``rsp_valid``, ``rsp_lane_valid`` and the response's error bits follow from
 ``commit_valid`` and ``commit_lane_valid`` at the same edge.

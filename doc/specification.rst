@@ -643,6 +643,18 @@ The north band is the denser one, and the first global route of the top must
 confirm it. If it overflows there, the slices' scan pins can move to their
 south edge.
 
+The first global routes of the top found the south band the denser one. With
+one merge gate a bit over all four slices, both far slices' wires of a bit
+crossed the middle of the strip, about 2,000 in all. The crossbar therefore
+merges the two slices of each half of the strip first and then the halves,
+which leaves 1,032 bits at the middle. Over slice 2 a cut still carries about
+1,500 wires, because the mirrored slices give their lanes in the reverse
+order, so the south band is 54 um high: some 1,850 tracks on M4 and M6 outside
+the straps, of which 81% are used there. Each lane of the crossbar stage
+stands in a stripe of the band of its own, which spreads its east-west wires
+over the band's height. The run record of the top's first route gives the
+figures.
+
 
 Layers and pins
 ---------------

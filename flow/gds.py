@@ -2,8 +2,12 @@
 # with def, out, lefs, layouts and technology given by -rd.
 import pya
 
-lefs = lefs.split()
-layouts = layouts.split()
+# The reader takes relative LEF paths from the DEF's folder, so every path
+# is made absolute first.
+import os
+
+lefs = [os.path.abspath(path) for path in lefs.split()]
+layouts = [os.path.abspath(path) for path in layouts.split()]
 
 technology = pya.Technology()
 technology.load(technology_file)

@@ -263,6 +263,28 @@ it.
      - 9,834
      - 53,818
      - 0.4%
+   * - route, crossbar merged by halves (top_route.rst)
+     - tl1_top
+     - global route
+     - -
+     - -
+     - -
+     - 12% of the die
+     - -
+     - -
+     - -
+     - -
+   * - first route to GDS (top_route.rst)
+     - tl1_top
+     - GDS
+     - -126.4
+     - -5,208
+     - 9.7
+     - 0
+     - 0 (router)
+     - 4,732
+     - 37,745
+     - 1.1%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -271,6 +293,6 @@ slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst,
 top_first_placement.rst, and from the second revision top_placement.rst,
 seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
 top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
-its SLVT share) and slice_signoff.rst. The layout pictures are
+its SLVT share), slice_signoff.rst and top_route.rst. The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png, tl1_top_place.png, tl1_seq_route.png and
 tl1_slice_route.png.

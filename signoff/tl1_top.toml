@@ -199,6 +199,26 @@ sources.VDD = [
   ["M9", 871.446, 169.000], ["M9", 871.446, 172.000], ["M9", 871.446, 175.000], ["M9", 871.446, 178.000], ["M9", 871.446, 181.000], ["M9", 878.589, 169.000], ["M9", 878.589, 172.000], ["M9", 878.589, 175.000], ["M9", 878.589, 178.000], ["M9", 878.589, 181.000],
   ["M9", 921.447, 169.000], ["M9", 921.447, 172.000], ["M9", 921.447, 175.000], ["M9", 921.447, 178.000], ["M9", 921.447, 181.000], ["M9", 928.590, 169.000], ["M9", 928.590, 172.000], ["M9", 928.590, 175.000], ["M9", 928.590, 178.000], ["M9", 928.590, 181.000],
   ["M9", 971.448, 169.000], ["M9", 971.448, 172.000], ["M9", 971.448, 175.000], ["M9", 971.448, 178.000], ["M9", 971.448, 181.000], ["M9", 978.591, 169.000], ["M9", 978.591, 172.000], ["M9", 978.591, 175.000], ["M9", 978.591, 178.000], ["M9", 978.591, 181.000],
+  ["M9", 21.429, 219.000], ["M9", 21.429, 222.000], ["M9", 21.429, 225.000], ["M9", 21.429, 228.000], ["M9", 21.429, 231.000], ["M9", 28.572, 219.000], ["M9", 28.572, 222.000], ["M9", 28.572, 225.000], ["M9", 28.572, 228.000], ["M9", 28.572, 231.000],
+  ["M9", 71.430, 219.000], ["M9", 71.430, 222.000], ["M9", 71.430, 225.000], ["M9", 71.430, 228.000], ["M9", 71.430, 231.000], ["M9", 78.573, 219.000], ["M9", 78.573, 222.000], ["M9", 78.573, 225.000], ["M9", 78.573, 228.000], ["M9", 78.573, 231.000],
+  ["M9", 121.431, 219.000], ["M9", 121.431, 222.000], ["M9", 121.431, 225.000], ["M9", 121.431, 228.000], ["M9", 121.431, 231.000], ["M9", 128.574, 219.000], ["M9", 128.574, 222.000], ["M9", 128.574, 225.000], ["M9", 128.574, 228.000], ["M9", 128.574, 231.000],
+  ["M9", 171.432, 219.000], ["M9", 171.432, 222.000], ["M9", 171.432, 225.000], ["M9", 171.432, 228.000], ["M9", 171.432, 231.000], ["M9", 178.575, 219.000], ["M9", 178.575, 222.000], ["M9", 178.575, 225.000], ["M9", 178.575, 228.000], ["M9", 178.575, 231.000],
+  ["M9", 221.433, 219.000], ["M9", 221.433, 222.000], ["M9", 221.433, 225.000], ["M9", 221.433, 228.000], ["M9", 221.433, 231.000], ["M9", 228.576, 219.000], ["M9", 228.576, 222.000], ["M9", 228.576, 225.000], ["M9", 228.576, 228.000], ["M9", 228.576, 231.000],
+  ["M9", 271.434, 219.000], ["M9", 271.434, 222.000], ["M9", 271.434, 225.000], ["M9", 271.434, 228.000], ["M9", 271.434, 231.000], ["M9", 278.577, 219.000], ["M9", 278.577, 222.000], ["M9", 278.577, 225.000], ["M9", 278.577, 228.000], ["M9", 278.577, 231.000],
+  ["M9", 321.435, 219.000], ["M9", 321.435, 222.000], ["M9", 321.435, 225.000], ["M9", 321.435, 228.000], ["M9", 321.435, 231.000], ["M9", 328.578, 219.000], ["M9", 328.578, 222.000], ["M9", 328.578, 225.000], ["M9", 328.578, 228.000], ["M9", 328.578, 231.000],
+  ["M9", 371.436, 219.000], ["M9", 371.436, 222.000], ["M9", 371.436, 225.000], ["M9", 371.436, 228.000], ["M9", 371.436, 231.000], ["M9", 378.579, 219.000], ["M9", 378.579, 222.000], ["M9", 378.579, 225.000], ["M9", 378.579, 228.000], ["M9", 378.579, 231.000],
+  ["M9", 421.437, 219.000], ["M9", 421.437, 222.000], ["M9", 421.437, 225.000], ["M9", 421.437, 228.000], ["M9", 421.437, 231.000], ["M9", 428.580, 219.000], ["M9", 428.580, 222.000], ["M9", 428.580, 225.000], ["M9", 428.580, 228.000], ["M9", 428.580, 231.000],
+  ["M9", 471.438, 219.000], ["M9", 471.438, 222.000], ["M9", 471.438, 225.000], ["M9", 471.438, 228.000], ["M9", 471.438, 231.000], ["M9", 478.581, 219.000], ["M9", 478.581, 222.000], ["M9", 478.581, 225.000], ["M9", 478.581, 228.000], ["M9", 478.581, 231.000],
+  ["M9", 521.439, 219.000], ["M9", 521.439, 222.000], ["M9", 521.439, 225.000], ["M9", 521.439, 228.000], ["M9", 521.439, 231.000], ["M9", 528.582, 219.000], ["M9", 528.582, 222.000], ["M9", 528.582, 225.000], ["M9", 528.582, 228.000], ["M9", 528.582, 231.000],
+  ["M9", 571.440, 219.000], ["M9", 571.440, 222.000], ["M9", 571.440, 225.000], ["M9", 571.440, 228.000], ["M9", 571.440, 231.000], ["M9", 578.583, 219.000], ["M9", 578.583, 222.000], ["M9", 578.583, 225.000], ["M9", 578.583, 228.000], ["M9", 578.583, 231.000],
+  ["M9", 621.441, 219.000], ["M9", 621.441, 222.000], ["M9", 621.441, 225.000], ["M9", 621.441, 228.000], ["M9", 621.441, 231.000], ["M9", 628.584, 219.000], ["M9", 628.584, 222.000], ["M9", 628.584, 225.000], ["M9", 628.584, 228.000], ["M9", 628.584, 231.000],
+  ["M9", 671.442, 219.000], ["M9", 671.442, 222.000], ["M9", 671.442, 225.000], ["M9", 671.442, 228.000], ["M9", 671.442, 231.000], ["M9", 678.585, 219.000], ["M9", 678.585, 222.000], ["M9", 678.585, 225.000], ["M9", 678.585, 228.000], ["M9", 678.585, 231.000],
+  ["M9", 721.443, 219.000], ["M9", 721.443, 222.000], ["M9", 721.443, 225.000], ["M9", 721.443, 228.000], ["M9", 721.443, 231.000], ["M9", 728.586, 219.000], ["M9", 728.586, 222.000], ["M9", 728.586, 225.000], ["M9", 728.586, 228.000], ["M9", 728.586, 231.000],
+  ["M9", 771.444, 219.000], ["M9", 771.444, 222.000], ["M9", 771.444, 225.000], ["M9", 771.444, 228.000], ["M9", 771.444, 231.000], ["M9", 778.587, 219.000], ["M9", 778.587, 222.000], ["M9", 778.587, 225.000], ["M9", 778.587, 228.000], ["M9", 778.587, 231.000],
+  ["M9", 821.445, 219.000], ["M9", 821.445, 222.000], ["M9", 821.445, 225.000], ["M9", 821.445, 228.000], ["M9", 821.445, 231.000], ["M9", 828.588, 219.000], ["M9", 828.588, 222.000], ["M9", 828.588, 225.000], ["M9", 828.588, 228.000], ["M9", 828.588, 231.000],
+  ["M9", 871.446, 219.000], ["M9", 871.446, 222.000], ["M9", 871.446, 225.000], ["M9", 871.446, 228.000], ["M9", 871.446, 231.000], ["M9", 878.589, 219.000], ["M9", 878.589, 222.000], ["M9", 878.589, 225.000], ["M9", 878.589, 228.000], ["M9", 878.589, 231.000],
+  ["M9", 921.447, 219.000], ["M9", 921.447, 222.000], ["M9", 921.447, 225.000], ["M9", 921.447, 228.000], ["M9", 921.447, 231.000], ["M9", 928.590, 219.000], ["M9", 928.590, 222.000], ["M9", 928.590, 225.000], ["M9", 928.590, 228.000], ["M9", 928.590, 231.000],
+  ["M9", 971.448, 219.000], ["M9", 971.448, 222.000], ["M9", 971.448, 225.000], ["M9", 971.448, 228.000], ["M9", 971.448, 231.000], ["M9", 978.591, 219.000], ["M9", 978.591, 222.000], ["M9", 978.591, 225.000], ["M9", 978.591, 228.000], ["M9", 978.591, 231.000],
 ]
 sources.VSS = [
   ["M9", 46.429, 44.000], ["M9", 46.429, 47.000], ["M9", 46.429, 50.000], ["M9", 46.429, 53.000], ["M9", 46.429, 56.000], ["M9", 53.572, 44.000], ["M9", 53.572, 47.000], ["M9", 53.572, 50.000], ["M9", 53.572, 53.000], ["M9", 53.572, 56.000],

@@ -146,6 +146,19 @@ foreach inst [$block getInsts] {
 keep_in_region fill_bus [list [expr {$fill_bus_centre - $fill_bus_width / 2}] $north_y \
   [expr {$fill_bus_centre + $fill_bus_width / 2}] [expr {$north_y + $north_band}]] $members
 
+# The main clk-domain reset synchroniser drives every partition's reset pin,
+# along the north edges, in one cycle. From the east end its reach to slice
+# 0 took 480 ps of buffers, so it stands in the north band above the
+# sequencer, half that distance from the farthest partition.
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset.u_clk_sync.* [$inst getName]]} {
+    lappend members $inst
+  }
+}
+keep_in_region clk_reset [list [expr {$request_centre - 20}] $north_y [expr {$request_centre + 20}] \
+  [expr {$north_y + $north_band}]] $members
+
 # Each lane of the response register stands in the lowest rows of the
 # quarter of the south band above its pins, so that it drives them within
 # the output budget. The regions act as fences for every other cell, so the
@@ -157,6 +170,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_rsp_reg\.data_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
     dict lappend lane_members [expr {$bit / 256}] $inst
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend lane_members [expr {$bit / 256}] [$iterm getInst]
+      }
+    }
   } elseif {[regexp {^u_rsp_reg\.err_q\\?\[([0-9]+)\\?\]} $name -> lane]} {
     dict lappend lane_members $lane $inst
   }
@@ -164,7 +182,55 @@ foreach inst [$block getInsts] {
 foreach lane {0 1 2 3} {
   set x0 [expr {$core_margin + $lane * $quarter}]
   keep_in_region response_lane$lane [list $x0 $core_margin [expr {$x0 + $quarter}] [expr {$core_margin + $response_rows}]] \
-    [dict get $lane_members $lane]
+    [lsort -unique [dict get $lane_members $lane]]
+}
+
+# Each lane of the crossbar stage, its merge gates and its flops, stands in
+# a stripe of the south band of its own between the response rows and the
+# partitions. Every lane runs from the slices' edge down to the response
+# register, so a stripe costs no wire, and it spreads the band's east-west
+# wires over its whole height. Left free, the placer put the whole crossbar
+# in the rows along the partitions, whose wires then detoured down for
+# tracks and took half as long again.
+# The rows between stripes stay open to every other cell, because a region
+# keeps out all cells that are not its own.
+set stripe_gap 2.16
+set stripe_height [expr {($south_band - $response_rows) / 4 - $stripe_gap}]
+set stripe_members [dict create 0 {} 1 {} 2 {} 3 {}]
+proc add_driver {lane net_name} {
+  global block stripe_members
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "top floorplan: no net $net_name"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend stripe_members $lane [$iterm getInst]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_xbar\.lane_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    set lane [expr {$bit / 256}]
+  } elseif {[regexp {^u_xbar\.lane_(err|dbl)\\?\[([0-9]+)\\?\]} $name -> kind lane]} {
+  } elseif {[regexp {^u_xbar\.lane_corr\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    set lane [expr {$bit / 2}]
+  } else {
+    continue
+  }
+  dict lappend stripe_members $lane $inst
+  add_driver $lane [[[$inst findITerm D] getNet] getName]
+}
+for {set bit 0} {$bit < 1024} {incr bit} {
+  foreach half {0 1} {
+    add_driver [expr {$bit / 256}] "u_xbar.half_data\[[expr {$half * 1024 + $bit}]\]"
+  }
+}
+foreach lane {0 1 2 3} {
+  set y0 [expr {$core_margin + $response_rows + (3 - $lane) * ($stripe_height + $stripe_gap)}]
+  keep_in_region crossbar_lane$lane [list $core_margin $y0 [expr {$die_width - $core_margin}] [expr {$y0 + $stripe_height}]] \
+    [lsort -unique [dict get $stripe_members $lane]]
 }
 
 source $flow_dir/$level/pins.tcl

@@ -36,6 +36,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The core grid's straps stop at the partitions' halo, as the rows do.
+# With no halo, a VSS strap ran up to 0.17 um below the sequencer, beside
+# one of its south-edge pins, which the router then could not reach cleanly.
+#
 # M7 over each partition in a grid of its own, a VDD and VSS pair astride
 # the centre line of the partition's M6 supply pins. The drop analysis
 # draws a partition's current from the middle of each pin, so the pair
@@ -55,7 +59,7 @@ foreach master {tl1_slice tl1_seq} {
   set offset [expr {fmod($pin_centre - ($m7_width + $m7_spacing) / 2, $upper_strap_pitch)}]
   puts [format "top grid: %s pins' centre line %.3f um, M7 offset %.3f um" $master $pin_centre $offset]
 
-  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0 0 0 0}
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo $partition_halo
   add_pdn_stripe -grid $master -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch $upper_strap_pitch -offset $offset -starts_with POWER
   add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078

@@ -5,7 +5,10 @@
 # and register file take the east end.
 set die_width 1000.08
 set core_margin 1.08
-set south_band 43.74
+# The south band carries about 1,500 east-west wires at its worst cuts,
+# over slice 2, against some 1,850 tracks on M4 and M6 outside the straps
+# at this height (81%).
+set south_band 54.0
 set north_band 32.4
 set request_centre 442.0
 set partition_gap 5.0
@@ -29,7 +32,9 @@ set top_strap_pitch 12.5
 # Placement: the top's long buses run on the middle layers. The top's own
 # chains end on the flops of their stripes nearest the scan pins.
 set keep_threshold 1
-set place_density 0.45
+# A low density spreads the bands' cells over more rows, so that their
+# wires find tracks without detours.
+set place_density 0.2
 set scan_ends_in_stripe 1
 set estimate_layers {M4 M5}
 
@@ -39,6 +44,13 @@ set clock_cluster_size 32
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set hold_margin 10
 
-# Routing
+# No limit asks for buffers against coupling. Over the partitions' edges
+# the repair on global routes put in about 24,000 of them, which overfilled
+# the south band.
+set coupling_repair 0
+
+# Routing. The clock's trunk nets (those that reach no register or
+# partition pin) run on M6 and M7, whose lower resistance brings the far
+# slices' clock pins about 20 ps sooner than M4 and M5 do.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
