@@ -71,8 +71,10 @@ $(LEVELS:%=cts-%): cts-%: $(BUILD)/%/3_cts.odb
 $(LEVELS:%=route-%): route-%: $(BUILD)/%/4_route.odb
 $(LEVELS:%=final-%): final-%: $(BUILD)/%/final.def
 
-# floorplan: outline, macros, rows and taps, scan flops, pins, power grid
-$(LEVELS:%=$(BUILD)/%/1_floorplan.hash): $(BUILD)/%/1_floorplan.hash: $(BUILD)/%/synth.hash $(FLOW_COMMON) \
+# floorplan: outline, macros, rows and taps, scan flops, pins, power grid.
+# Its stamp covers the netlist itself, not the synthesis stamp, so that an
+# RTL change that synthesis drops (a simulation check) redoes no layout.
+$(LEVELS:%=$(BUILD)/%/1_floorplan.hash): $(BUILD)/%/1_floorplan.hash: $(BUILD)/%/synth.v $(FLOW_COMMON) \
     flow/scan_swap.tcl flow/tl1_%/settings.tcl flow/tl1_%/floorplan.tcl flow/tl1_%/pins.tcl flow/tl1_%/pdn.tcl \
     constraints/tl1_%.func.sdc FORCE
 	+$(call flow_stamp,$(call floorplan_command,$*))

@@ -269,10 +269,19 @@ module tl1_seq_control
   // Checks of the ordering rules
   // The checks wait for the first reset, because a random start state can
   // break what a reset sets up. Synthesis drops this flag with the checks.
-  bit checks_armed = 1'b0;
+  // A random start state can put a short run of lows into the reset's
+  // retiming stages ahead of a real reset, so the checks wait for four low
+  // edges in a row, more than the stages of two levels hold.
+  bit [2:0] reset_low_edges = 3'd0;
+  bit       checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_low_edges <= 3'd0;
+    end else if (reset_low_edges != 3'd4) begin
+      reset_low_edges <= reset_low_edges + 3'd1;
+    end
+    if (!reset_n && reset_low_edges == 3'd3) begin
       checks_armed <= 1'b1;
     end
   end
