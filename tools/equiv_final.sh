@@ -23,11 +23,29 @@ for box in ${BOXES:-}; do
 done
 gatesyn ref --top "$top" $libs --remove-port scan_out -o "$job/in/ref.v" --findings "$job/in/ref.findings" "$@"
 
-# scan_out leaves the port list and stays as a wire
+# scan_out leaves the port list and stays as a wire; where it is the last
+# port, the line before it closes the list
 awk '
   /^module / { in_header = 1 }
-  in_header && /^[ \t]*scan_out,[ \t]*$/ { next }
-  in_header && /\);/ { in_header = 0 }
+  in_header {
+    if ($0 ~ /^[ \t]*scan_out,[ \t]*$/) next
+    if ($0 ~ /^[ \t]*scan_out\);[ \t]*$/) {
+      sub(/,[ \t]*$/, ");", held)
+      print held
+      has_held = 0
+      in_header = 0
+      next
+    }
+    if (has_held) print held
+    held = $0
+    has_held = 1
+    if ($0 ~ /\);/) {
+      print held
+      has_held = 0
+      in_header = 0
+    }
+    next
+  }
   /^[ \t]*output[ \t]*(\[[0-9:]+\])?[ \t]*scan_out;/ { sub(/output/, "wire") }
   { print }
 ' "$netlist" > "$job/in/final.v"
