@@ -226,11 +226,10 @@ signoff: signoff-top
 # continuous integration: every step in order, with a count at the end;
 # the layout as far as it goes, then the own checks on it
 
-# Each level goes as far as it routes: the sequencer to its GDS, the slice
-# and the top to placement.
+# Every level goes to its GDS and final netlist.
 CI_STAGE_slice ?= final
 CI_STAGE_seq   ?= final
-CI_STAGE_top   ?= place
+CI_STAGE_top   ?= final
 CI_LAYOUT ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) $(LEVELS:%=gate-%) gate-selftest \
              floorplan-check floorplan-check-selftest slvt-share slvt-share-selftest flat-timing-selftest \
              xcheck scan-shift
