@@ -7,8 +7,9 @@ concrete cases through it, recomputed its budgets and reported only faults that
 they could show. Their findings are R1 to R12. A second review of the miss and
 replay rules and of the reset scheme added S1 to S4. The plan was fixed as the
 table says, and the Glasgow-TL1 specification, interface and microarchitecture
-carry the fixes. All failing cases were found by reasoning, and none of the
-covering tests or runs has been run yet.
+carry the fixes. All failing cases were found by reasoning. The last column
+says which covering test or run has been run, on which commit, and what is
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -144,16 +145,18 @@ covering tests or runs has been run yet.
      - medium
      - 2.4% at the top and 0.6% in a partition. Each bump is modelled as points
        on the straps under its 16 um pad.
-     - Top power and IR analysis with the planned feed points. Not run yet at
-       the top. The sequencer's own drop is 0.30% (runs/seq_power_grid.rst);
-       the slice's is not measured on its present grid.
+     - Top power and IR analysis with the planned feed points: sign-off's ir
+       check on the first routed top gives 0.81% on VDD and 1.03% on VSS
+       against 2.4% (runs/top_route.rst). The sequencer's own drop is 0.30%
+       (runs/seq_power_grid.rst), the slice's 0.96% against its 0.6%
+       (runs/slice_signoff.rst), which stays open.
    * - R11
      - The plan said the limits hold a level to twice its planned cells, but a
        ``cells`` of twice the plan lets the size check (1.5 times ``cells``)
        pass three times the plan.
      - low
      - ``cells`` is 4/3 of the planned count, so the ceiling is twice the plan.
-     - Sign-off's size check at each level on the first netlist. Synthesis at every level is under the ceiling (runs/synthesis.rst); sign-off's size check passes at the sequencer (runs/seq_signoff.rst) and was not run at the slice and top.
+     - Sign-off's size check at each level on the first netlist. Synthesis at every level is under the ceiling (runs/synthesis.rst); sign-off's size check passes at every level (runs/seq_signoff.rst, runs/slice_signoff.rst, runs/top_route.rst).
    * - R12
      - With synchronous resets behind a two-stage synchroniser,
        ``m_axi_arvalid``, ``s_axil_rvalid`` and ``s_axil_bvalid`` stay high for
