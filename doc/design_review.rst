@@ -71,12 +71,12 @@ still open.
        (``tl1_icg``), enabled by the phase input ``reg_clk_en``, and declared
        as a generated clock. The tree builder balances it with ``clk``.
      - Flat timing after the clock tree (``make flat-timing``), ``clk`` to
-       ``reg_clk`` setup at SS and hold at FF. Run on the databases of
-       commit ba7aa07, the top's clock tree with estimated top wires and the
-       routed partitions: setup +63.1 ps, hold +17.4 ps, ``reg_clk`` to
-       ``clk`` hold +19.8 ps, and leaves that exchange data at most 11.9 ps
-       apart. ``reg_clk`` to ``clk`` setup misses by 130 ps on the long wire
-       from one reset synchroniser. The routed top is not run yet
+       ``reg_clk`` setup at SS and hold at FF. On the routed top and
+       partitions of commit 08e09d8: setup +17.5 ps, hold +31.9 ps, and
+       leaves that exchange data at most 27.9 ps apart. The run as a whole
+       still fails on the top's own misses: ``reg_clk`` to ``clk`` setup
+       -126.9 ps on the request port's reset synchroniser, setup -208.6 ps
+       on the request inputs, hold -6.5 ps on crossbar scan hops
        (runs/flat_timing.rst).
    * - R5
      - ``reg_clk`` rises at ``clk`` edges 0, 2 and 4. An error flag that lives

@@ -315,12 +315,54 @@ stop, and with a copy of the sequencer's SPEF that lacks every fiftieth net
 Both failed as they must, on the tree-stage top and on the placed top that
 CI has.
 
+The routed top
+--------------
+
+Once the top routed we ran ``make flat-timing`` itself on the databases of
+commit ``08e09d8``: the slice and the sequencer routed, the top routed on
+their views, every level's ``final.v`` and ``4_route.spef``. Every net is
+annotated in every session. The summary and the worst paths are in
+runs/flat_timing_routed.txt.
+
+.. list-table:: Worst slack, ps (routed top)
+   :header-rows: 1
+
+   * - Check
+     - func, SS
+     - func, FF
+   * - setup
+     - -208.6 (736 endpoints)
+     - +36.3
+   * - hold
+     - +26.6
+     - -6.5 (35 endpoints)
+   * - ``clk`` to ``reg_clk`` setup / hold (R4)
+     - +17.5
+     - +31.9
+   * - ``reg_clk`` to ``clk`` setup / hold
+     - -126.9
+     - +33.7
+   * - ``clk`` and ``reg_clk`` leaves that exchange data
+     - 27.9 apart (limit 35)
+     - 25.1 apart
+
+So R4's own paths pass on the routed top: the register clock's gate is a
+branch of the ``clk`` tree and its leaves sit within 28 ps of the ``clk``
+leaves they exchange data with. The ``reg_clk`` to ``clk`` miss is the
+request port's reset synchroniser again, which runs from the east region to
+the request pins. The worst setup path is the top's request input into the
+registered pairwise matches, where hold repair put three delay cells
+(196 ps) right at the flop's D pin, because the same compare is the
+shortest path to that flop at FF (runs/top_route.rst). The hold misses are
+scan hops between crossbar flops at FF, 6.5 ps at worst. All registers sit
+between 551 and 624 ps at SS (583.8 ps mean), the slices' means within
+24 ps of each other.
+
 What is not run
 ---------------
 
-* ``make flat-timing`` on a routed top with its extracted SPEF. Every top
-  figure here rests on estimated wires and an unrouted top, and R4 is closed
-  only once that run passes.
+* A passing ``make flat-timing``: the routed top misses setup and hold as
+  above, so R4's paths pass while the run as a whole fails.
 * The typical corner, and crosstalk, which no limit asks for.
 * Port paths are timed against the mean of all registers, flat, while the
   top's sign-off counts from its own registers only. The two differ by the

@@ -85,6 +85,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# In the functional mode scan_en is held low, so the scan data that the top
+# passes on to the partitions' scan inputs is taken by no flop. The shift
+# mode times these paths.
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_seq.scan_in", "u_slice*.scan_in"]
+reason = "scan data into the partitions' scan inputs, which no flop takes while scan_en is low in the functional mode"
+
 # The fill port's constant attributes and the register port's responses are
 # fixed by the interface, and the cache counts fill beats itself.
 [[allow]]

@@ -186,14 +186,12 @@ foreach lane {0 1 2 3} {
 }
 
 # Each lane of the crossbar stage, its merge gates and its flops, stands in
-# a stripe of the south band of its own between the response rows and the
-# partitions. Every lane runs from the slices' edge down to the response
-# register, so a stripe costs no wire, and it spreads the band's east-west
-# wires over its whole height. Left free, the placer put the whole crossbar
-# in the rows along the partitions, whose wires then detoured down for
-# tracks and took half as long again.
-# The rows between stripes stay open to every other cell, because a region
-# keeps out all cells that are not its own.
+# a stripe of the south band of its own. Every lane runs from the slices'
+# edge down to the response register, so a stripe costs no wire, and the
+# band's east-west wires spread over its height. Left free, the placer put
+# the whole crossbar in the rows along the partitions, and its wires
+# detoured for tracks. The rows between stripes stay open to other cells,
+# which a region keeps out.
 set stripe_gap 2.16
 set stripe_height [expr {($south_band - $response_rows) / 4 - $stripe_gap}]
 set stripe_members [dict create 0 {} 1 {} 2 {} 3 {}]
@@ -213,7 +211,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_xbar\.lane_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
     set lane [expr {$bit / 256}]
-  } elseif {[regexp {^u_xbar\.lane_(err|dbl)\\?\[([0-9]+)\\?\]} $name -> kind lane]} {
+  } elseif {[regexp {^u_xbar\.lane_(err|dbl)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
+    set lane $bit
   } elseif {[regexp {^u_xbar\.lane_corr\\?\[([0-9]+)\\?\]} $name -> bit]} {
     set lane [expr {$bit / 2}]
   } else {
