@@ -285,6 +285,28 @@ it.
      - 4,732
      - 37,745
      - 1.1%
+   * - top on this revision's partitions, commit 08e09d8 (top_route.rst)
+     - tl1_top
+     - GDS, sign-off without drc
+     - -191.8
+     - -60,290
+     - 3.6
+     - 0
+     - 0 (router), drc not run
+     - 4,926
+     - 39,019
+     - 0.9%
+   * - flat timing on commit 08e09d8 (flat_timing.rst)
+     - whole design
+     - every level routed
+     - -208.6
+     - -66,313
+     - -6.5
+     - -
+     - -
+     - -
+     - 296,542
+     - 10.8%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and

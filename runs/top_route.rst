@@ -225,3 +225,77 @@ runs/signoff.csv has no row of the top yet.
 
 Not done: the RTL change for the register clock's branch, flat timing
 across the partitions, and a tree built apart for the port registers.
+
+The top on this revision's partitions
+-------------------------------------
+
+The figures above are from the first routed top, built on the partitions'
+views of commit ``ba7aa07``. The slice then changed (ECC correction in the
+lane register's cycle, new grid with moved M6 supply pins,
+runs/slice_signoff.rst), so we built the whole design again from commit
+``08e09d8``: the slice came out identical to its sign-off run, and the top
+routed with no overflow and no router violation again. Its sign-off run
+(``signoff run signoff/tl1_top.toml`` with every check but drc, ``-j 4``)
+reads worse than the first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First route (partitions of ``ba7aa07``)
+     - This revision (``08e09d8``)
+   * - Setup at SS
+     - -126.4 ps, 199 ends, -5.21 ns
+     - -191.8 ps, 708 ends, -60.29 ns
+   * - Setup at TT
+     - met
+     - -23.9 ps (``m_axi_rdata`` into the fill unit)
+   * - ``req_ready`` output
+     - met
+     - -20.5 ps
+   * - Hold at FF
+     - +9.7 ps
+     - +3.6 ps
+   * - Port registers off the mean (limit 35.45 ps)
+     - 1, 35.9 ps
+     - 67, worst 38.6 ps (``u_reset.req_stage``)
+   * - Slew over 320 ps at SS
+     - 8 pins, 403 ps
+     - 61 pins, 537 ps
+
+The worst path is again a request input into the registered pairwise
+matches, and the cause is now plain in the report: hold repair put three
+delay cells (196 ps at SS) at the D pin of ``u_req_reg.same_line_q[8]``::
+
+    285.0  909.2 v input external delay
+     57.3  968.8 v hold47397/Y (HB3xp67_ASAP7_75t_L)
+     44.0 1012.8 v input14544/Y (BUFx3_ASAP7_75t_L)
+    ...     AO32, AO221, OR5, OR5, OAI21
+     66.6 1313.2 ^ hold46232/Y (HB4xp67_ASAP7_75t_L)
+     66.4 1379.5 ^ hold46233/Y (HB4xp67_ASAP7_75t_L)
+     63.5 1443.1 ^ hold46234/Y (HB4xp67_ASAP7_75t_L)
+    -191.8 slack (VIOLATED)
+
+On the tree stage's database the same compare is that flop's shortest path
+at FF too (+14.0 ps of hold, the capture clock 45 ps after the reference),
+so hold and setup share one path, and the repair on global routes, which
+first speeds the compare up for setup, then slows its end down for hold.
+The derates on a 580 ps tree leave a window of about 260 ps at SS for a path
+that must also take about 60 ps at FF. The fix belongs to the next
+revision: hold delay on the port side of each compare only, or a
+compare that is not the flop's shortest path.
+
+Most of the new slew misses are on ``scan_en``. The functional constraints
+hold it at 0 by case analysis, and the flow's design repair leaves nets
+under case analysis alone, so ``net122``, driven by an INVx2, reaches 13
+scan-enable pins of the fill bus stage with 537 ps of slew. The next run
+should repair those nets as well.
+
+The rest of this run passed: lock, size, structure, design, equiv,
+coverage, grid, placement, bench, power, parasitics, corners, rtl, macros,
+lvs, exceptions, constrained, sdc, routing, mutants, goals and ir (0.76% on
+VDD and 1.10% on VSS, against 2.4%). Crossings failed because the run read
+the configuration from before its scan-input entry; run again with the
+entry, crossings and gatesim pass (``--only crossings,gatesim``: 4 of 4 and 24 of 24 items). levels stays open while the
+slice's own run is open, and record while runs/signoff.csv has no row of the
+top. drc was not run (about four hours at the top).
