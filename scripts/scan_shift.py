@@ -16,6 +16,11 @@ import re
 import sys
 
 
+def inverts(cell):
+    # repair may use a clock inverter (CKINVDC) in a data net
+    return re.match(r"(CK)?INV", cell) is not None
+
+
 def strip(name):
     name = name.strip()
     return name[1:].strip() if name.startswith("\\") else name
@@ -159,12 +164,12 @@ class Chains:
                     found.append(("flop", instance, parity))
                 elif cell in self.modules and pin.startswith("scan_in["):
                     found.append(("block", (instance, cell, pin), parity))
-                elif re.match(r"(BUF|HB|INV)", cell) and pin == "A":
+                elif re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "A":
                     output = [net_ for net_, driver in out_nets(module, instance) if driver]
                     for next_net in output:
                         if next_net not in seen:
                             seen.add(next_net)
-                            found += follow(next_net, parity ^ cell.startswith("INV"), seen)
+                            found += follow(next_net, parity ^ inverts(cell), seen)
             for target in outputs.get(net, []):
                 if target not in seen and not target.startswith("scan_out["):
                     seen.add(target)
@@ -196,9 +201,9 @@ class Chains:
                     net = aliased[0]
                     continue
                 instance, cell, pin = drivers[net]
-                if not re.match(r"(BUF|HB|INV)", cell):
+                if not re.match(r"(BUF|HB|INV|CKINV)", cell):
                     return False
-                parity ^= cell.startswith("INV")
+                parity ^= inverts(cell)
                 net = module.instances[instance][1]["A"][0]
             return False
 
