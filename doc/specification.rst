@@ -35,8 +35,8 @@ synthesis has not measured yet.
      - 327,000
    * - SRAM macros
      - 68
-   * - Die, estimate
-     - 1,000 x 217 um
+   * - Die
+     - 1,000.08 x 238.68 um
 
 
 Units
@@ -565,17 +565,17 @@ Die
    * - Part
      - Height
    * - Die edge to core
-     - 2 um
+     - 1.08 um
    * - South band
-     - 45 um
+     - 54 um
    * - Partitions
-     - 148 um
+     - 150.12 um
    * - North band
-     - 20 um
+     - 32.4 um
    * - Core to die edge
-     - 2 um
+     - 1.08 um
    * - Die
-     - 217 um
+     - 238.68 um
 
 .. list-table:: Die length, west to east
    :header-rows: 1
@@ -597,7 +597,11 @@ Die
    * - Die
      - 1,000 um
 
-The ratio is 4.6:1. A 5:1 outline at this height would be 1,085 um long, and we
+The plan's first estimate was 217 um high, with bands of 45 and 20 um. The
+layout runs raised the north band to 32.4 um for the fill buses and the south
+band to 54 um for the crossbar (below), and the slice's column came to
+150.12 um. The ratio is 4.2:1. A 5:1 outline at this height would be 1,193 um
+long, and we
 stay shorter to keep the crossbar's run along the long axis short. The east
 region gets what is left. Its logic needs far less than its area, but its east
 edge carries 439 pins.
@@ -612,6 +616,8 @@ Bands
 
 The top has only M7 over a partition, and M7 is vertical, so the bands are
 sized by their east-west wiring on M4 and M6. M2 is left to the cells.
+The table is the plan's first sizing. The band heights that the layout
+runs settled on are given after it.
 
 .. list-table::
    :header-rows: 1
