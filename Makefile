@@ -210,7 +210,7 @@ $(LEVELS:%=early-%): early-%: $(BUILD)/%/synth.v
 SIGNOFF_CORES ?= 8
 
 $(LEVELS:%=check-%): check-%:
-	signoff run signoff/tl1_$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/tl1_$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-$*-function
 
 $(LEVELS:%=signoff-%): signoff-%: final-%
