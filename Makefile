@@ -231,7 +231,7 @@ CI_STAGE_slice ?= final
 CI_STAGE_seq   ?= final
 CI_STAGE_top   ?= final
 CI_LAYOUT ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) $(LEVELS:%=gate-%) gate-selftest \
-             floorplan-check floorplan-check-selftest slvt-share slvt-share-selftest flat-timing-selftest \
+             floorplan-check floorplan-check-selftest slvt-share slvt-share-selftest flat-timing-selftest drc-blackbox-selftest \
              xcheck scan-shift
 
 # Negative slack of the last layout stage passes only where signoff/pending

@@ -5,6 +5,8 @@
 # make scan-shift   scan shift through every chain of each level's stitched layout
 # make slvt-share   SLVT share of every level and of the whole design
 # make flat-timing  timing of the whole design flat, from every level's routed netlist
+# make drc-blackbox the top's failing DRC rules held to the SRAM macros' supply pins,
+#                   on the top's whole sign-off run (build/signoff/tl1_top)
 #
 # The first two end with a run on a bad input, which must fail, and the
 # others have a -selftest target for theirs. Results go to build/checks/.
@@ -28,6 +30,7 @@ MODEL_LIST  := $(subst $(space),$(comma),$(strip $(CHECK_VIEWS)))
 
 .PHONY: xcheck scan-shift slvt-share slvt-share-selftest
 .PHONY: flat-timing flat-timing-estimate flat-timing-selftest
+.PHONY: drc-blackbox drc-blackbox-selftest
 
 # Cell models from the slow Liberty files. Yosys leaves out the clock gate,
 # which is a statetable in the Liberty, so its view comes from tb/macros.
@@ -254,3 +257,27 @@ flat-timing-selftest:
 	@awk -f tests/cases/spef_drop_nets.awk $(BUILD)/seq/4_route.spef > $(FLAT_SELFTEST)/dropped/tl1_seq.spef
 	@! $(call flat_session,$(FLAT_SELFTEST)/dropped,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SPEFS_DROPPED),func,slow)
 	@grep '^FAIL .* parasitics .*u_seq [1-9]' $(FLAT_SELFTEST)/dropped/func_slow/summary.txt
+
+# At the top, sign-off's DRC reads the SRAM macros inside the partitions as
+# empty cells, so the via landings on their supply pins count as lone M4
+# shapes, which the partitions' own runs do not judge. This check stands in
+# for those rules: every marker of every failing rule must lie on a supply
+# pin of such a macro. Its self-test holds a marker off the pins, and a line
+# that cannot be read.
+DRC_BLACKBOX_RUN  ?= $(BUILD)/signoff/tl1_top
+DRC_BLACKBOX_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef \
+                     $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+DRC_CASES         := tests/cases/drc_blackbox
+
+drc-blackbox:
+	python3 scripts/drc_blackbox.py $(DRC_BLACKBOX_RUN)/report.json $(DRC_BLACKBOX_RUN)/drc/violations.txt \
+	  $(BUILD)/top/final.def tl1_slice=$(BUILD)/slice/final.def tl1_seq=$(BUILD)/seq/final.def -- $(DRC_BLACKBOX_LEFS)
+
+drc-blackbox-selftest:
+	python3 scripts/drc_blackbox.py $(DRC_CASES)/report.json $(DRC_CASES)/on_pin.txt $(DRC_CASES)/top.def \
+	  tl1_slice=$(DRC_CASES)/slice.def -- $(DRC_BLACKBOX_LEFS)
+	! python3 scripts/drc_blackbox.py $(DRC_CASES)/report.json $(DRC_CASES)/off_pin.txt $(DRC_CASES)/top.def \
+	  tl1_slice=$(DRC_CASES)/slice.def -- $(DRC_BLACKBOX_LEFS)
+	! python3 scripts/drc_blackbox.py $(DRC_CASES)/report.json $(DRC_CASES)/unread.txt $(DRC_CASES)/top.def \
+	  tl1_slice=$(DRC_CASES)/slice.def -- $(DRC_BLACKBOX_LEFS)
