@@ -102,6 +102,9 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 
+# Options that the place-and-route tool in use adds to design repair
+set repair_design_args {}
+
 tool_hook after_read
 
 # Scan twin of a plain flop, or nothing for cells that have none

@@ -26,7 +26,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 # Setup is repaired with a few picoseconds in hand, because sign-off
 # extracts the wires afresh.
 set setup_margin 5

@@ -34,10 +34,29 @@ foreach region [$block getRegions] {
 # A buffer at every signal port, so that each neighbour sees one small
 # known load and drive. The scan ports are only joined to the chains by the
 # stitching above, so this comes after it.
+set unbuffered [dict create]
+foreach inst [$block getInsts] {
+  dict set unbuffered [$inst getName] 1
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# Setup repair takes out buffers that cost time, and in the slice it took
+# out one port's buffer (inv_valid). Where a level's settings say
+# keep_port_buffers 1, the port buffers are kept as they are, and so stay
+# at their small drive. (Keeping only the inputs' buffers let the slice's
+# detailed routing end with 2,874 violations.)
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set port_buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $unbuffered [$inst getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $port_buffers]
+  puts "place: [llength $port_buffers] port buffers kept"
+}
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

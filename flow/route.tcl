@@ -15,8 +15,15 @@ set_wire_rc -clock -layer M5
 
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival,
+# and that register is chosen when the constraints are read. Read before any
+# wire was estimated, they took one whose routed clock came 42 ps early at
+# the fast corner, and hold repair then added about that much to every
+# input port path of the top. So they are read again on the routes' wires.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_args
 # Setup is repaired with a few picoseconds in hand, because sign-off
 # extracts the wires afresh.
 set setup_margin 5
@@ -43,6 +50,8 @@ write_spef $results/4_route.spef
 foreach corner $corners {
   read_spef -corner $corner $results/4_route.spef
 }
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/route_hold.rpt
 set drc [open $reports/route_drc.rpt]

@@ -19,6 +19,9 @@ set band_strap_pitch 2.7
 # Placement
 set keep_threshold 0
 set place_density 0.62
+# Setup repair at placement took out inv_valid's port buffer, which the
+# sign-off's electrical check asks for (sign-off run of commit c55b6f2).
+set keep_port_buffers 1
 
 # Clock tree and repair
 set clock_skew_limit 25

@@ -149,10 +149,14 @@ keep_in_region fill_bus [list [expr {$fill_bus_centre - $fill_bus_width / 2}] $n
 # The main clk-domain reset synchroniser drives every partition's reset pin,
 # along the north edges, in one cycle. From the east end its reach to slice
 # 0 took 480 ps of buffers, so it stands in the north band above the
-# sequencer, half that distance from the farthest partition.
+# sequencer, half that distance from the farthest partition. The request
+# port's synchroniser and stage copy join it there, beside the request
+# register whose enable they drive: left to the placer they stood 230 um
+# east, by the reset pin, and that path missed setup by 139 ps (sign-off run
+# of commit 08e09d8).
 set members {}
 foreach inst [$block getInsts] {
-  if {[string match u_reset.u_clk_sync.* [$inst getName]]} {
+  if {[regexp {^u_reset\.(u_clk_sync\.|u_req_sync\.|req_stage)} [$inst getName]]} {
     lappend members $inst
   }
 }
@@ -192,20 +196,39 @@ foreach lane {0 1 2 3} {
 # the whole crossbar in the rows along the partitions, and its wires
 # detoured for tracks. The rows between stripes stay open to other cells,
 # which a region keeps out.
+#
+# Within its stripe, a lane's flops and the gates that merge the two halves
+# stand in a window about the sequencer's centre, so that the farthest slice
+# of either half is about 430 um away. Left anywhere in the stripe, the
+# placer pulled them towards their response lane: lane 0's flops stood 660
+# um from slice 3's pins and missed setup by 127 ps (route of the top with
+# the first crossbar stripes). Each half's own merge gates keep the rest of
+# the stripe on their side, and the flops take a whole cycle to any
+# response lane.
 set stripe_gap 2.16
 set stripe_height [expr {($south_band - $response_rows) / 4 - $stripe_gap}]
-set stripe_members [dict create 0 {} 1 {} 2 {} 3 {}]
-proc add_driver {lane net_name} {
-  global block stripe_members
+set window_west [expr {$request_centre - $crossbar_window / 2}]
+set window_east [expr {$request_centre + $crossbar_window / 2}]
+set window_members [dict create 0 {} 1 {} 2 {} 3 {}]
+set half_members [dict create]
+foreach lane {0 1 2 3} {
+  foreach half {0 1} {
+    dict set half_members $lane $half {}
+  }
+}
+proc drivers_of {net_name} {
+  global block
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "top floorplan: no net $net_name"
   }
+  set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict lappend stripe_members $lane [$iterm getInst]
+      lappend drivers [$iterm getInst]
     }
   }
+  return $drivers
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -218,18 +241,29 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  dict lappend stripe_members $lane $inst
-  add_driver $lane [[[$inst findITerm D] getNet] getName]
+  dict lappend window_members $lane $inst {*}[drivers_of [[[$inst findITerm D] getNet] getName]]
 }
 for {set bit 0} {$bit < 1024} {incr bit} {
+  set lane [expr {$bit / 256}]
   foreach half {0 1} {
-    add_driver [expr {$bit / 256}] "u_xbar.half_data\[[expr {$half * 1024 + $bit}]\]"
+    set drivers [drivers_of "u_xbar.half_data\[[expr {$half * 1024 + $bit}]\]"]
+    dict set half_members $lane $half [concat [dict get $half_members $lane $half] $drivers]
   }
 }
 foreach lane {0 1 2 3} {
   set y0 [expr {$core_margin + $response_rows + (3 - $lane) * ($stripe_height + $stripe_gap)}]
-  keep_in_region crossbar_lane$lane [list $core_margin $y0 [expr {$die_width - $core_margin}] [expr {$y0 + $stripe_height}]] \
-    [lsort -unique [dict get $stripe_members $lane]]
+  set y1 [expr {$y0 + $stripe_height}]
+  set window [lsort -unique [dict get $window_members $lane]]
+  keep_in_region crossbar_lane$lane [list $window_west $y0 $window_east $y1] $window
+  set west [lsort -unique [dict get $half_members $lane 0]]
+  set east [lsort -unique [dict get $half_members $lane 1]]
+  foreach inst $window {
+    if {$inst in $west || $inst in $east} {
+      error "top floorplan: [$inst getName] both merges a half and feeds a crossbar flop"
+    }
+  }
+  keep_in_region crossbar_west$lane [list $core_margin $y0 $window_west $y1] $west
+  keep_in_region crossbar_east$lane [list $window_east $y0 [expr {$die_width - $core_margin}] $y1] $east
 }
 
 source $flow_dir/$level/pins.tcl

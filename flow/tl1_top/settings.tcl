@@ -17,6 +17,7 @@ set east_region_least 20.0
 set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage)}
 set fill_bus_width 160.0
 set response_rows 10.8
+set crossbar_window 120.0
 set partition_halo {1.08 0.54}
 set min_row_run 14.0
 set tap_distance 25
@@ -43,6 +44,13 @@ set clock_skew_limit 25
 set clock_cluster_size 32
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set hold_margin 10
+# The scan enable reaches every scan flop of the top and each partition's
+# scan_en pin. The functional constraints hold it at 0, so design repair
+# left its nets alone: 61 pins over the slew limit, up to 537 ps (sign-off
+# run of commit 08e09d8).
+set case_port_repair 1
+# Repair on extracted wires after detailed routing, as in the slice
+set routed_repair_rounds 3
 
 # No limit asks for buffers against coupling. Over the partitions' edges
 # the repair on global routes put in about 24,000 of them, which overfilled
