@@ -30,7 +30,7 @@ MODEL_LIST  := $(subst $(space),$(comma),$(strip $(CHECK_VIEWS)))
 
 .PHONY: xcheck scan-shift slvt-share slvt-share-selftest
 .PHONY: flat-timing flat-timing-estimate flat-timing-selftest
-.PHONY: drc-blackbox drc-blackbox-selftest
+.PHONY: drc-blackbox drc-blackbox-selftest flat-timing-excerpt
 
 # Cell models from the slow Liberty files. Yosys leaves out the clock gate,
 # which is a statetable in the Liberty, so its view comes from tb/macros.
@@ -281,3 +281,11 @@ drc-blackbox-selftest:
 	  tl1_slice=$(DRC_CASES)/slice.def -- $(DRC_BLACKBOX_LEFS)
 	! python3 scripts/drc_blackbox.py $(DRC_CASES)/report.json $(DRC_CASES)/unread.txt $(DRC_CASES)/top.def \
 	  tl1_slice=$(DRC_CASES)/slice.def -- $(DRC_BLACKBOX_LEFS)
+
+# The flat run's summary and worst paths for runs/, after make flat-timing
+FLAT_EXCERPT_COMMIT ?= $(shell git rev-parse --short HEAD)
+flat-timing-excerpt:
+	python3 scripts/flat_excerpt.py $(CHECKS) \
+	  "Worst paths of the flat run on the routed levels (make flat-timing on the layout of" \
+	  "commit $(FLAT_EXCERPT_COMMIT); runs/signoff_whole.rst). Made by scripts/flat_excerpt.py (make flat-timing-excerpt)." \
+	  > runs/flat_timing_routed.txt
