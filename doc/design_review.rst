@@ -71,13 +71,12 @@ still open.
        (``tl1_icg``), enabled by the phase input ``reg_clk_en``, and declared
        as a generated clock. The tree builder balances it with ``clk``.
      - Flat timing after the clock tree (``make flat-timing``), ``clk`` to
-       ``reg_clk`` setup at SS and hold at FF. On the routed top and
-       partitions of commit 08e09d8: setup +17.5 ps, hold +31.9 ps, and
-       leaves that exchange data at most 27.9 ps apart. The run as a whole
-       still fails on the top's own misses: ``reg_clk`` to ``clk`` setup
-       -126.9 ps on the request port's reset synchroniser, setup -208.6 ps
-       on the request inputs, hold -6.5 ps on crossbar scan hops
-       (runs/flat_timing.rst).
+       ``reg_clk`` setup at SS and hold at FF. On the routed levels built
+       from the layout scripts of commit 7140284: setup +102.2 ps, hold
+       +30.9 ps, ``reg_clk`` to ``clk`` setup +23.2 ps, and leaves that
+       exchange data at most 19.2 ps apart. The run as a whole still fails
+       setup by 18.1 ps inside the slices and on three request-register
+       paths of the top; hold is met (runs/signoff_whole.rst).
    * - R5
      - ``reg_clk`` rises at ``clk`` edges 0, 2 and 4. An error flag that lives
        for the ``clk`` cycle from edge 2 is gone before edge 4 and is never
@@ -145,11 +144,15 @@ still open.
      - medium
      - 2.4% at the top and 0.6% in a partition. Each bump is modelled as points
        on the straps under its 16 um pad.
-     - Top power and IR analysis with the planned feed points: sign-off's ir
-       check on the first routed top gives 0.81% on VDD and 1.03% on VSS
-       against 2.4% (runs/top_route.rst). The sequencer's own drop is 0.30%
-       (runs/seq_power_grid.rst), the slice's 0.96% against its 0.6%
-       (runs/slice_signoff.rst), which stays open.
+     - Top power and IR analysis with the planned feed points. Sign-off's
+       ir check on the first routed top, with no partition's power counted,
+       gave 0.81% on VDD and 1.03% on VSS against 2.4% (runs/top_route.rst).
+       On the layout of commit 7140284, with the sequencer counted at the
+       36.4 mW of its own passing run, it gives 3.28% on VDD and 2.70% on
+       VSS at the sequencer, which stays open; the slices' power is not yet
+       counted, since their own runs are open. The sequencer's own drop is
+       0.31%, the slice's 0.98% against its 0.6%, which stays open
+       (runs/signoff_whole.rst).
    * - R11
      - The plan said the limits hold a level to twice its planned cells, but a
        ``cells`` of twice the plan lets the size check (1.5 times ``cells``)

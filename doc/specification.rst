@@ -949,17 +949,15 @@ RTL freeze
 
 The RTL is frozen at the content of ``rtl/`` in commit ``2aa732a``. The first
 routed runs of every level called for no further RTL change. The top's worst
-setup misses there came from the layout: hold repair had counted the port
-budgets from a register whose routed clock came 42 ps early at the fast
-corner, and the request port's synchroniser stood 230 um from the request
-register. What still misses at the request register's pairwise matches
-comes from its clock, which reaches it 36 ps after the registers' mean at
-the fast corner and 5 ps after it at the slow one: the hold delay that this
-asks for at the fast corner does not fit the setup budget at the slow
-corner. The matches' logic has four gates, and moving them behind the
-register would put them on ``req_ready``, which already misses its output
-budget by 8 ps (sign-off timing of the top routed from the scripts of the
-freeze commit).
+setup misses on the route of commit ``08e09d8`` (-191.8 ps) came from the
+layout: hold repair had counted the port budgets from a register whose
+routed clock came 42 ps early at the fast corner, the request port's
+synchroniser stood 230 um from the request register, and the crossbar's
+flops stood up to 660 um from a slice. With those mended in the layout
+scripts, the top misses by 24.5 ps on the fill bus stage's wires into slice
+0, and the slice by 20.5 ps on input registers whose setup and hold limits
+leave no common window under the partition budgets (runs/signoff_whole.rst).
+Neither is a fault of the logic.
 
 Every later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here with it. None has been made.

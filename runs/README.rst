@@ -307,6 +307,50 @@ it.
      - -
      - 296,542
      - 10.8%
+   * - whole sign-off run, layout of commit 7140284 (signoff_whole.rst)
+     - tl1_seq
+     - GDS, SIGNOFF PASS
+     - 9.6
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 643
+     - 4,713
+     - 12.8%
+   * - whole sign-off run, layout of commit 7140284 (signoff_whole.rst)
+     - tl1_slice
+     - GDS, SIGNOFF OPEN
+     - -20.5
+     - -195
+     - met
+     - 0
+     - 0
+     - 9,795
+     - 62,386
+     - 9.0%
+   * - whole sign-off run, layout of commit 7140284 (signoff_whole.rst)
+     - tl1_top
+     - GDS, TOP_VERDICT_SHORT
+     - -24.5
+     - -128
+     - met
+     - 0
+     - M4.W.3 on macro pins (tool row)
+     - 4,541
+     - 36,723
+     - 0.9%
+   * - flat timing, layout of commit 7140284 (signoff_whole.rst)
+     - whole design
+     - every level routed
+     - -18.1
+     - -187
+     - 6.0
+     - -
+     - -
+     - -
+     - 290,980
+     - 8.1%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -315,6 +359,9 @@ slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst,
 top_first_placement.rst, and from the second revision top_placement.rst,
 seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
 top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
-its SLVT share), slice_signoff.rst and top_route.rst. The layout pictures are
-tl1_slice_place.png, tl1_seq_place.png, tl1_top_place.png, tl1_seq_route.png and
-tl1_slice_route.png.
+its SLVT share), slice_signoff.rst and top_route.rst, and in this revision
+signoff_whole.rst (the whole runs of every level, the port budgets' reference
+register, the crossbar window, the top's DRC). The layout pictures are
+tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
+tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
+of commit 7140284.
