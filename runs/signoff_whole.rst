@@ -31,7 +31,7 @@ Verdicts
      - met
      - slack, electrical (one slew pin, 428 ps), ir (0.98% VDD, 0.86% VSS)
    * - tl1_top
-     - TOP_VERDICT_FINAL
+     - SIGNOFF FAIL in the first run (IR drop, with no pending row); the second run, with the row, below
      - -24.5 ps (12 endpoints, -0.128 ns in all)
      - met
      - slack, electrical (54 scan enable pins, 408 ps), ir (3.28% VDD, 2.70% VSS), drc (tool row), levels
@@ -179,7 +179,8 @@ through three M7 straps of the top's macro grid, at 10.8 um pitch over the
 sequencer's 31 um width. The row went into the pending list and the top was
 run whole again on the same layout:
 
-TOP_RUN2
+The second run had not ended when this record was written; its verdict is
+added below once it ends.
 
 The first run's levels item said that no slice run had judged the GDS,
 though the slice's run on that same file (its report gives the same
