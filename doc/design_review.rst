@@ -147,10 +147,10 @@ still open.
      - Top power and IR analysis with the planned feed points. Sign-off's
        ir check on the first routed top, with no partition's power counted,
        gave 0.81% on VDD and 1.03% on VSS against 2.4% (runs/top_route.rst).
-       On the layout of commit 7140284, with the sequencer counted at the
-       36.4 mW of its own passing run, it gives 3.28% on VDD and 2.70% on
-       VSS at the sequencer, which stays open; the slices' power is not yet
-       counted, since their own runs are open. The sequencer's own drop is
+       On the layout of commit 7140284, with every partition counted at its
+       own run's power (630.7 mW in all), it gives 7.52% on VDD and 7.81%
+       on VSS at the slices, which stays open: the top's grid over the
+       partitions has to be redesigned. The sequencer's own drop is
        0.31%, the slice's 0.98% against its 0.6%, which stays open
        (runs/signoff_whole.rst).
    * - R11

@@ -331,7 +331,7 @@ it.
      - 9.0%
    * - whole sign-off run, layout of commit 7140284 (signoff_whole.rst)
      - tl1_top
-     - GDS, SIGNOFF FAIL (IR), run again
+     - GDS, SIGNOFF OPEN (second run)
      - -24.5
      - -128
      - met

@@ -46,7 +46,7 @@ tl1_top,exceptions,8
 tl1_top,hold_slack_ns,0.006424
 tl1_top,max_delays_ns,10.709
 tl1_top,period_ns,0.709
-tl1_top,power_mw,93.0095
+tl1_top,power_mw,630.702
 tl1_top,setup_slack_ns,-0.024491
 tl1_top,synth_cells,14843
 tl1_top,timed_endpoints,21878

@@ -31,10 +31,10 @@ Verdicts
      - met
      - slack, electrical (one slew pin, 428 ps), ir (0.98% VDD, 0.86% VSS)
    * - tl1_top
-     - SIGNOFF FAIL in the first run (IR drop, with no pending row); the second run, with the row, below
+     - SIGNOFF OPEN (second run; the first failed on an unlisted IR drop)
      - -24.5 ps (12 endpoints, -0.128 ns in all)
      - met
-     - slack, electrical (54 scan enable pins, 408 ps), ir (3.28% VDD, 2.70% VSS), drc (tool row), levels
+     - slack, electrical (54 scan enable pins, 408 ps), ir (7.52% VDD, 7.81% VSS in the second run), drc (tool row), levels
 
 The causes
 ----------
@@ -179,8 +179,26 @@ through three M7 straps of the top's macro grid, at 10.8 um pitch over the
 sequencer's 31 um width. The row went into the pending list and the top was
 run whole again on the same layout:
 
-The second run had not ended when this record was written; its verdict is
-added below once it ends.
+Top, second whole run (same command, same layout, 4,398 s of DRC)::
+
+    OPEN  electrical, slack    as in the first run
+    OPEN  ir           drop/VDD: 7.5244 % (at most 2.4), 52.7 mV at u_slice0 (109.089, 125.048)
+                       drop/VSS: 7.812 % (at most 2.4), 54.7 mV at u_slice3 (774.999, 130.328)
+    OPEN  drc          rule/M4.W.3: 2268 markers (the same)
+    OPEN  levels       tl1_slice: build/signoff/tl1_slice/report.json says OPEN
+    PASS  power        each tl1_slice counts with the 134.4 mW of its own run, each
+                       tl1_seq with 36.4 mW; power_mw=630.7
+    SIGNOFF OPEN tl1_top (not signed off): 24 passed; open: ir, drc, slack,
+    electrical, levels
+
+By the second run the slice's own run had ended, so the top counted every
+partition at its own run's power (630.7 mW in all, against 93.0 mW with
+the sequencer alone) and the drop went to 7.5% and 7.8%, at the slices.
+The pending row was rewritten with these figures after the run. The top's
+macro grid feeds each partition's M6 pins only through M7 straps at 10.8 um
+pitch; the grid over the partitions, and the partitions' pins, have to be
+designed for about 135 mW a slice. That is the largest open item of the
+top.
 
 The first run's levels item said that no slice run had judged the GDS,
 though the slice's run on that same file (its report gives the same
