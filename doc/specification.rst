@@ -865,23 +865,23 @@ Cell counts
    :header-rows: 1
 
    * - Level
-     - Planned cells
+     - Planned cells (measured synthesis)
      - Limits' ``cells`` (4/3 of the plan)
      - Size-check ceiling (1.5 x ``cells``)
    * - ``tl1_slice``, each
-     - 68,000
-     - 90,700
-     - 136,050
+     - 54,000
+     - 72,000
+     - 108,000
    * - ``tl1_seq``
-     - 25,000
-     - 33,400
-     - 50,100
+     - 3,500
+     - 4,700
+     - 7,050
    * - ``tl1_top``, own logic
+     - 15,000
+     - 20,000
      - 30,000
-     - 40,000
-     - 60,000
    * - Whole design
-     - 327,000
+     - 234,500
      -
      -
 
@@ -889,11 +889,16 @@ The size check allows 1.5 times the limits' ``cells``, so ``cells`` is set at
 4/3 of the plan to put the ceiling at twice the plan (review finding R11). The
 size check counts the synthesized cells without buffers and ties.
 
+The statement's estimates were 68,000 cells a slice, 25,000 for the sequencer
+and 30,000 for the top's own logic. Synthesis at 8 ways gives 53,692, 3,462
+and 14,808 (sign-off's size check on the layout of commit 7140284), and about
+291,000 cells are placed with scan, trees and repair. No function is missing
+for the difference: the sequencer keeps its retry queue in the register files,
+and the top's crossbar and fill unit are mostly flops and 4:1 selects. The
+planned counts are therefore the measured ones, rounded up.
+
 Sign-off fits about 110,000 synthesized cells in one ASAP7 level on our
-machine. A slice at the planned 68,000 fits, and if a slice came out above
-that, WAYS would go down. Ways move the size most. At 2 ways the tag flops of a
-slice fall from 8,448 to 2,112 and the cells fall by over a third, with the
-quad rate unchanged.
+machine, so a slice fits at 8 ways, the top of the WAYS range.
 
 The WAYS setting of this implementation, and the measured cell count of each
 level, will come from the trial synthesis recorded in runs/. The planned counts

@@ -1,7 +1,7 @@
 # Glasgow-TL1 sequencer partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 33400                  # the size check allows 1.5 times this: twice the planned 25,000 cells
+cells = 4700                   # the size check allows 1.5 times this: twice the 3,500 cells that synthesis gives
 
 [limits]
 ir_drop_pct = 0.6              # the partition's share of the 3% static drop; the top has 2.4
@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_32x46 = 0.6
+
+# outline at 60% utilization (cell area over core less macros), from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 1650

@@ -1,7 +1,7 @@
 # Glasgow-TL1 slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 90700                  # the size check allows 1.5 times this: twice the planned 68,000 cells at 8 ways
+cells = 72000                  # the size check allows 1.5 times this: twice the 54,000 cells that synthesis gives at 8 ways
 
 [limits]
 ir_drop_pct = 0.6              # the partition's share of the 3% static drop; the top has 2.4
@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeram7_64x21 = 0.4
+
+# outline at 56% utilization (cell area over core less macros), from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 31000

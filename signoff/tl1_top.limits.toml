@@ -1,7 +1,7 @@
 # Glasgow-TL1 top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000                  # the size check allows 1.5 times this: twice the planned 30,000 cells of the top's own logic
+cells = 20000                  # the size check allows 1.5 times this: twice the 15,000 cells that synthesis gives for the top's own logic
 
 [limits]
 ir_drop_pct = 2.4              # the top's share of the 3% static drop; each partition has 0.6
@@ -84,3 +84,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# the strip: partitions at their utilization, 12 um channels at most, and the bands
+[[goal]]
+figure = "die_area_um2"
+max = 240000
