@@ -1,0 +1,47 @@
+# Glasgow-TL1 top level with both late changes (the delivered revision)
+include = ["signoff/tl1_top.limits.toml", "signoff/tl1_top.common.toml"]
+design = "designs/tl1_top_eco2.json"
+
+[files]
+synth = "build/eco/eco2/top/synth.v"
+def = "build/eco/eco2/top/final.def"
+gds = "build/eco/eco2/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/eco2/tree/constraints/tl1_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/eco2/tree/constraints/tl1_top.shift.sdc"]
+
+# hardened partitions of this revision, and their own runs
+[[macro]]
+name = "tl1_slice"
+lef = "build/eco/eco1/slice/views/tl1_slice.lef"
+gds = "build/eco/eco1/slice/final.gds"
+lib = { slow = "build/eco/eco1/slice/views/tl1_slice_slow.lib", typical = "build/eco/eco1/slice/views/tl1_slice_typical.lib", fast = "build/eco/eco1/slice/views/tl1_slice_fast.lib" }
+report = "build/signoff/tl1_slice_eco2/report.json"
+
+[[macro]]
+name = "tl1_seq"
+lef = "build/eco/eco2/seq/views/tl1_seq.lef"
+gds = "build/eco/eco2/seq/final.gds"
+lib = { slow = "build/eco/eco2/seq/views/tl1_seq_slow.lib", typical = "build/eco/eco2/seq/views/tl1_seq_typical.lib", fast = "build/eco/eco2/seq/views/tl1_seq_fast.lib" }
+report = "build/signoff/tl1_seq_eco2/report.json"
+
+# Late change 2 is made on the base's routed top. Its outline, pins and pin
+# order, the partitions' places and the clock tree stay, and no cell of
+# the base moves. IRQ_STATUS and IRQ_MASK gain bit 4, whose flops join
+# existing clock leaves and scan chains.
+[frozen]
+start = "build/top/final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+except = ["eco2_*", "FILLER_*", "u_regfile.irq_mask[4]*", "u_regfile.irq_status[4]*", "u_regfile.irq_events[4]*", "u_regfile.status_clear_mask[4]*"]
+reason = "the second-fault interrupt bit of late change 2 (bit 4 of IRQ_STATUS and IRQ_MASK, its event and clear flops) and the response register's error override, placed by its script under the eco2_ prefix or under the registers' own names, and the fill that the script takes out and puts back"
+
+# at most 1% of the base's 36,728 cells (fill, decap and taps aside) added or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 367
