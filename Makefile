@@ -9,6 +9,8 @@
 # make check-LEVEL    sign-off's lock, design, bench and mutant checks
 # make floorplan, place, cts, route, final   the layout, from flow/flow.mk
 # make flat-timing    the whole design timed flat, from scripts/checks.mk
+# make handoff        hand-off views of the base, or of REV=eco2, from flow/handoff.mk
+# make eco-limits     the statement's limits on a late change (REV=eco1, eco2)
 # make ci             the checks of continuous integration
 #
 # WAYS=2 or 4 builds the design at another size (the package's TL1_WAYS);
@@ -194,6 +196,7 @@ route: $(LEVELS:%=route-%)
 final: $(LEVELS:%=final-%)
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -248,7 +251,7 @@ gate-selftest:
 CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(level))),equiv-final-$(level))) \
                  equiv-final-selftest
 
-CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
+CI_STEPS = designs-current designs-eco-current eco-limits-selftest lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
            $(LEVELS:%=check-%) $(LEVELS:%=early-%)
 
 ci:
