@@ -5,12 +5,18 @@ Usage: handoff.py OUT REVISION HANDED:SOURCE ...
 
 manifest.tsv gives each file's sha256, its size, the build file it was copied
 from and the run that made that file: the make target and the stamp of its
-inputs where the layout flow keeps one, else the checkout. A missing source
-stops the hand-off with nothing copied.
+inputs where the layout flow keeps one, else the checkout. A file older than
+its stage's stamp was built from other inputs than the checkout's, and says
+so. The last column names the sign-off runs that judged the same file, from
+build/signoff/*/report.json and the reports in HANDOFF_REPORTS. A missing
+source stops the hand-off with nothing copied.
 """
 
 import datetime
+import glob
 import hashlib
+import json
+import os
 import pathlib
 import shutil
 import subprocess
@@ -57,7 +63,21 @@ def made_by(source, commit):
         target = f"late change of {level} in {folder}"
     if not stamp.exists():
         return f"{target}, no stamp"
-    return f"{target}, stamp {stamp.read_text().split()[0][:16]}"
+    made = f"{target}, stamp {stamp.read_text().split()[0][:16]}"
+    if path.stat().st_mtime < stamp.stat().st_mtime:
+        made += ", built before the stamp's inputs"
+    return made
+
+
+def judged():
+    """Sign-off runs by the hash of each file that they read."""
+    runs = {}
+    reports = glob.glob("build/signoff/*/report.json") + os.environ.get("HANDOFF_REPORTS", "").split()
+    for path in reports:
+        report = json.loads(pathlib.Path(path).read_text())
+        for digest in report.get("inputs", {}).values():
+            runs.setdefault(digest, []).append(f"{report['name']} {report['verdict']} ({path})")
+    return runs
 
 
 def main():
@@ -75,19 +95,21 @@ def main():
         return 1
 
     commit = checkout()
+    runs = judged()
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     rows = []
     for handed, source in pairs:
         shutil.copyfile(source, out / handed)
-        rows.append((handed, sha256(out / handed), str((out / handed).stat().st_size), source,
-                     made_by(source, commit)))
+        digest = sha256(out / handed)
+        rows.append((handed, digest, str((out / handed).stat().st_size), source, made_by(source, commit),
+                     "; ".join(runs.get(digest, [])) or "none"))
 
     when = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     with open(out / "manifest.tsv", "w") as manifest:
         manifest.write(f"# hand-off of revision {revision}, copied {when} from checkout {commit}\n")
-        manifest.write("file\tsha256\tbytes\tsource\tmade by\n")
+        manifest.write("file\tsha256\tbytes\tsource\tmade by\tjudged by sign-off\n")
         for row in rows:
             manifest.write("\t".join(row) + "\n")
     print(f"{len(rows)} files of {revision} in {out}, listed in {out / 'manifest.tsv'}")
