@@ -30,9 +30,9 @@ LAYOUT_eco2_slice := $(BUILD)/eco/eco1/slice
 LAYOUT_eco2_seq   := $(BUILD)/eco/eco2/seq
 LAYOUT_eco2_top   := $(BUILD)/eco/eco2/top
 
-# The route stage writes its extraction beside the database, and a late
-# change writes its own beside its final one.
-spef_name = $(if $(filter $(BUILD)/slice $(BUILD)/seq $(BUILD)/top,$(1)),4_route.spef,final.spef)
+# The route stage writes its extraction beside its database, and a late
+# change's script beside its own.
+spef_name = $(if $(filter $(BUILD)/slice $(BUILD)/seq $(BUILD)/top,$(1)),4_route.spef,5_eco.spef)
 
 # Constraints by mode, from the revision's own tree
 CONSTRAINTS_base := constraints
@@ -51,9 +51,23 @@ handoff_level = \
 HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_level,$(level),$(LAYOUT_$(REV)_$(level)))) \
                 north.pins:flow/pin_order/north.pins south.pins:flow/pin_order/south.pins
 
-# The base's views are made by the layout flow; a revision's come with its
-# late-change databases.
+# The base's views are made by the layout flow, and a revision's partition
+# views by its late-change scripts. The top's own views of a revision come
+# from its late-change database here.
 HANDOFF_NEEDS_base := final-slice final-seq final-top views-slice views-seq views-top
+HANDOFF_NEEDS_eco2 := $(BUILD)/eco/eco2/top/views/written
+
+$(BUILD)/eco/eco2/top/views/written: $(BUILD)/eco/eco2/top/final.def flow/views.tcl
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(BUILD)/eco/eco2/tree/constraints/tl1_top.func.sdc > $(@D)/tl1_top.sdc
+	for corner in slow typical fast; do \
+	  LEVEL=tl1_top RESULTS=$(BUILD)/eco/eco2/top SDC=$(@D)/tl1_top.sdc BLOCKS="tl1_slice tl1_seq" \
+	    BLOCK_VIEWS="$(BUILD)/eco/eco1/slice/views $(BUILD)/eco/eco2/seq/views" VIEW_CORNER=$$corner \
+	    VIEW_DB=$(BUILD)/eco/eco2/top/5_eco.odb VIEW_SDC=$(@D)/tl1_top.sdc VIEWS=$(@D) $(call PNR_RUN,flow/views.tcl) \
+	    > $(BUILD)/eco/eco2/top/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/eco/eco2/top/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
 
 handoff: $(HANDOFF_NEEDS_$(REV))
 	python3 scripts/handoff.py $(HANDOFF) $(REV) $(HANDOFF_FILES)
@@ -66,8 +80,9 @@ designs-eco-current:
 	python3 scripts/eco_design_json.py --check
 
 # Late change 1 leaves the top's layout as the base's, and its GDS takes the
-# changed slices.
-$(BUILD)/eco/eco1/top/final.gds: $(BUILD)/top/final.def $(BUILD)/eco/eco1/slice/final.gds $(BUILD)/seq/final.gds flow/gds.py
+# changed slices. Like the late changes' scripts, it takes the base's layout
+# as built.
+$(BUILD)/eco/eco1/top/final.gds: $(BUILD)/eco/eco1/slice/final.gds flow/gds.py | $(BUILD)/top/final.def $(BUILD)/seq/final.gds
 	@mkdir -p $(@D)
 	$(GDS_RUN) -r flow/gds.py -rd def_file=$(BUILD)/top/final.def -rd out=$@ \
 	  -rd technology_file=$(KIT)/KLayout/asap7.lyt -rd lefs="$(call gds_lefs,top)" \

@@ -3,7 +3,7 @@ include = ["signoff/tl1_seq.limits.toml", "signoff/tl1_seq.common.toml"]
 design = "designs/tl1_seq_eco2.json"
 
 [files]
-synth = "build/eco/eco2/seq/synth.v"
+synth = "build/eco/eco2/build/seq/synth.v"
 def = "build/eco/eco2/seq/final.def"
 gds = "build/eco/eco2/seq/final.gds"
 

@@ -3,7 +3,7 @@ include = ["signoff/tl1_slice.limits.toml", "signoff/tl1_slice.common.toml"]
 design = "designs/tl1_slice_eco1.json"
 
 [files]
-synth = "build/eco/eco1/slice/synth.v"
+synth = "build/eco/eco1/build/slice/synth.v"
 def = "build/eco/eco1/slice/final.def"
 gds = "build/eco/eco1/slice/final.gds"
 

@@ -3,7 +3,7 @@ include = ["signoff/tl1_top.limits.toml", "signoff/tl1_top.common.toml"]
 design = "designs/tl1_top_eco2.json"
 
 [files]
-synth = "build/eco/eco2/top/synth.v"
+synth = "build/eco/eco2/build/top/synth.v"
 def = "build/eco/eco2/top/final.def"
 gds = "build/eco/eco2/top/final.gds"
 
