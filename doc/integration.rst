@@ -3,141 +3,374 @@ Glasgow-TL1 integration notes
 
 Glasgow-TL1 is handed over as one hardened block, placed once for each texture
 unit in the strip between the texture address unit (north) and the texture
-filter (south). Its outline is about 1,000 x 217 um (an estimate until the
-first synthesis). The LEF gives the final size. Signals use M1 to M7, and M8
-and M9 carry power only.
+filter (south). Inside it are four slice partitions and the sequencer, all
+hardened, and the top's own logic in two bands and at the east end. The chip
+sees the block through its top-level pins, its abstract and its timing views
+only. This note gives what the chip must provide and what it can rely on, for
+the base revision and for the revisions with the late changes.
 
-Clocks and the phase input
---------------------------
+Outline
+-------
 
-``clk`` enters on the east edge at 1.41 GHz. The block makes its 705 MHz
-register clock itself by gating every second ``clk`` pulse, and it needs the
-phase from the GPU's clock controller on ``reg_clk_en``. That input is timed to
-``clk`` and alternates 1, 0. The register clock rises on the ``clk`` edge that
-ends a cycle in which ``reg_clk_en`` is 1, and the controller must drive it so
-that those edges are the edges of the AXI4-Lite master's clock. ``reg_clk_en``
-must toggle from before ``reg_rst_n`` is released and keep toggling while
-``reg_rst_n`` is low.
+The die is 1,000.08 x 238.68 um with its origin at the south-west corner. From
+north to south it holds a 32.4 um band for the request register, the lookup and
+fill buses and the clock trunk, a row of five partitions (slices 0 and 1, the
+sequencer, slices 2 and 3, then the fill unit and register file at the east
+end), and a 54 um band for the return crossbar and the response register.
+Signals use M1 to M7, and M8 and M9 carry power only. The LEF in the hand-off
+gives the exact outline, pins and obstructions.
 
-Because the register clock is made inside, the block has one clock pin, and
-its timing views refer every arc to ``clk``, the AXI4-Lite and ``irq`` arcs
-included. The block's clock insertion delay is in its views, and the chip's
-tree balances to the ``clk`` pin.
-
-In scan shift, ``clk`` runs at 100 MHz with ``scan_en`` high, and the register
-clock follows every pulse.
-
-Resets
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Domain
-     - Also ARESETn of
-   * - ``rst_n``
-     - ``clk``
-     - the AXI4 fill port and the L2 fabric behind it
-   * - ``reg_rst_n``
-     - register clock
-     - the AXI4-Lite port and its master
-
-Both are asynchronous and active low. Their minimum low times, and what each
-clears, are in the Glasgow-TL1 interface, section Resets. The valid and ready
-outputs fall as soon as a reset pin falls. After the pin rises the block needs
-four clock edges of its domain before it takes the first transfer.
-
-A ``clk`` reset loses the quads in flight, and the address unit cannot tell
-which accepted quads were left unanswered. Reset the address unit and the
-filter with ``rst_n``, or let the stream drain first.
-
-A ``clk`` reset alone also drops the AXI4-Lite outputs, because the register
-file's logic is on ``clk``. An ``s_axil_bvalid`` or ``s_axil_rvalid`` that was
-high then falls before its handshake, which the master, not being in reset
-itself, sees as a protocol fault. Assert ``reg_rst_n`` together with ``rst_n``,
-or stop register traffic before a ``clk`` reset.
-
-Hold both reset pins high while shifting, and reset the block after a scan test
-before using it again.
-
-Port budgets
-------------
-
-The budgets of each port group are in the Glasgow-TL1 specification, section
-Timing, and the chip must meet the outside share. They assume a
-BUFx2_ASAP7_75t_L driver and a 4 fF load at each signal port, and they assume
-that the address unit and the filter register at their edge of the block. The
-quad response has no ready, so the filter must take a response in every cycle
-in which ``rsp_valid`` is high.
+The strip is 4.19:1, shorter than the about 5:1 that the statement asks for,
+because the south band's height is set by the crossbar's east-west tracks
+(the specification, section Bands).
 
 Pins
 ----
+
+The neighbours' pin orders are two files, generated from the outline by
+``tclsh flow/pin_order/generate.tcl`` and delivered as they stand. Each line
+gives the order from west to east, the port, the x of the pin's centre from
+the die's west edge in um, and the layer. Every north and south pin is on M5.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-   * - North, centre
-     - ``req_*``
-   * - South, whole edge
-     - ``rsp_*``
-   * - East
-     - ``m_axi_*``, ``s_axil_*``, ``irq``, ``clk``, ``reg_clk_en``, ``rst_n``,
-       ``reg_rst_n``
-   * - West, at the ends of the bands
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - Where
+   * - North
+     - ``req_*``, 166 pins in flow/pin_order/north.pins
+     - one group from x = 426.156 to 457.836 um, above the sequencer:
+       ``req_addr[0]`` to ``req_addr[159]`` (lane 0 to lane 3), then
+       ``req_valid``, ``req_lane_valid[0]`` to ``[3]`` and ``req_ready``
+   * - South
+     - ``rsp_*``, 1,033 pins in flow/pin_order/south.pins
+     - a quarter of the edge for each lane, lane 0 at the west end: the lane's
+       256 ``rsp_data`` bits ascending, then its ``rsp_err`` and
+       ``rsp_lane_valid`` bits. ``rsp_valid`` is at x = 500.028 um, between
+       lanes 1 and 2
+   * - East, on M4
+     - ``s_axil_*`` and ``irq``
+     - y = 67 to 115 um
+   * - East, on M4
+     - ``m_axi_*``
+     - y = 124 to 210 um
+   * - East, on M4
+     - ``reg_rst_n``, ``rst_n``, ``reg_clk_en``, ``clk``
+     - y = 221.4, 224.9, 228.5 and 232.1 um
+   * - West, on M4
+     - ``scan_en``, ``scan_in[27:0]``, ``scan_out[27:0]``
+     - y = 84 to 155 um
 
-The order along each edge is in the Glasgow-TL1 specification, section Layers
-and pins. The south order is the filter's and the north order the address
-unit's, and the pin-order files for both neighbours are kept with the
-constraints in constraints/.
+The address unit and the filter must place their pins in the same order
+opposite ours, since both abut the block and register at their edge. If the
+outline ever changes, the files are written again and must be sent again.
+
+Clocks
+------
+
+``clk`` is the only clock pin, at 1.41 GHz (709 ps) in the functional mode.
+The block makes its 705 MHz register clock itself by gating every second
+``clk`` pulse, and it needs the phase of the AXI4-Lite master's clock on
+``reg_clk_en``. That input is timed to ``clk`` and alternates 1, 0. The
+register clock rises on the ``clk`` edge that ends a cycle in which
+``reg_clk_en`` is 1, and the GPU's clock controller must drive it so that
+those edges are the rising edges of the master's clock. ``reg_clk_en`` must
+toggle from before ``reg_rst_n`` is released and keep toggling while
+``reg_rst_n`` is low, or the register domain sees no edges.
+
+Because the register clock is made inside, the timing views refer every arc
+to ``clk``, the AXI4-Lite and ``irq`` arcs included. The block's clock
+insertion delay is in its views, and the chip's tree balances to the ``clk``
+pin.
+
+In scan shift ``clk`` runs at 100 MHz with ``scan_en`` high, and the register
+clock follows every pulse.
+
+Resets
+------
+
+Both resets are asynchronous and active low. The valid and ready outputs
+fall within the cycle in which a reset pin falls. After the pin rises, the
+first transfer can complete at the fifth clock edge of that domain (edge n+4
+in the specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time
+     - Also ARESETn of
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - the AXI4 fill port and the L2 fabric behind it
+   * - ``reg_rst_n``
+     - register clock
+     - 8 register-clock cycles (16 ``clk`` cycles)
+     - the AXI4-Lite port and its master
+
+What each reset clears, and what a reset of one domain alone does, is in the
+Glasgow-TL1 interface, section Resets. Two cases matter at the chip level.
+A ``clk`` reset loses the quads in flight, and the address unit cannot tell
+which accepted quads were left unanswered, so the address unit and the filter
+should be reset with ``rst_n`` or the stream drained first. A ``clk`` reset
+alone also holds the AXI4-Lite ready outputs low, because the register file's
+event logic is on ``clk``, so register traffic should be stopped before it.
+
+Hold both reset pins high while shifting, and reset the block after a scan
+test before using it again.
+
+Port budgets
+------------
+
+The chip must meet the outside share of each budget. Every budget counts from
+the mean clock arrival at the block's registers and assumes a
+BUFx2_ASAP7_75t_L driver and a 4 fF load at each signal port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, each way
+   * - ``req_*``
+     - ``clk``
+     - 285 ps
+   * - ``rsp_*``
+     - ``clk``
+     - 285 ps
+   * - ``m_axi_*``
+     - ``clk``
+     - 390 ps
+   * - ``s_axil_*``, ``irq``
+     - register clock
+     - 709 ps
+   * - ``reg_clk_en``
+     - ``clk``
+     - 355 ps
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - ``clk``
+     - 70 ps (3 ns in shift)
+
+The quad response has no ready, so the filter must take a response in every
+cycle in which ``rsp_valid`` is high.
 
 Power
 -----
 
 The supplies are VDD and VSS. The block is fed from bumps above it on a 50 um
-array for each rail on M9, which the chip must provide. The static IR-drop
-limit of 3% per rail counts from the bump, and inside the block it is shared
-out as 2.4% for the top and 0.6% for each partition. The chip's drop above the
-bumps is not part of it. The block's power is estimated at 280 to 340 mW, of
-which the macros draw 95.2 mW. The measured power will come from the sign-off
-runs recorded in runs/.
+array for each rail on M9, which the chip must provide, each on a 16 um pad.
+Measured from the die's south-west corner, the VDD bumps are at x = 25 + 50i
+and y = 25 + 50j um (100 bumps) and the VSS bumps at x = 50 + 50i and
+y = 50 + 50j um (76 bumps). Sign-off models each bump as ten points on the M9
+straps under its pad.
+
+The static IR-drop limit of 3% per rail counts from the bump. Inside the block
+it is shared out as 2.4% for the top and 0.6% for each partition, because the
+drops of the two levels add. The chip's drop above the bumps is not part of it.
+
+.. list-table:: Power and drop, whole sign-off runs on the layout of commit 7140284
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+     - Limit
+   * - Top, with every partition
+     - 630.7 mW
+     - 7.52%
+     - 7.81%
+     - 2.4%
+   * - Slice, each
+     - 134.4 mW
+     - 0.98%
+     - 0.86%
+     - 0.6%
+   * - Sequencer
+     - 36.4 mW
+     - at most 0.31%
+     - 0.31%
+     - 0.6%
+
+These rest on the bench's workload at the typical corner and on fixed macro
+powers (2.5 mW a 64x256, 0.4 mW a 64x21, 0.6 mW a 32x46), so they are
+estimates. The top's drop misses its share by three times, and its grid over
+the partitions is being redesigned (runs/signoff_whole.rst).
 
 Scan
 ----
 
 The block has 28 scan chains on ``scan_in[27:0]`` and ``scan_out[27:0]``, and
-``scan_en`` selects shift. Bits 0 to 23 are the slices' chains (six each), 24
-and 25 the sequencer's and 26 and 27 the top's. The longest chain is a slice's,
-about 2,130 flops at 8 ways (an estimate), so a full load takes about 21 us at
-100 MHz. The chain order, and the places where a chain inverts its data, come
-from scan stitching and are written out with the netlist.
+``scan_en`` high selects shift. Bits 0 to 23 are the slices' chains (six each,
+slice 0 first), 24 and 25 the sequencer's and 26 and 27 the top's. The chain
+order comes from scan stitching and is in the netlist. Note that the kit's scan
+flop has only an inverting output, so a chain may invert its data.
 
-Hand-off views
---------------
+Revisions
+---------
+
+Two late changes come after netlist freeze. Each is a script on the routed
+database of the base, made from RTL patches in eco/ and signed off with its
+own configuration. We keep three revisions: the base, eco1 with the first
+change alone, and eco2 with both, which is the one delivered. Neither change
+adds, moves or removes a pin of the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the top with its five partitions merged
-   * - LEF
-     - outline, pins and obstructions of the block
-   * - Liberty
-     - timing views at the slow, typical and fast corners
-   * - Netlist
-     - the final Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics of the top and of each partition
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - Pin orders
-     - the north and south orders for the two neighbours
+   * - Revision
+     - Changes
+     - Partitions changed
+     - Awaits
+   * - base
+     - none
+     -
+     -
+   * - eco1
+     - a hit is replayed for a fill race only when the fill replaces the hit's
+       own way, not any way of its set
+     - the slices (a 3-bit way compare on each port)
+     - the customer's safety assessment
+   * - eco2
+     - eco1, and a quad that fails its tag re-check a second time is answered
+       with error-marked lanes and raises an interrupt bit
+     - the slices as in eco1, the sequencer and the top
+     - the filter team's acceptance of error-marked lanes
 
-The Makefile builds every view from a clean checkout into build/. None of them
-is committed. The repository's README gives the targets against the measured
-figures, and says so while the block is not yet signed off.
+What eco1 changes at the ports is the timing of traffic only. Fewer hits are
+replayed, so CNT_RACE and CNT_REPLAY count less and fills and responses can
+come in a different order of cycles, but the data returned are the same.
+
+What eco2 changes at the ports and registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Base and eco1
+     - eco2
+   * - ``rsp_err[i]``
+     - uncorrectable error or poison
+     - also high when lane i's lookup failed its re-check a second time. Its
+       data are then undefined, and the quad is not replayed for it
+   * - IRQ_STATUS bit 4
+     - reserved, reads 0
+     - SECOND_FAULT, RW1C
+   * - IRQ_MASK bit 4
+     - reserved, reads 0
+     - enables SECOND_FAULT onto ``irq``, reset 0
+   * - CNT_FAULT
+     - failed re-checks that caused a replay
+     - every pass that failed its re-check, second faults included
+   * - Sequencer partition
+     -
+     - gains the output ``commit_lane_err[3:0]`` to the top's response register
+
+With eco2 the filter must accept a lane that comes back with ``rsp_err`` high
+after a second fault, as it does for an uncorrectable error. The Glasgow-TL1
+interface of each revision is its own tree's doc/interface.rst, built by
+``make eco-tree REV=eco2``.
+
+The statement holds each change to 1% of a partition's instances added or
+moved, with outlines, top-level pins, SRAM placement and the clock tree
+unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
+against the base's. On the base against itself it passes every rule, with
+62,402 instances in a slice, 4,717 in the sequencer and 36,728 in the top,
+fill, decap and taps aside (624, 47 and 367 may change).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the base's views into build/handoff/base/, and
+``make handoff REV=eco2`` those of the delivered revision into
+build/handoff/eco2/. Each folder holds, for tl1_top, tl1_slice and tl1_seq:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the top's with its partitions merged
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF, written from the routed database with
+       its extracted wires, one corner to a session
+   * - ``LEVEL.v``
+     - final netlist with scan, without fill and tap cells
+   * - ``LEVEL.spef``
+     - the layout flow's extraction of the routed level
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and shift modes
+   * - ``north.pins``, ``south.pins``
+     - the neighbours' pin orders
+
+manifest.tsv lists every file with its SHA-256, the build file it was copied
+from, the make target and input stamp that made it, and the sign-off runs
+that judged the same file. The partitions' Liberty leaves out paths inside
+them, so timing across the levels should be done flat from the netlists and
+SPEF files, as ``make flat-timing`` does.
+
+The base's folder was written from the databases of the layout of commit
+``7140284``. Its GDS files and the partitions' views are the same files, by
+SHA-256, that the whole sign-off runs of that layout judged. The top's LEF and
+Liberty were written afterwards from the same routed top (``make views-top``)
+and no run has judged them.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The whole sign-off runs on the layout of commit
+``7140284`` give SIGNOFF PASS for the sequencer and SIGNOFF OPEN for the slice
+and the top, with these items on the pending list (signoff/pending, figures
+from runs/signoff_whole.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Item
+     - Figure
+   * - Slice
+     - setup at SS
+     - -20.5 ps on 71 input-port registers, -9.4 ps on the ``rc_fault``
+       output
+   * - Slice
+     - slew
+     - 428 ps on one load buffer's input, limit 320 ps
+   * - Slice
+     - static IR drop
+     - 0.98% VDD, 0.86% VSS, limit 0.6%
+   * - Top
+     - setup at SS
+     - -24.5 ps on 12 endpoints of the fill bus into slice 0
+   * - Top
+     - slew
+     - 54 scan-enable pins up to 408 ps, limit 320 ps
+   * - Top
+     - static IR drop
+     - 7.52% VDD, 7.81% VSS, limit 2.4%
+   * - Top
+     - DRC
+     - M4.W.3 markers only on the SRAM macros' supply pins inside the
+       partitions, a fault of the check (``make drc-blackbox`` stands in)
+   * - Top
+     - levels
+     - open while the slice is open
+   * - Flat
+     - setup at SS
+     - -18.1 ps on 41 endpoints (``make flat-timing``), hold met
+
+Every slack rests on the SRAMs' typical-only views with a 10% derate, so it is
+an estimate.
+
+The revisions have sign-off configurations of their own at every level
+(signoff/tl1_LEVEL_eco1.toml and tl1_LEVEL_eco2.toml) and design files whose
+sources are the revision's patched tree. At the commit of this note no
+revision had been signed off, and ``make eco-limits`` had not been run on a
+late change's databases. The base's open items above carry over to both
+revisions, since the late changes do not touch their causes.
