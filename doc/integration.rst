@@ -277,9 +277,10 @@ interface of each revision is its own tree's doc/interface.rst, built by
 The statement holds each change to 1% of a partition's instances added or
 moved, with outlines, top-level pins, SRAM placement and the clock tree
 unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
-against the base's. On the base against itself it passes every rule, with
-62,402 instances in a slice, 4,717 in the sequencer and 36,728 in the top,
-fill, decap and taps aside (624, 47 and 367 may change).
+against the base's. ``make eco-limits REV=base`` compares the base's layout
+of commit ``7140284`` with itself and passes every rule. It counts 62,402
+instances in a slice, 4,717 in the sequencer and 36,728 in the top, fill,
+decap and taps aside, so 624, 47 and 367 may change.
 
 Hand-off views
 --------------
