@@ -168,7 +168,7 @@ y = 50 + 50j um (76 bumps). Sign-off models each bump as ten points on the M9
 straps under its pad.
 
 The static IR-drop limit of 3% per rail counts from the bump. Inside the block
-it is shared out as 2.4% for the top and 0.6% for each partition, because the
+it is divided into 2.4% for the top and 0.6% for each partition, because the
 drops of the two levels add. The chip's drop above the bumps is not part of it.
 
 .. list-table:: Power and drop, whole sign-off runs on the layout of commit 7140284
