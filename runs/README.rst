@@ -351,6 +351,39 @@ it.
      - -
      - 290,980
      - 8.1%
+   * - trial placement of the fill bus stage and request register, not committed (top_timing.rst)
+     - tl1_top
+     - GDS
+     - -124.6
+     - -3,289
+     - -17.2 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - scan enable repaired on the routed wires, commit 8182ff4 (top_timing.rst)
+     - tl1_top
+     - GDS, sign-off slack and electrical
+     - -24.5
+     - -128
+     - 6.3
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - flat timing, layout of commit 8182ff4 (top_timing.rst)
+     - whole design
+     - every level routed
+     - -18.1
+     - -196
+     - 6.0
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -361,7 +394,9 @@ seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
 top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
 its SLVT share), slice_signoff.rst and top_route.rst, and in this revision
 signoff_whole.rst (the whole runs of every level, the port budgets' reference
-register, the crossbar window, the top's DRC). The layout pictures are
+register, the crossbar window, the top's DRC) and top_timing.rst (the scan
+enable repaired on the routed top, and a trial placement of the fill bus
+stage). The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
 tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
 of commit 7140284.
