@@ -38,5 +38,11 @@ for cell in layout.each_cell():
 if missing:
     raise RuntimeError("no layout for %d cells, such as %s" % (len(missing), ", ".join(sorted(missing)[:5])))
 
-layout.write(out)
+# Time stamps stay out of the library and cell headers, so that the same
+# inputs give the same bytes and a rebuilt partition still matches the GDS
+# that its sign-off run read.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("gds: %s with %d cells under %s" % (out, layout.cells(), top.name))
