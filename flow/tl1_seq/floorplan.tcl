@@ -1,8 +1,9 @@
 # Sequencer floorplan. The four retry-queue register files stand in two
 # columns against the north edge, the west one mirrored, so that their pins
-# face a channel under the pins, where the issue logic sits. The width is
-# set by the two columns with their channel or by the pins of the north
-# edge, whichever needs more; the height then follows from the utilization.
+# face a channel under the pins, where the issue logic sits. The height is
+# the two register files and a band of rows under them; the width then
+# follows from the utilization of the cells as routed, unless the two
+# columns with their channel or the pins of the north edge need more.
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -41,16 +42,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 set width_for_pins [expr {$north_pins * $pin_pitch / 0.96}]
-set core_width [expr {max($width_for_macros, $width_for_pins)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set height_least [expr {2 * $macro_height + $south_rows_least}]
-set core_height [expr {($area / $utilization_target + $macro_area) / $core_width}]
-set core_height [expr {ceil(max($core_height, $height_least) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {ceil((2 * $macro_height + $south_rows) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "sequencer floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $area $macro_area $core_width $core_height]
-puts [format "sequencer floorplan: utilization %.1f%% (width for the macros %.1f um, for %d north pins %.1f um)" \
-  [expr {100 * $area / ($core_width * $core_height - $macro_area)}] $width_for_macros $north_pins $width_for_pins]
+set routed_area [expr {$area * $cell_growth}]
+set width_for_cells [expr {($routed_area / $utilization_target + $macro_area) / $core_height}]
+set core_width [expr {max($width_for_cells, $width_for_macros, $width_for_pins)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Die-area goal
+set width_goal [expr {floor(($die_area_goal / $die_height - 2 * $core_margin) / $site_width) * $site_width}]
+if {$core_width > $width_goal} {
+  if {$width_goal < max($width_for_macros, $width_for_pins)} {
+    error [format "sequencer floorplan: the macros and pins need more than %.3f um, the widest core within the die-area goal" $width_goal]
+  }
+  puts [format "sequencer floorplan: core width %.3f um cut to %.3f um by the die-area goal" $core_width $width_goal]
+  set core_width $width_goal
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+puts [format "sequencer floorplan: cells %.1f um2 (%.1f um2 routed), macros %.1f um2, core %.3f x %.3f um" \
+  $area $routed_area $macro_area $core_width $core_height]
+puts [format "sequencer floorplan: utilization %.1f%% as routed (width for the cells %.1f um, for the macros %.1f um, for %d north pins %.1f um)" \
+  [expr {100 * $routed_area / ($core_width * $core_height - $macro_area)}] $width_for_cells $width_for_macros $north_pins $width_for_pins]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

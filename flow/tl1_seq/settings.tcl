@@ -2,11 +2,21 @@
 
 # Floorplan
 set utilization_target 0.60
+# Routing adds about a fifth to the netlist's cell area, most of it hold
+# buffers on the port paths and the clock tree, and the target holds for
+# the routed cells. From 524.5 um2 of netlist with scan flops, the layout
+# of commit 7140284 routed 642.7 um2.
+set cell_growth 1.22
+# The die-area goal of the sequencer's limits
+set die_area_goal 1650.0
 set core_margin 1.08
 set macro_halo {1.08 0.54}
 set min_row_run 14.0
 set tap_distance 25
-set south_rows_least 5.4
+# Rows under the register files for the issue control and the commit
+# outputs. A taller core with the same area put the control 41 um below the
+# slices' result pins and failed setup on those paths.
+set south_rows 10.8
 
 # Pins: the north edge's pins take M3 and M5 in turn, three M5 or four M3
 # tracks apart on each layer
