@@ -3,9 +3,27 @@ Glasgow-TL1 integration notes
 
 Glasgow-TL1 is handed over as one hardened block, placed once for each texture
 unit in the strip between the texture address unit (north) and the texture
-filter (south). Its outline is about 1,000 x 217 um (an estimate until the
-first synthesis). The LEF gives the final size. Signals use M1 to M7, and M8
-and M9 carry power only.
+filter (south). Signals use M1 to M7, and M8 and M9 carry power only.
+
+Outline
+-------
+
+The block is a rectangle of 1,000.08 x 238.68 um, 4.19:1, which the LEF
+gives exactly. The statement of work asks for about 5:1, and we depart from
+that on purpose. The return crossbar brings 1,032 bits along the strip to the
+south edge, where each lane takes its own quarter in the filter's order, so a
+lane's bits run for up to three quarters of the strip. The block has no
+horizontal layer over its partitions, so those wires run in a band of 54 um
+along the south edge, with up to about 1,500 of them at one cut. A 5:1 strip
+1,000 um long would be 200 um high and leave that band about 15 um, room for
+about 520 wires. A 5:1 strip at our height would be 1,193 um long and
+lengthen the crossbar's one pipeline stage by about 145 um. The
+specification's section Floorplan gives the derivation.
+
+For the chip's floorplan this means the texture unit's column must give the
+block 238.68 um between the address unit and the filter, and 1,000.08 um
+along them. The request pins are in one group near the middle of the north
+edge, and the response pins fill the whole south edge.
 
 Clocks and the phase input
 --------------------------

@@ -544,17 +544,64 @@ and 3 are mirrored so that their lookup ends face the sequencer too.
 Sequencer
 ~~~~~~~~~
 
-The sequencer's 25,000 cells are about 3,000 um2 at an average of 0.12 um2
-(estimate) with about 750 flops. Its four queue macros are 4 x 6.08 x 16.8 =
-410 um2. At the slice's height::
+Synthesis gives the sequencer 3,462 cells, 524.5 um2 once every flop is
+counted as its scan flop. Placement, the clock tree and hold repair add about
+a fifth to that, most of it hold buffers on the port paths, so we size the
+outline for the routed cells: the layout of commit ``7140284`` routed
+642.7 um2, a growth of 1.22. Its four queue macros are 4 x 6.08 x 16.8 =
+408.6 um2.
 
-    core width = (3,000 / 0.60 + 410) / 145.8 = 37.1 um
+The queue macros stand in two columns of two against the north edge, the west
+column mirrored, so that all their pins face one channel under the north
+pins, where the issue logic sits. The height is the two macros (33.6 um) and
+40 rows under them for the issue control and the commit outputs (10.8 um),
+44.55 um in whole rows. The width then follows from 60% of the routed cells::
 
-With the same margin its outline is about 39.2 x 148.0 um.
+    core width = (524.5 x 1.22 / 0.60 + 408.6) / 44.55 = 33.1 um, rounded up to 33.156 um
 
-The four queue macros are stacked along one side (67.2 um), pins facing the
-logic. Request, lookup, result and fill pins are on its north edge, the commit
-pins on its south edge.
+That is more than the two columns with a channel of 16.7 um need (28.9 um),
+and more than the 381 north pins need at 72 nm apart (28.6 um). With the
+margin of 1.08 um the outline is 35.316 x 46.710 um, 1,649.6 um2, within the
+die-area goal of 1,650 um2. If the cells grew past that goal, the floorplan
+would cut the width to the goal and say so in its log.
+
+We keep the height and widen the core, because most of the sequencer's
+ports are on its north edge. A core of the old width made 51.3 um tall put
+the issue control in the south rows, 41 um below the slices' result pins,
+and missed setup at sign-off by 1.5 ps on ``sl_rc_race`` into
+``issue_stop``. The pins are spread over the wider edge and each still sits
+on a track of its layer.
+
+.. list-table:: Sequencer outline (``make final-seq``, sign-off's placement and slack checks)
+   :header-rows: 1
+
+   * - Outline
+     - Core (um)
+     - Die area (um2)
+     - Utilization, routed
+     - Utilization, placed
+     - Setup / hold (ps)
+   * - Commit ``7140284``
+     - 28.89 x 44.55
+     - 1,450.3
+     - 73.2%
+     - 66.8%
+     - +9.6 / +5.5
+   * - Taller, same width
+     - 28.89 x 50.76
+     - 1,643.2
+     - 59.6%
+     - 55.0%
+     - -1.5 / +9.0
+   * - Wider, same height
+     - 33.156 x 44.55
+     - 1,649.6
+     - 59.6%
+     - 54.7%
+     - +14.1 / +8.2
+
+Utilization here counts the cells as routed, taps and filler aside. Measured
+on the placed design, before the clock tree, the same outline reads 54.7%.
 
 Die
 ~~~
@@ -587,11 +634,11 @@ Die
    * - Four slices
      - 4 x 209.2 = 836.8 um
    * - Sequencer
-     - 39.2 um
+     - 35.3 um
    * - Five channels
      - 5 x 5 = 25 um
    * - East region (fill unit, register file, clock entry)
-     - 95 um
+     - 98.9 um
    * - Core to die edge
      - 2 um
    * - Die
@@ -599,12 +646,10 @@ Die
 
 The plan's first estimate was 217 um high, with bands of 45 and 20 um. The
 layout runs raised the north band to 32.4 um for the fill buses and the south
-band to 54 um for the crossbar (below), and the slice's column came to
-150.12 um. The ratio is 4.2:1. A 5:1 outline at this height would be 1,193 um
-long, and we
-stay shorter to keep the crossbar's run along the long axis short. The east
-region gets what is left. Its logic needs far less than its area, but its east
-edge carries 439 pins.
+band to 54 um for the crossbar (section Bands), and the slice's column came
+to 150.12 um. The die is 1,000.08 x 238.68 um, 4.19:1 against the statement's
+"about 5:1". The east region gets what is left. Its logic needs far less than
+its area, but its east edge carries 439 pins.
 
 Channels between partitions are 5 um wide, against the limit of 12 um. The
 channels carry no buses, since the east-west top-level buses run in the bands.
@@ -653,13 +698,36 @@ The first global routes of the top found the south band the denser one. With
 one merge gate a bit over all four slices, both far slices' wires of a bit
 crossed the middle of the strip, about 2,000 in all. The crossbar therefore
 merges the two slices of each half of the strip first and then the halves,
-which leaves 1,032 bits at the middle. Over slice 2 a cut still carries about
-1,500 wires, because the mirrored slices give their lanes in the reverse
-order, so the south band is 54 um high: some 1,850 tracks on M4 and M6 outside
-the straps, of which 81% are used there. Each lane of the crossbar stage
+which leaves 1,032 bits at the middle. Each lane of the crossbar stage
 stands in a stripe of the band of its own, which spreads its east-west wires
 over the band's height. The run record of the top's first route gives the
 figures.
+
+The south band's height follows from the crossbar's east-west tracks. Every
+lane leaves the die in its own quarter of the south edge, and every slice
+drives all four lanes, so a lane's bits run along the band for up to three
+quarters of the strip (lane 0 from slice 3, for example). Each cut of the
+band carries 1,032 crossbar bits, and over slice 2 about 1,500 wires, because
+the mirrored slices give their lanes in the reverse order. Over the
+partitions the top has only M7, which is vertical, so all of these run in the
+band on M4 (pitch 48 nm, 20.8 tracks a micron) and M6 (pitch 64 nm, 15.6
+tracks a micron). M2 is left to the cells, and the power straps take about 6%
+of the M4 and M6 tracks, which leaves about 34.3 tracks a micron. The top
+routes without overflow with 81% of them used there::
+
+    south band = 1,500 / 0.81 / 34.3 = 54 um
+
+A band of 1,032 wires at the worst cut would still need 37 um, and even at
+every track used, 30 um.
+
+The statement asks for a strip of about 5:1. At a length of 1,000 um that is
+a die 200 um high, which leaves the south band 15.3 um beside the slices'
+150.12 um and the north band's 32.4 um, room for about 520 wires. At the
+height of 238.68 um, 5:1 is a strip 1,193 um long. The crossbar's longest run
+would then grow from about 750 to about 895 um, and the crossbar has one
+stage that cannot be split (section Throughput and latency), so we keep the
+strip at 1,000 um and 4.19:1. The integration notes state this for the
+chip's floorplan.
 
 
 Layers and pins
