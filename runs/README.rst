@@ -351,6 +351,28 @@ it.
      - -
      - 290,980
      - 8.1%
+   * - sequencer taller at 60% of routed cells (seq_outline.rst)
+     - tl1_seq
+     - GDS, sign-off slack, electrical, ir
+     - -1.5
+     - -1.5
+     - 9.0
+     - 0
+     - 0
+     - 631
+     - 4,657
+     - -
+   * - sequencer wider at 60% of routed cells, commit 836d46a (seq_outline.rst)
+     - tl1_seq
+     - GDS, sign-off slack, electrical, ir
+     - 14.1
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 637
+     - 4,735
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -361,7 +383,8 @@ seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
 top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
 its SLVT share), slice_signoff.rst and top_route.rst, and in this revision
 signoff_whole.rst (the whole runs of every level, the port budgets' reference
-register, the crossbar window, the top's DRC). The layout pictures are
+register, the crossbar window, the top's DRC), then gds_bytes.rst (a GDS
+without time stamps). The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
 tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
 of commit 7140284.
