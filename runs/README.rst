@@ -387,4 +387,5 @@ register, the crossbar window, the top's DRC), then gds_bytes.rst (a GDS
 without time stamps). The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
 tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
-of commit 7140284.
+of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq`` drew
+from the wider sequencer of commit 836d46a.
