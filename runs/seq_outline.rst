@@ -122,5 +122,17 @@ pass on the committed outline, and the router left no violation.
 Not checked: no whole ``signoff run`` was made on this outline, so the bench,
 equivalence, DRC, LVS and the other groups are still to run. Our floorplan
 check measures utilization on the placed design and allows 58 to 68%, so it
-now fails on the sequencer at 54.7%. The top was not rebuilt on the wider
-sequencer (its floorplan moves slices 1 to 3 east by up to 4.3 um).
+now fails on the sequencer at 54.7%.
+
+The top's floorplan stops on the wider sequencer, because the sequencer is
+centred under the request pins and slice 0 then leaves a west margin of
+3.4 um, under the top's least of 5 um::
+
+    top floorplan: west margin 3.4 um, east region 114.4 um
+    Error: floorplan.tcl, 73 top floorplan: the partitions no longer fit the outline; widen it and write the pin orders again
+
+With the request centre 2.2 um further east (444.2 um), a scratch run of the
+top's floorplan gave a west margin of 5.5 um and an east region of 112.3 um,
+and our floorplan check passed every rule on it but the top's two scan
+chains, which are stitched only at placement. The top was not placed or
+routed on the new sequencer.
