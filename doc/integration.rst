@@ -20,9 +20,21 @@ end), and a 54 um band for the return crossbar and the response register.
 Signals use M1 to M7, and M8 and M9 carry power only. The LEF in the hand-off
 gives the exact outline, pins and obstructions.
 
-The strip is 4.19:1, shorter than the about 5:1 that the statement asks for,
-because the south band's height is set by the crossbar's east-west tracks
-(the specification, section Bands).
+The strip is 4.19:1. The statement of work asks for about 5:1, and we
+depart from that on purpose. The return crossbar brings 1,032 bits along the strip to the
+south edge, where each lane takes its own quarter in the filter's order, so a
+lane's bits run for up to three quarters of the strip. The block has no
+horizontal layer over its partitions, so those wires run in a band of 54 um
+along the south edge, with up to about 1,500 of them at one cut. A 5:1 strip
+1,000 um long would be 200 um high and leave that band about 15 um, room for
+about 520 wires. A 5:1 strip at our height would be 1,193 um long and
+lengthen the crossbar's one pipeline stage by about 145 um. The
+specification's section Floorplan gives the derivation.
+
+For the chip's floorplan this means the texture unit's column must give the
+block 238.68 um between the address unit and the filter, and 1,000.08 um
+along them. The request pins are in one group near the middle of the north
+edge, and the response pins fill the whole south edge.
 
 Pins
 ----

@@ -383,6 +383,27 @@ it.
      - -
      - -
      - -
+   * - sequencer taller at 60% of routed cells (seq_outline.rst)
+     - tl1_seq
+     - GDS, sign-off slack, electrical, ir
+     - -1.5
+     - -1.5
+     - 9.0
+     - 0
+     - 0
+     - 631
+     - 4,657
+     - -
+   * - sequencer wider at 60% of routed cells, commit 836d46a (seq_outline.rst)
+     - tl1_seq
+     - GDS, sign-off slack, electrical, ir
+     - 14.1
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 637
+     - 4,735
      - -
 
 The records beside this table give the cause and fix of each decision:
@@ -397,6 +418,9 @@ signoff_whole.rst (the whole runs of every level, the port budgets' reference
 register, the crossbar window, the top's DRC) and top_timing.rst (the scan
 enable repaired on the routed top, and a trial placement of the fill bus
 stage). The layout pictures are
+register, the crossbar window, the top's DRC), then gds_bytes.rst (a GDS
+without time stamps). The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
 tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
-of commit 7140284.
+of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq`` drew
+from the wider sequencer of commit 836d46a.
