@@ -52,7 +52,7 @@ the die's west edge in um, and the layer. Every north and south pin is on M5.
      - Where
    * - North
      - ``req_*``, 166 pins in flow/pin_order/north.pins
-     - one group from x = 426.156 to 457.836 um, above the sequencer:
+     - one group from x = 427.356 to 459.036 um, above the sequencer:
        ``req_addr[0]`` to ``req_addr[159]`` (lane 0 to lane 3), then
        ``req_valid``, ``req_lane_valid[0]`` to ``[3]`` and ``req_ready``
    * - South

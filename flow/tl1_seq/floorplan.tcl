@@ -44,8 +44,8 @@ foreach bterm [$block getBTerms] {
 set width_for_pins [expr {$north_pins * $pin_pitch / 0.96}]
 set core_height [expr {ceil((2 * $macro_height + $south_rows) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set routed_area [expr {$area * $cell_growth}]
-set width_for_cells [expr {($routed_area / $utilization_target + $macro_area) / $core_height}]
+set placed_area [expr {$area * $cell_growth}]
+set width_for_cells [expr {($placed_area / $utilization_target + $macro_area) / $core_height}]
 set core_width [expr {max($width_for_cells, $width_for_macros, $width_for_pins)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
@@ -59,10 +59,10 @@ if {$core_width > $width_goal} {
   set core_width $width_goal
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "sequencer floorplan: cells %.1f um2 (%.1f um2 routed), macros %.1f um2, core %.3f x %.3f um" \
-  $area $routed_area $macro_area $core_width $core_height]
-puts [format "sequencer floorplan: utilization %.1f%% as routed (width for the cells %.1f um, for the macros %.1f um, for %d north pins %.1f um)" \
-  [expr {100 * $routed_area / ($core_width * $core_height - $macro_area)}] $width_for_cells $width_for_macros $north_pins $width_for_pins]
+puts [format "sequencer floorplan: cells %.1f um2 (%.1f um2 placed), macros %.1f um2, core %.3f x %.3f um" \
+  $area $placed_area $macro_area $core_width $core_height]
+puts [format "sequencer floorplan: utilization %.1f%% as placed (width for the cells %.1f um, for the macros %.1f um, for %d north pins %.1f um)" \
+  [expr {100 * $placed_area / ($core_width * $core_height - $macro_area)}] $width_for_cells $width_for_macros $north_pins $width_for_pins]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

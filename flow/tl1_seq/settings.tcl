@@ -2,11 +2,11 @@
 
 # Floorplan
 set utilization_target 0.60
-# Routing adds about a fifth to the netlist's cell area, most of it hold
-# buffers on the port paths and the clock tree, and the target holds for
-# the routed cells. From 524.5 um2 of netlist with scan flops, the layout
-# of commit 7140284 routed 642.7 um2.
-set cell_growth 1.22
+# The specification measures utilization on the placed design, before the
+# clock tree. Placement adds about an eighth to the netlist's cell area (the
+# layout of commit 7140284 placed 585.9 um2 from 524.5 um2 of netlist with
+# scan flops), and the routed cells come to about 65% of this core.
+set cell_growth 1.12
 # The die-area goal of the sequencer's limits
 set die_area_goal 1650.0
 set core_margin 1.08

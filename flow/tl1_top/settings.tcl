@@ -10,7 +10,7 @@ set core_margin 1.08
 # at this height (81%).
 set south_band 54.0
 set north_band 32.4
-set request_centre 442.0
+set request_centre 443.2
 set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
