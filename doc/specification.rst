@@ -307,6 +307,15 @@ edges in both directions.
 The valid and ready outputs of the ports are gated with both the synchroniser's
 output and the retimed reset. The first makes the output fall at once when the
 pin falls. The second keeps it low until the logic behind it has left reset.
+Inside, a port takes a transfer only under the retimed reset and a second flop
+on each synchroniser's output, which both change on clock edges. The
+synchroniser's output itself reaches no flop but these retiming stages, because
+a flop that took it as data could see it fall inside its setup window. So a
+quad or a register address or data word can be taken at the edge just after a
+pin fell, while the port showed ready low. The request register and the
+register port drop such a transfer in the next cycle, when the second flop is
+low, and the source offers it again once the reset is over. The fill port
+keeps such a beat, because ``rst_n`` clears the fill unit two edges later.
 The AXI4-Lite outputs are gated with the resets of both domains, because the
 register file's event and control logic is on ``clk``. For that gate ``rst_n``
 has a second synchroniser on ``reg_clk``, and the ``clk`` domain's retimed
@@ -965,7 +974,26 @@ leave no common window under the partition budgets (runs/signoff_whole.rst).
 Neither is a fault of the logic.
 
 Every later RTL change needs a reason from a report, a review finding or a
-failing test, and is listed here with it. None has been made.
+failing test, and is listed here with it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Files
+     - Change
+     - Reason
+   * - ``tl1_reset``, ``tl1_req_reg``, ``tl1_fill``, ``tl1_axil_port``,
+       ``tl1_regfile``, ``tl1_top``
+     - The ports take transfers under enables built from one extra flop per
+       synchroniser output, so no flop but a retiming stage takes a
+       synchroniser's output as data. A quad, address or data taken at the
+       edge after a reset pin fell is dropped in the next cycle. The valid
+       and ready outputs still fall with the pin.
+     - Review finding S3, which was still open. The check of section Project
+       checks listed 246 such flops in the frozen top's netlist (the request
+       register, the register port and the fill beat register) and none after
+       the change.
 
 Late changes designed in
 ------------------------

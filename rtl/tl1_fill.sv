@@ -10,6 +10,7 @@ module tl1_fill
   input  logic                  clk,
   input  logic                  run,
   input  logic                  port_en,
+  input  logic                  take_en,
 
   // request from the sequencer
   input  logic                  fill_req_valid,
@@ -130,7 +131,7 @@ module tl1_fill
 
   // data channel
   assign m_axi_rready = r_pending & port_en;
-  assign beat_take = m_axi_rvalid & m_axi_rready;
+  assign beat_take = m_axi_rvalid & r_pending & take_en;
 
   // Beats are counted from the beat register, so m_axi_rvalid meets one gate
   // before a flop. m_axi_rready therefore stays high for one cycle after the

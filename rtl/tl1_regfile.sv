@@ -14,6 +14,9 @@ module tl1_regfile
   input  logic                   reg_run_clk,
   input  logic                   port_en,
   input  logic                   response_en,
+  input  logic                   take_en,
+  input  logic                   response_take_en,
+  input  logic                   seen,
 
   // AXI4-Lite slave
   input  logic                   s_axil_awvalid,
@@ -120,6 +123,9 @@ module tl1_regfile
     .run            (reg_run),
     .port_en        (port_en),
     .response_en    (response_en),
+    .take_en        (take_en),
+    .response_take_en (response_take_en),
+    .seen           (seen),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

@@ -5,6 +5,8 @@ module tl1_req_reg
   input  logic         clk,
   input  logic         run,
   input  logic         port_en,
+  input  logic         take_en,
+  input  logic         seen,
 
   // quad request port
   input  logic         req_valid,
@@ -31,8 +33,13 @@ module tl1_req_reg
   logic [3:0][3:0]      same_place_q;
   logic                 last;
   logic                 issue;
-  logic       free;
-  logic       started;
+  logic                 free;
+  logic                 started;
+  logic                 ready;
+  logic                 load;
+  logic                 loaded;
+  logic                 dropped;
+  logic                 valid_q;
 
   // the sequencer's split, for the lanes that leave with each pass
   tl1_pass_split u_split (
@@ -69,31 +76,44 @@ module tl1_req_reg
     .last       (last)
   );
 
+  // A quad loaded at the edge after a reset pin fell was refused at the
+  // port, so it is dropped in the next cycle, before it can issue. A reset of
+  // reg_clk alone leaves this logic running, and the source offers the quad
+  // again later.
+  assign dropped = loaded & ~seen;
+  assign rq_valid = valid_q & ~dropped;
   assign issue = rq_valid & ~issue_stop;
   assign free = ~rq_valid | (issue & last);
   assign started = (rq_pending != rq_lane_valid);
 
-  // The register loads only on the ready that the source sees, which also
-  // falls at once with either reset pin. A reset of reg_clk alone leaves
-  // this logic running, so it must not take a quad that the port refused.
-  assign req_ready = port_en & ~issue_stop & free;
+  assign ready = ~issue_stop & free;
+  assign req_ready = port_en & ready;
+  assign load = take_en & ready;
 
   always_ff @(posedge clk) begin
     if (!run) begin
-      rq_valid <= 1'b0;
-    end else if (req_ready) begin
-      rq_valid <= req_valid;
-    end else if (free) begin
-      rq_valid <= 1'b0;
-    end else if (issue_flush && started) begin
-      rq_valid <= 1'b0;
+      loaded <= 1'b0;
+    end else begin
+      loaded <= load & req_valid;
     end
   end
 
-  // A quad is loaded whenever the port is ready, and rq_valid says whether
-  // one was offered.
   always_ff @(posedge clk) begin
-    if (req_ready) begin
+    if (!run) begin
+      valid_q <= 1'b0;
+    end else if (load) begin
+      valid_q <= req_valid;
+    end else if (free) begin
+      valid_q <= 1'b0;
+    end else if (issue_flush && started) begin
+      valid_q <= 1'b0;
+    end
+  end
+
+  // A quad is loaded whenever the port can take one, and valid_q says
+  // whether one was offered.
+  always_ff @(posedge clk) begin
+    if (load) begin
       rq_addr <= req_addr;
       rq_lane_valid <= req_lane_valid;
       rq_pending <= req_lane_valid;

@@ -14,7 +14,13 @@ module tl1_reset
   output logic rsp_port_en,
   output logic req_port_en,
   output logic reg_port_en,
-  output logic reg_response_en
+  output logic reg_response_en,
+  output logic fill_take_en,
+  output logic req_take_en,
+  output logic req_seen,
+  output logic reg_take_en,
+  output logic reg_seen,
+  output logic reg_response_take_en
 );
 
   logic                    reg_sync_n;
@@ -30,6 +36,11 @@ module tl1_reset
   logic                    rsp_sync_n;
   logic                    req_sync_n;
   logic                    req_reg_sync_n;
+  logic                    fill_seen;
+  logic                    req_clk_seen;
+  logic                    req_reg_seen;
+  logic                    reg_own_seen;
+  logic                    reg_clk_seen;
 
   // synchronisers
   tl1_rst_sync u_clk_sync (
@@ -119,14 +130,39 @@ module tl1_reset
     req_reg_stage <= reg_stages[RESET_STAGES-2];
   end
 
-  // port enables, which fall with the pin and rise after the logic behind them
-  assign fill_port_en = fill_sync_n & fill_stage;
+  // synchroniser outputs sampled once more, one flop each
+  always_ff @(posedge clk) begin
+    fill_seen <= fill_sync_n;
+    req_clk_seen <= req_sync_n;
+    req_reg_seen <= req_reg_sync_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_own_seen <= reg_sync_n;
+    reg_clk_seen <= clk_on_reg_sync_n;
+  end
+
+  // The ports take transfers under these enables, which change only on clock
+  // edges, and never under the port enables below, which fall with the pin
+  // and would reach many flops inside their setup window. A transfer taken at
+  // the edge after a pin fell is one that the other side did not see, so the
+  // request and register ports drop it in the next cycle, when the seen flops
+  // are low. The fill port needs no such step because rst_n clears it.
+  assign req_seen = req_clk_seen & req_reg_seen;
+  assign reg_seen = reg_own_seen & reg_clk_seen;
+  assign fill_take_en = fill_seen & fill_stage;
+  assign req_take_en = req_seen & req_stage & req_reg_stage;
+  assign reg_take_en = reg_seen & reg_run & clk_run_reg;
+  assign reg_response_take_en = reg_own_seen & reg_run;
+
+  // port enables, which fall with the pin and rise with the take enables
+  assign fill_port_en = fill_sync_n & fill_take_en;
   assign rsp_port_en = rsp_sync_n & rsp_stage;
-  assign req_port_en = req_sync_n & req_stage & req_reg_sync_n & req_reg_stage;
-  assign reg_port_en = reg_sync_n & reg_run & clk_on_reg_sync_n & clk_run_reg;
+  assign req_port_en = req_sync_n & req_reg_sync_n & req_take_en;
+  assign reg_port_en = reg_sync_n & clk_on_reg_sync_n & reg_take_en;
 
   // A committed register response stays valid through a reset of clk alone,
   // because the AXI4-Lite master is not reset with it.
-  assign reg_response_en = reg_sync_n & reg_run;
+  assign reg_response_en = reg_sync_n & reg_response_take_en;
 
 endmodule

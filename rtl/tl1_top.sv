@@ -72,6 +72,12 @@ module tl1_top
   logic                                   req_port_en;
   logic                                   reg_port_en;
   logic                                   reg_response_en;
+  logic                                   fill_take_en;
+  logic                                   req_take_en;
+  logic                                   req_seen;
+  logic                                   reg_take_en;
+  logic                                   reg_seen;
+  logic                                   reg_response_take_en;
 
   // request register and issue control
   logic                                   rq_valid;
@@ -183,7 +189,13 @@ module tl1_top
     .rsp_port_en (rsp_port_en),
     .req_port_en (req_port_en),
     .reg_port_en (reg_port_en),
-    .reg_response_en (reg_response_en)
+    .reg_response_en (reg_response_en),
+    .fill_take_en (fill_take_en),
+    .req_take_en (req_take_en),
+    .req_seen    (req_seen),
+    .reg_take_en (reg_take_en),
+    .reg_seen    (reg_seen),
+    .reg_response_take_en (reg_response_take_en)
   );
 
   // north band
@@ -191,6 +203,8 @@ module tl1_top
     .clk            (clk),
     .run            (clk_run),
     .port_en        (req_port_en),
+    .take_en        (req_take_en),
+    .seen           (req_seen),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_lane_valid (req_lane_valid),
@@ -406,6 +420,7 @@ module tl1_top
     .clk              (clk),
     .run              (clk_run),
     .port_en          (fill_port_en),
+    .take_en          (fill_take_en),
     .fill_req_valid   (fill_req_valid),
     .fill_req_line    (fill_req_line),
     .fill_req_way     (fill_req_way),
@@ -491,6 +506,9 @@ module tl1_top
     .reg_run_clk      (reg_run_clk),
     .port_en          (reg_port_en),
     .response_en      (reg_response_en),
+    .take_en          (reg_take_en),
+    .response_take_en (reg_response_take_en),
+    .seen             (reg_seen),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
     .s_axil_awaddr    (s_axil_awaddr),
