@@ -249,7 +249,7 @@ CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(leve
                  equiv-final-selftest
 
 CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
-           $(LEVELS:%=check-%) $(LEVELS:%=early-%)
+           $(LEVELS:%=check-%) $(LEVELS:%=early-%) reset-fanout reset-fanout-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -7,6 +7,8 @@
 # make flat-timing  timing of the whole design flat, from every level's routed netlist
 # make drc-blackbox the top's failing DRC rules held to the SRAM macros' supply pins,
 #                   on the top's whole sign-off run (build/signoff/tl1_top)
+# make reset-fanout no flop but a retiming stage takes a reset synchroniser's
+#                   output as data, on each level's synthesized netlist
 #
 # The first two end with a run on a bad input, which must fail, and the
 # others have a -selftest target for theirs. Results go to build/checks/.
@@ -289,3 +291,30 @@ flat-timing-excerpt:
 	  "Worst paths of the flat run on the routed levels (make flat-timing on the layout of" \
 	  "commit $(FLAT_EXCERPT_COMMIT); runs/signoff_whole.rst). Made by scripts/flat_excerpt.py (make flat-timing-excerpt)." \
 	  > runs/flat_timing_routed.txt
+
+# Reset fan-out
+#
+# A synchroniser's output falls with the pin, so only retiming stages may take
+# it. At the top the sources are the asynchronous-clear flops, and in each
+# partition its rst_n input. The bad input has a flop behind an AND gate.
+RESET_FANOUT_INPUT_top   :=
+RESET_FANOUT_INPUT_slice := --async-input rst_n
+RESET_FANOUT_INPUT_seq   := --async-input rst_n
+reset_fanout_libs = $(foreach lib,$(SLOW_LIBS) $(call macro_libs,$(1)),--liberty $(lib))
+
+.PHONY: reset-fanout reset-fanout-selftest $(LEVELS:%=reset-fanout-%)
+reset-fanout: $(LEVELS:%=reset-fanout-%)
+
+$(LEVELS:%=reset-fanout-%): reset-fanout-%: $(BUILD)/%/synth.v
+	@mkdir -p $(CHECKS)
+	python3 scripts/reset_fanout.py $< --top tl1_$* $(RESET_FANOUT_INPUT_$*) $(call reset_fanout_libs,$*) \
+	  > $(CHECKS)/reset_fanout_$*.txt || { grep -v '^retiming' $(CHECKS)/reset_fanout_$*.txt | tail -n 20; exit 1; }
+	@tail -n 2 $(CHECKS)/reset_fanout_$*.txt
+
+# The bad input must fail with a verdict that names its flop, not with a crash.
+reset-fanout-selftest:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/reset_fanout.py tests/cases/reset_fanout/bad.v --top reset_fanout_bad \
+	  $(call reset_fanout_libs,top) > $(CHECKS)/reset_fanout_bad.txt
+	grep -q '^FAIL  *taken_reg ' $(CHECKS)/reset_fanout_bad.txt
+	grep -q '^RESET FANOUT FAIL$$' $(CHECKS)/reset_fanout_bad.txt
