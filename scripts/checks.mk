@@ -318,3 +318,34 @@ reset-fanout-selftest:
 	  $(call reset_fanout_libs,top) > $(CHECKS)/reset_fanout_bad.txt
 	grep -q '^FAIL  *taken_reg ' $(CHECKS)/reset_fanout_bad.txt
 	grep -q '^RESET FANOUT FAIL$$' $(CHECKS)/reset_fanout_bad.txt
+
+# Proofs
+#
+# pass-last-equiv: the request register's copy of the last-pass flag equals
+# the pass split's own, for every address and pending mask.
+# queue-full: the retry queue's full flag stays low, from reset to the depth
+# of the .sby file, with quads from free request ports.
+# Each proof runs on copies of its files, and its bad input is a patch that
+# must end in FAIL, not in an error.
+FORMAL := $(CHECKS)/formal
+PASS_LAST_FILES  := rtl/tl1_pkg.sv rtl/tl1_pass_split.sv rtl/tl1_pass_last.sv scripts/pass_last_equiv.sv
+QUEUE_FULL_FILES := $(RTL_seq) rtl/tl1_pass_last.sv rtl/tl1_req_reg.sv tb/macros/fakeregfile_32x46.sv \
+                    scripts/queue_full.sv
+
+# $(1) run name, $(2) .sby file, $(3) files, $(4) patch or nothing, $(5) verdict it must give
+define formal_run
+	@rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1)
+	@cp $(3) $(2) $(FORMAL)/$(1)/
+	$(if $(4),patch -s -p2 -d $(FORMAL)/$(1) < $(4))
+	cd $(FORMAL)/$(1) && { sby -f $(notdir $(2)) > sby.log 2>&1 || true; }
+	@verdict=$$(cut -d' ' -f1 $(FORMAL)/$(1)/$(basename $(notdir $(2)))/status 2>/dev/null || true); \
+	echo "$(1): $${verdict:-no verdict} (wanted $(5)), $(FORMAL)/$(1)/sby.log"; \
+	[ "$$verdict" = "$(5)" ]
+endef
+
+.PHONY: pass-last-equiv pass-last-equiv-selftest queue-full queue-full-selftest
+pass-last-equiv:
+	$(call formal_run,pass_last,scripts/pass_last_equiv.sby,$(PASS_LAST_FILES),,PASS)
+
+pass-last-equiv-selftest:
+	$(call formal_run,pass_last_bad,scripts/pass_last_equiv.sby,$(PASS_LAST_FILES),tests/cases/pass_last_no_clash.patch,FAIL)
