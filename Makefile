@@ -9,6 +9,7 @@
 # make check-LEVEL    sign-off's lock, design, bench and mutant checks
 # make floorplan, place, cts, route, final   the layout, from flow/flow.mk
 # make flat-timing    the whole design timed flat, from scripts/checks.mk
+# make reset-fanout, pass-last-equiv, queue-full   checks and proofs of the logic, from scripts/checks.mk
 # make ci             the checks of continuous integration
 #
 # WAYS=2 or 4 builds the design at another size (the package's TL1_WAYS);
@@ -249,7 +250,8 @@ CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(leve
                  equiv-final-selftest
 
 CI_STEPS = designs-current lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
-           $(LEVELS:%=check-%) $(LEVELS:%=early-%) reset-fanout reset-fanout-selftest
+           $(LEVELS:%=check-%) $(LEVELS:%=early-%) reset-fanout reset-fanout-selftest \
+           pass-last-equiv pass-last-equiv-selftest queue-full queue-full-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci

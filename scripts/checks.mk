@@ -349,3 +349,9 @@ pass-last-equiv:
 
 pass-last-equiv-selftest:
 	$(call formal_run,pass_last_bad,scripts/pass_last_equiv.sby,$(PASS_LAST_FILES),tests/cases/pass_last_no_clash.patch,FAIL)
+
+queue-full:
+	$(call formal_run,queue_full,scripts/queue_full.sby,$(QUEUE_FULL_FILES),,PASS)
+
+queue-full-selftest:
+	$(call formal_run,queue_full_bad,scripts/queue_full.sby,$(QUEUE_FULL_FILES),tests/cases/seq_queue_full_at_four.patch,FAIL)
