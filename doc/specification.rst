@@ -763,8 +763,67 @@ margin.
 
 For the drop analysis each macro draws a fixed power: 2.5 mW for a 64x256, 0.4
 mW for a 64x21 and 0.6 mW for a 32x46. That is 23.2 mW a slice and 95.2 mW for
-the block at 8 ways. The measured power and drop will come from the sign-off
-runs recorded in runs/.
+the block at 8 ways. The measured power and drop come from the sign-off runs
+recorded in runs/.
+
+Counted power
+~~~~~~~~~~~~~
+
+Sign-off counts each level's power at the typical corner with the activity of
+the bench's workload run (8,188.6 ns). It adds three parts: the standard cells,
+the macros' own power from their Liberty views, and the fixed macro figures
+above on top of those. The top counts each partition at its own run's total.
+The table splits the whole runs of every level on the layout of commit
+``7140284`` (``signoff run signoff/tl1_LEVEL.toml``, runs/signoff_whole.rst),
+from each run's report and its power/instances.tsv.
+
+.. list-table:: Counted power in mW, layout of commit 7140284
+   :header-rows: 1
+
+   * - Level
+     - Standard cells
+     - Macros, Liberty
+     - Macros, fixed figures
+     - Total
+   * - Slice (one)
+     - 48.2
+     - 63.1 (8 x 3.96 for 64x256, 8 x 3.93 for 64x21)
+     - 23.2
+     - 134.4
+   * - Sequencer
+     - 3.1
+     - 30.9 (4 x 7.73 for 32x46)
+     - 2.4
+     - 36.4
+   * - Top's own cells
+     - 56.6
+     -
+     -
+     - 56.6
+   * - Whole design
+     - 252.3
+     - 283.2
+     - 95.2
+     - 630.7
+
+The macros' Liberty power is almost all internal power on their clock pins,
+1.345 pJ for each clock edge with no condition on an enable. So a macro is
+charged in every cycle whether it is read, written or idle, and the register
+files twice, once for each of their two clock pins. The kit's macros are
+abstract models, so these figures are estimates.
+
+We looked for macros that are enabled in cycles in which they are neither read
+nor written. In the workload run the slice's macros have their chip enable
+high in 5.5% to 5.8% of the time, and only for a read or a fill write. The
+retry queue's register files have ``ren`` high 95.6% of the time, because the
+queue reads its head entry in every cycle in which it holds one, so that a
+replay can issue in the cycle after the event. Gating ``ren`` further would
+change no counted figure, because the Liberty views charge the clock pins and
+not the enables, and it would cost the replay a cycle, so we left it.
+The counted waste is in the clocks. Gating each macro's clock with its
+enable would save about 3.6 mW a macro in the slices (about 57 mW a slice)
+and about 1.4 mW a register file on its write clock, by the same views. That
+is a change of the clock structure at every level and has not been made.
 
 
 Timing
@@ -995,6 +1054,17 @@ failing test, and is listed here with it.
        register, the register port and the fill beat register) and none after
        the change.
 
+The slices' ``lane_valid`` outputs are read by nothing at the top, because the
+crossbar ORs lanes that a slice drives to zero when it did not serve them, and
+the response register takes its lanes under the sequencer's
+``commit_lane_en``. Their mutants (lane valid stuck at 1) survive at the slice
+for that reason. We keep the port in this revision. The interface has no
+counter or status bit for a lane that a slice served against the sequencer's
+lane mask (IRQ_STATUS bit 4 is reserved for the second-fault change), so a
+check at the top would need a new register. Removing the port would change the
+slice's pins and the top's floorplan and rebuild every level, which is the
+larger change. The port goes at the next change that reopens the slice's pins.
+
 Late changes designed in
 ------------------------
 
@@ -1159,3 +1229,44 @@ simulation, the four-state simulation, flat timing across the hierarchy
 design against the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains and routing layers). Each is seen to fail once
 on a bad input before it is trusted.
+
+Three more checks hold rules of the logic that the testbench cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it shows
+     - Bad input
+   * - ``make reset-fanout``
+     - On each level's synthesized netlist, no flop but a retiming stage takes
+       a reset synchroniser's output (at a partition, its ``rst_n`` input) as
+       data. Frozen top: 246 such flops. After the S3 change: none at any
+       level.
+     - tests/cases/reset_fanout, a flop behind an AND gate
+   * - ``make pass-last-equiv``
+     - The request register's last-pass flag (``tl1_pass_last``, from the
+       registered lane matches) equals the pass split's own for every address
+       and pending mask. A formal proof, not bounded.
+     - tests/cases/pass_last_no_clash.patch
+   * - ``make queue-full``
+     - The retry queue's full flag stays low. A bounded proof on the
+       sequencer with the request register in front of it, free request
+       ports, a hit or a miss for every lookup and free faults, races and
+       fill completions, 44 cycles from reset. It is not an unbounded
+       proof.
+     - tests/cases/seq_queue_full_at_four.patch, full at four entries
+
+A proof that ends undecided or in an error fails its target, and each bad input
+must end in a failed proof, not an error.
+
+The queue-full bound holds for this reason. New quads take entries only while
+issue runs, and issue stops on every miss, fault and race. A replay reissues
+every queued entry before issue runs again, and its first pass is judged at
+its re-check six cycles after it issues. So each stop can add at most about six
+entries, and once six or more are queued the replay alone outlasts the
+re-check. A stream of hits commits each quad seven cycles after its first
+issue, which keeps about eight entries live. The proof checks these steps
+for the first 44 cycles, which covers every way to fill the queue without one
+commit. Longer runs are covered by this argument, not by a proof.
