@@ -9,6 +9,7 @@
 # make check-LEVEL    sign-off's lock, design, bench and mutant checks
 # make floorplan, place, cts, route, final   the layout, from flow/flow.mk
 # make flat-timing    the whole design timed flat, from scripts/checks.mk
+# make reset-fanout, pass-last-equiv, queue-full   checks and proofs of the logic, from scripts/checks.mk
 # make handoff        hand-off views of the base, or of REV=eco2, from flow/handoff.mk
 # make eco-limits     the statement's limits on a late change (REV=eco1, eco2)
 # make ci             the checks of continuous integration
@@ -252,7 +253,8 @@ CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(leve
                  equiv-final-selftest
 
 CI_STEPS = designs-current designs-eco-current eco-limits-selftest lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
-           $(LEVELS:%=check-%) $(LEVELS:%=early-%)
+           $(LEVELS:%=check-%) $(LEVELS:%=early-%) reset-fanout reset-fanout-selftest \
+           pass-last-equiv pass-last-equiv-selftest queue-full queue-full-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci

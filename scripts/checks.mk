@@ -7,6 +7,8 @@
 # make flat-timing  timing of the whole design flat, from every level's routed netlist
 # make drc-blackbox the top's failing DRC rules held to the SRAM macros' supply pins,
 #                   on the top's whole sign-off run (build/signoff/tl1_top)
+# make reset-fanout no flop but a retiming stage takes a reset synchroniser's
+#                   output as data, on each level's synthesized netlist
 #
 # The first two end with a run on a bad input, which must fail, and the
 # others have a -selftest target for theirs. Results go to build/checks/.
@@ -289,3 +291,67 @@ flat-timing-excerpt:
 	  "Worst paths of the flat run on the routed levels (make flat-timing on the layout of" \
 	  "commit $(FLAT_EXCERPT_COMMIT); runs/signoff_whole.rst). Made by scripts/flat_excerpt.py (make flat-timing-excerpt)." \
 	  > runs/flat_timing_routed.txt
+
+# Reset fan-out
+#
+# A synchroniser's output falls with the pin, so only retiming stages may take
+# it. At the top the sources are the asynchronous-clear flops, and in each
+# partition its rst_n input. The bad input has a flop behind an AND gate.
+RESET_FANOUT_INPUT_top   :=
+RESET_FANOUT_INPUT_slice := --async-input rst_n
+RESET_FANOUT_INPUT_seq   := --async-input rst_n
+reset_fanout_libs = $(foreach lib,$(SLOW_LIBS) $(call macro_libs,$(1)),--liberty $(lib))
+
+.PHONY: reset-fanout reset-fanout-selftest $(LEVELS:%=reset-fanout-%)
+reset-fanout: $(LEVELS:%=reset-fanout-%)
+
+$(LEVELS:%=reset-fanout-%): reset-fanout-%: $(BUILD)/%/synth.v
+	@mkdir -p $(CHECKS)
+	python3 scripts/reset_fanout.py $< --top tl1_$* $(RESET_FANOUT_INPUT_$*) $(call reset_fanout_libs,$*) \
+	  > $(CHECKS)/reset_fanout_$*.txt || { grep -v '^retiming' $(CHECKS)/reset_fanout_$*.txt | tail -n 20; exit 1; }
+	@tail -n 2 $(CHECKS)/reset_fanout_$*.txt
+
+# The bad input must fail with a verdict that names its flop, not with a crash.
+reset-fanout-selftest:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/reset_fanout.py tests/cases/reset_fanout/bad.v --top reset_fanout_bad \
+	  $(call reset_fanout_libs,top) > $(CHECKS)/reset_fanout_bad.txt
+	grep -q '^FAIL  *taken_reg ' $(CHECKS)/reset_fanout_bad.txt
+	grep -q '^RESET FANOUT FAIL$$' $(CHECKS)/reset_fanout_bad.txt
+
+# Proofs
+#
+# pass-last-equiv: the request register's copy of the last-pass flag equals
+# the pass split's own, for every address and pending mask.
+# queue-full: the retry queue's full flag stays low, from reset to the depth
+# of the .sby file, with quads from free request ports.
+# Each proof runs on copies of its files, and its bad input is a patch that
+# must end in FAIL, not in an error.
+FORMAL := $(CHECKS)/formal
+PASS_LAST_FILES  := rtl/tl1_pkg.sv rtl/tl1_pass_split.sv rtl/tl1_pass_last.sv scripts/pass_last_equiv.sv
+QUEUE_FULL_FILES := $(RTL_seq) rtl/tl1_pass_last.sv rtl/tl1_req_reg.sv tb/macros/fakeregfile_32x46.sv \
+                    scripts/queue_full.sv
+
+# $(1) run name, $(2) .sby file, $(3) files, $(4) patch or nothing, $(5) verdict it must give
+define formal_run
+	@rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1)
+	@cp $(3) $(2) $(FORMAL)/$(1)/
+	$(if $(4),patch -s -p2 -d $(FORMAL)/$(1) < $(4))
+	cd $(FORMAL)/$(1) && { sby -f $(notdir $(2)) > sby.log 2>&1 || true; }
+	@verdict=$$(cut -d' ' -f1 $(FORMAL)/$(1)/$(basename $(notdir $(2)))/status 2>/dev/null || true); \
+	echo "$(1): $${verdict:-no verdict} (wanted $(5)), $(FORMAL)/$(1)/sby.log"; \
+	[ "$$verdict" = "$(5)" ]
+endef
+
+.PHONY: pass-last-equiv pass-last-equiv-selftest queue-full queue-full-selftest
+pass-last-equiv:
+	$(call formal_run,pass_last,scripts/pass_last_equiv.sby,$(PASS_LAST_FILES),,PASS)
+
+pass-last-equiv-selftest:
+	$(call formal_run,pass_last_bad,scripts/pass_last_equiv.sby,$(PASS_LAST_FILES),tests/cases/pass_last_no_clash.patch,FAIL)
+
+queue-full:
+	$(call formal_run,queue_full,scripts/queue_full.sby,$(QUEUE_FULL_FILES),,PASS)
+
+queue-full-selftest:
+	$(call formal_run,queue_full_bad,scripts/queue_full.sby,$(QUEUE_FULL_FILES),tests/cases/seq_queue_full_at_four.patch,FAIL)
