@@ -150,13 +150,13 @@ keep_in_region fill_bus [list [expr {$fill_bus_centre - $fill_bus_width / 2}] $n
 # along the north edges, in one cycle. From the east end its reach to slice
 # 0 took 480 ps of buffers, so it stands in the north band above the
 # sequencer, half that distance from the farthest partition. The request
-# port's synchroniser and stage copy join it there, beside the request
-# register whose enable they drive: left to the placer they stood 230 um
+# port's synchronisers, stage copies and take enables join it there, beside
+# the request register whose enable they drive: left to the placer they stood 230 um
 # east, by the reset pin, and that path missed setup by 139 ps (sign-off run
 # of commit 08e09d8).
 set members {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_reset\.(u_clk_sync\.|u_req_sync\.|req_stage)} [$inst getName]]} {
+  if {[regexp {^u_reset\.(u_clk_sync\.|u_req_sync\.|u_req_reg_sync\.|req_stage|req_reg_stage|req_clk_seen|req_reg_seen)} [$inst getName]]} {
     lappend members $inst
   }
 }

@@ -14,7 +14,7 @@ set request_centre 443.2
 set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
-set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage)}
+set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage|fill_seen)}
 set fill_bus_width 160.0
 set response_rows 10.8
 set crossbar_window 120.0
