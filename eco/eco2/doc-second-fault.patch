@@ -1,0 +1,104 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -104,9 +104,10 @@
+    * - ``rsp_err``
+      - out
+      - 4
+-     - Bit i is high when lane i's word had an uncorrectable error or was
+-       filled from a beat with an AXI error response. The data are then not to
+-       be trusted. It is low for lanes that are not valid.
++     - Bit i is high when lane i's word had an uncorrectable error, was
++       filled from a beat with an AXI error response, or failed its tag
++       re-check a second time (section Tag re-check). The data are then not
++       to be trusted. It is low for lanes that are not valid.
+ 
+ .. list-table:: Fill port, AXI4 read master (east edge, ``clk``)
+    :header-rows: 1
+@@ -329,6 +330,9 @@
+    * - A fill to the way of a hit between the hit's lookup and its re-check
+      - The hit is replayed (fill race). It is not a fault. A fill to another
+        way of the hit's set does not race the hit.
++   * - A second re-check fault of one quad
++     - The lanes of the failing lookup are answered with ``rsp_err`` high.
++       Nothing is replayed for it.
+    * - A re-check fault and an older miss
+      - The older event is handled first. The miss's fill is requested only
+        if the missing lookup and every older lookup passed their re-check.
+@@ -384,6 +388,23 @@
+ quad adds 2 to it with different set numbers and 1 with equal ones. The data
+ of every lane are correct in both cases.
+ 
++A quad that has had a fault is marked until it is answered. When a lookup of
++a marked quad hits in the primary copy and fails its re-check again (a second
++fault), its lanes are not replayed. They are answered with ``rsp_err`` high and
++undefined data, and IRQ_STATUS bit 4 is set. The set is still invalidated as
++for any fault and CNT_FAULT counts the pass, but issue does not stop for it,
++CNT_REPLAY does not count it and younger quads go on. The other lanes of the
++quad are answered as usual. A lookup of a marked quad that missed in the
++primary copy and fails its re-check is replayed as before, and so is a marked
++quad's fill race.
++
++For example, let lanes 0 to 2 of a quad hit line A and lane 3 hit line B,
++whose shadow tag was filled with an injected flip. Lane 3's lookup faults, B's
++set is invalidated and the quad is replayed, so that lane 3 misses and B is
++filled again. If a second injection flips B's shadow tag in that fill, lane
++3's next lookup faults again, and the quad is answered with ``rsp_err`` equal
++to 4'b1000 and correct data in lanes 0 to 2.
++
+ Fill race
+ ~~~~~~~~~
+ 
+@@ -444,12 +465,13 @@
+      - Sticky event bits, each cleared by writing 1. Bit 0 UNCORRECTABLE: a
+        lane was returned with a double error. Bit 1 POISON: a lane was returned
+        poisoned. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
+-       had SLVERR or DECERR. Bit 4 is reserved for the second-fault change.
++       had SLVERR or DECERR. Bit 4 SECOND_FAULT: a quad failed its re-check a
++       second time and was answered with error-marked lanes.
+    * - 0x014
+      - IRQ_MASK
+      - RW
+-     - Bit i enables bit i of IRQ_STATUS onto ``irq``. Bits 3:0 are
+-       implemented, reset 0. Bit 4 is reserved.
++     - Bit i enables bit i of IRQ_STATUS onto ``irq``. Bits 4:0 are
++       implemented, reset 0.
+    * - 0x020
+      - CNT_CORRECTED
+      - RO
+@@ -465,7 +487,7 @@
+    * - 0x02C
+      - CNT_FAULT
+      - RO
+-     - Failed re-checks that caused a replay.
++     - Passes that failed their re-check, second faults included.
+    * - 0x030
+      - CNT_RACE
+      - RO
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -183,7 +183,7 @@
+    * - 41
+      - First pass: the lane was served by the quad's first pass
+    * - 42
+-     - Reserved for the second-fault change (replayed after a fault), written 0
++     - Reserved, written 0 (see Late changes designed in)
+    * - 45:43
+      - Reserved, written 0
+ 
+@@ -1017,6 +1017,16 @@
+ No input is built for the response override now, because synthesis would sweep
+ away a tied-low input. The ECO adds the OR gates and the sequencer's port.
+ 
++ECO 2 as built does not use queue bit 42. Only the head quad ever reaches its
++re-check, so one flop beside the done bits (``head_faulted``) marks it from
++its first fault to its commit, where a bit in the queue would need a second
++write into the macros and a copy in every pass record. The sequencer gains
++the output ``commit_lane_err`` (one bit a lane, registered with
++``commit_lane_en``), which the response register ORs into the lanes' error
++bits. The register file takes its OR as the event of IRQ_STATUS bit 4, through
++the same event register as the other status bits, and IRQ_MASK gains bit 4.
++The sequencer gains five flops and the top four.
++
+ 
+ Verification
+ ------------
