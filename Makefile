@@ -194,6 +194,7 @@ route: $(LEVELS:%=route-%)
 final: $(LEVELS:%=final-%)
 
 -include flow/flow.mk
+-include flow/eco/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 

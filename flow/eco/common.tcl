@@ -1,0 +1,197 @@
+# Steps that every ECO script shares: the base's routed database, new cells
+# beside the logic they join, routing of the touched nets, extraction
+
+set corners {slow fast}
+set from_db $::env(BASE_DB)
+source [file join [file dirname [info script]] .. common.tcl]
+set reports $results/reports
+file mkdir $reports
+
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+foreach corner $corners {
+  read_spef -corner $corner [file rootname $from_db].spef
+}
+
+set micron [$block getDbUnitsPerMicron]
+set eco_cells {}
+set eco_nets {}
+set base_instances [llength [$block getInsts]]
+
+# Places of the base's cells, fill and taps left out, to count those that move
+set base_places [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    dict set base_places [$inst getName] [$inst getLocation]
+  }
+}
+
+proc moved_cells {} {
+  global block base_places
+  set moved 0
+  dict for {name place} $base_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $place} {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Registers by their RTL name, as synthesis wrote them (name$_DFF_P_ and
+# the like, brackets escaped)
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Z]+_[A-Z_]*$} [$inst getName] -> register]} {
+    dict set registers [string map {\\ {}} $register] $inst
+  }
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "eco: no register $name"
+  }
+  return [dict get $registers $name]
+}
+
+proc register_output {name} {
+  set inst [register $name]
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "eco: register $name drives no net"
+}
+
+proc new_net {name} {
+  global block eco_nets
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: net $name exists"
+  }
+  set net [odb::dbNet_create $block $name]
+  lappend eco_nets $net
+  return $net
+}
+
+proc touched_net {net} {
+  global eco_nets
+  if {[lsearch -exact $eco_nets $net] < 0} {
+    lappend eco_nets $net
+  }
+}
+
+# A new cell with its pins given as {pin net ...}, placed at the location
+# of an existing instance; legalization moves it to the nearest free site.
+proc new_cell {name master_name pins beside} {
+  global block eco_cells
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    touched_net $net
+  }
+  $inst setLocation {*}[$beside getLocation]
+  $inst setPlacementStatus PLACED
+  lappend eco_cells $inst
+  return $inst
+}
+
+# Moves a pin of an existing cell onto another net.
+proc reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touched_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touched_net $net
+}
+
+# The new cells go to free sites near their places. Fill cells within a few
+# rows of each are taken out first, and every other cell is locked, so that
+# only the new cells move.
+proc legalize_new_cells {} {
+  global block micron eco_cells
+  set reach [expr {round(3.0 * $micron)}]
+  foreach inst $eco_cells {
+    lassign [$inst getLocation] x y
+    foreach other [$block getInsts] {
+      if {![[$other getMaster] isFiller]} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach
+          && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+        odb::dbInst_destroy $other
+      }
+    }
+  }
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Global and detailed routing of the touched nets only: their old wires go,
+# the rest of the routing stays as it is.
+proc route_touched_nets {} {
+  global eco_nets signal_layers reports
+  global_route -start_incremental
+  foreach net $eco_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set top_layer [lindex [split $signal_layers -] 1]
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+  filler_placement {FILLER* DECAP*}
+  global_connect
+  check_placement
+}
+
+proc extract_and_time {stage} {
+  global results platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$stage.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/$stage.spef
+  }
+}
+
+# Worst setup slack at the slow corner and hold slack at the fast one, in
+# ps, of paths through the given nets
+proc touched_slack {nets} {
+  set setup [worst_slack_through max slow $nets]
+  set hold [worst_slack_through min fast $nets]
+  return [list $setup $hold]
+}
+
+proc worst_slack_through {kind corner nets} {
+  set worst ""
+  foreach path [find_timing_paths -through $nets -path_delay $kind -corner $corner -group_path_count 1] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no $kind path through $nets"
+  }
+  return [format %.1f [sta::time_sta_ui $worst]]
+}

@@ -1,0 +1,67 @@
+# ECO 1 on the slice: a hit races a fill only when the fill replaces the
+# hit's own way
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Per port, the way that the primary lookup matched (stage_way[4] of the
+# port) is compared with the way of the fill held through its window, and
+# the equality gates the race flop's input. Both are flops with QN outputs,
+# so XOR of the two outputs is XOR of the ways.
+set base_race_nets {}
+for {set port 0} {$port < 2} {incr port} {
+  lappend base_race_nets [[[register "rc_race\[$port\]"] findITerm D] getNet]
+}
+set base_timing [touched_slack [get_nets [lmap net $base_race_nets {$net getName}]]]
+
+set race_nets {}
+for {set port 0} {$port < 2} {incr port} {
+  set race_flop [register "rc_race\[$port\]"]
+  set race_input [lindex $base_race_nets $port]
+
+  set differences {}
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set hit_way [register_output "stage_way\[[expr {18 + 3 * $port + $bit}]\]"]
+    set fill_way [register_output "u_tag_write.fill_held_way\[$bit\]"]
+    set difference [new_net eco1_way_difference_${port}_$bit]
+    new_cell eco1_way_xor_${port}_$bit XOR2x1_ASAP7_75t_L \
+      [list A $hit_way B $fill_way Y $difference] $race_flop
+    lappend differences $difference
+  }
+
+  set same_way [new_net eco1_same_way_$port]
+  new_cell eco1_way_nor_$port NOR3x1_ASAP7_75t_L \
+    [list A [lindex $differences 0] B [lindex $differences 1] C [lindex $differences 2] Y $same_way] $race_flop
+
+  set race [new_net eco1_race_$port]
+  new_cell eco1_race_and_$port AND2x2_ASAP7_75t_L [list A $race_input B $same_way Y $race] $race_flop
+  reconnect $race_flop D $race
+  lappend race_nets [$race getName]
+}
+
+legalize_new_cells
+route_touched_nets
+write_stage 5_eco
+extract_and_time 5_eco
+
+# Reports
+report_checks -through [get_nets $race_nets] -path_delay max -corner slow -group_path_count 2 -digits 1 > $reports/eco1_race_setup.rpt
+report_checks -through [get_nets $race_nets] -path_delay min -corner fast -group_path_count 2 -digits 1 > $reports/eco1_race_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
+lassign $base_timing base_setup base_hold
+lassign [touched_slack [get_nets $race_nets]] race_setup race_hold
+set drc [open $reports/eco_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+set summary [open $reports/eco_summary.txt w]
+puts $summary "cells_added [llength $eco_cells]"
+puts $summary "nets_touched [llength $eco_nets]"
+puts $summary "base_instances $base_instances"
+puts $summary "router_violations $router_violations"
+puts $summary "cells_moved [moved_cells]"
+puts $summary "race_setup_ps $base_setup $race_setup"
+puts $summary "race_hold_ps $base_hold $race_hold"
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner slow]]
+puts $summary [format "hold_wns_fast_ps %.1f" [worst_slack -min -corner fast]]
+close $summary
+puts "eco1: [string trim [read [open $reports/eco_summary.txt]]]"
