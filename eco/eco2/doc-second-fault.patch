@@ -24,19 +24,20 @@
     * - A re-check fault and an older miss
       - The older event is handled first. The miss's fill is requested only
         if the missing lookup and every older lookup passed their re-check.
-@@ -384,6 +388,23 @@
+@@ -384,6 +388,24 @@
  quad adds 2 to it with different set numbers and 1 with equal ones. The data
  of every lane are correct in both cases.
  
 +A quad that has had a fault is marked until it is answered. When a lookup of
 +a marked quad hits in the primary copy and fails its re-check again (a second
 +fault), its lanes are not replayed. They are answered with ``rsp_err`` high and
-+undefined data, and IRQ_STATUS bit 4 is set. The set is still invalidated as
-+for any fault and CNT_FAULT counts the pass, but issue does not stop for it,
-+CNT_REPLAY does not count it and younger quads go on. The other lanes of the
-+quad are answered as usual. A lookup of a marked quad that missed in the
-+primary copy and fails its re-check is replayed as before, and so is a marked
-+quad's fill race.
++undefined data, and IRQ_STATUS bit 4 is set. A second fault is not a fault in
++any other respect: issue does not stop, nothing is invalidated or replayed,
++and CNT_FAULT, CNT_REPLAY and IRQ_STATUS bit 2 do not count it. The other lanes
++of the quad are answered as usual. A lookup of a marked quad that missed in
++the primary copy and fails its re-check is a fault as before, and a marked
++quad's fill race is replayed as before. Because the set is not invalidated,
++the next quad that hits the same line faults once and has it filled again.
 +
 +For example, let lanes 0 to 2 of a quad hit line A and lane 3 hit line B,
 +whose shadow tag was filled with an injected flip. Lane 3's lookup faults, B's
@@ -48,13 +49,16 @@
  Fill race
  ~~~~~~~~~
  
-@@ -444,12 +465,13 @@
+@@ -443,13 +465,15 @@
+      - RW1C
       - Sticky event bits, each cleared by writing 1. Bit 0 UNCORRECTABLE: a
         lane was returned with a double error. Bit 1 POISON: a lane was returned
-        poisoned. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
+-       poisoned. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
 -       had SLVERR or DECERR. Bit 4 is reserved for the second-fault change.
-+       had SLVERR or DECERR. Bit 4 SECOND_FAULT: a quad failed its re-check a
-+       second time and was answered with error-marked lanes.
++       poisoned. Bit 2 FAULT: a re-check failed and caused a replay. Bit 3
++       FILL_ERROR: a fill beat had SLVERR or DECERR. Bit 4 SECOND_FAULT: a
++       quad failed its re-check a second time and was answered with
++       error-marked lanes.
     * - 0x014
       - IRQ_MASK
       - RW
@@ -65,12 +69,13 @@
     * - 0x020
       - CNT_CORRECTED
       - RO
-@@ -465,7 +487,7 @@
+@@ -465,7 +489,8 @@
     * - 0x02C
       - CNT_FAULT
       - RO
 -     - Failed re-checks that caused a replay.
-+     - Passes that failed their re-check, second faults included.
++     - Failed re-checks that caused a replay (second faults are not
++       counted).
     * - 0x030
       - CNT_RACE
       - RO
@@ -85,7 +90,7 @@
     * - 45:43
       - Reserved, written 0
  
-@@ -1017,6 +1017,16 @@
+@@ -1017,6 +1017,18 @@
  No input is built for the response override now, because synthesis would sweep
  away a tied-low input. The ECO adds the OR gates and the sequencer's port.
  
@@ -97,7 +102,9 @@
 +``commit_lane_en``), which the response register ORs into the lanes' error
 +bits. The register file takes its OR as the event of IRQ_STATUS bit 4, through
 +the same event register as the other status bits, and IRQ_MASK gains bit 4.
-+The sequencer gains five flops and the top four.
++The second fault is taken out of the slices' fault inputs before they reach
++the sequencer's existing logic, so that it neither stops issue nor
++invalidates. The sequencer gains five flops and the top four.
 +
  
  Verification

@@ -126,27 +126,38 @@
    output logic                        event_fault,
    output logic                        event_race,
    output logic                        event_replay,
-@@ -83,6 +86,9 @@
+@@ -83,6 +86,10 @@
    logic [1:0]                alive;
    logic [1:0]                fault;
    logic [1:0]                race;
 +  logic                      head_faulted;
++  logic [1:0]                refault;
 +  logic [1:0]                second_fault;
 +  logic [3:0]                error_lanes;
    logic [1:0]                event_port;
    logic [1:0]                done_port;
    logic [3:0]                new_done;
-@@ -149,7 +155,8 @@
-     fault[1] = alive[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
+@@ -142,11 +149,17 @@
+   // Re-check stage, each port on its own. A fault and a race on one port count as a fault.
+   assign recheck_live = at_recheck.valid && !at_recheck.squash;
+ 
++  // A hit of a quad that has faulted before gives up on a second fault: it
++  // is neither a fault nor replayed, and its lanes are committed as errors.
++  assign refault = recheck_outcome.hit & {2{head_faulted}};
++
+   always_comb begin
+     alive[0] = recheck_live && ((at_recheck.port_slice & PORT0) != 8'b0);
+     alive[1] = recheck_live && ((at_recheck.port_slice & PORT1) != 8'b0) && !recheck_outcome.port1_dead;
+-    fault[0] = alive[0] && ((sl_rc_fault & at_recheck.port_slice & PORT0) != 8'b0);
+-    fault[1] = alive[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
++    fault[0] = alive[0] && !refault[0] && ((sl_rc_fault & at_recheck.port_slice & PORT0) != 8'b0);
++    fault[1] = alive[1] && !refault[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
++    second_fault[0] = alive[0] && refault[0] && ((sl_rc_fault & at_recheck.port_slice & PORT0) != 8'b0);
++    second_fault[1] = alive[1] && refault[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
      race[0] = alive[0] && ((sl_rc_race & at_recheck.port_slice & PORT0) != 8'b0);
      race[1] = alive[1] && ((sl_rc_race & at_recheck.port_slice & PORT1) != 8'b0);
--    event_port = fault | race;
-+    second_fault = fault & recheck_outcome.hit & {2{head_faulted}};
-+    event_port = (fault & ~second_fault) | race;
-     done_port = alive & recheck_outcome.hit & ~event_port;
-   end
- 
-@@ -165,6 +172,16 @@
+     event_port = fault | race;
+@@ -165,6 +178,16 @@
      end
    end
  
@@ -163,7 +174,7 @@
    // A live pass at its re-check always belongs to the head entry.
    assign complete = recheck_live && (((head_done | new_done) & at_recheck.quad_lanes) == at_recheck.quad_lanes);
    assign free_head = complete;
-@@ -180,16 +197,30 @@
+@@ -180,16 +203,30 @@
      end
    end
  
