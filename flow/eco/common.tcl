@@ -1,18 +1,23 @@
 # Steps that every ECO script shares: the base's routed database, new cells
 # beside the logic they join, routing of the touched nets, extraction
 
+# The port budgets count from the register nearest the routed clock's mean
+# arrival, as in the route stage, so the constraints are read again once the
+# base's parasitics are in.
 set corners {slow fast}
 set from_db $::env(BASE_DB)
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common.tcl]
 set reports $results/reports
 file mkdir $reports
 
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 foreach corner $corners {
   read_spef -corner $corner [file rootname $from_db].spef
 }
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set micron [$block getDbUnitsPerMicron]
 set eco_cells {}

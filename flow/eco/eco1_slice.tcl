@@ -4,19 +4,52 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Per port, the way that the primary lookup matched (stage_way[4] of the
-# port) is compared with the way of the fill held through its window, and
-# the equality gates the race flop's input. Both are flops with QN outputs,
-# so XOR of the two outputs is XOR of the ways.
+# port) is compared with the way of the fill held through its window. Both
+# are flops with QN outputs, so XOR of the two outputs is XOR of the ways.
+# The race flop's input ends in the shadow re-check's fault, which leaves it
+# no slack, so the compare joins the race term at the least critical input
+# of the gate that drives the flop: an AND input takes the equality, and
+# the OR input (B) of an AOI21 takes the difference.
 set base_race_nets {}
 for {set port 0} {$port < 2} {incr port} {
   lappend base_race_nets [[[register "rc_race\[$port\]"] findITerm D] getNet]
 }
 set base_timing [touched_slack [get_nets [lmap net $base_race_nets {$net getName}]]]
 
+proc input_slack {inst pin} {
+  set worst ""
+  foreach path [find_timing_paths -through [get_pins [$inst getName]/$pin] -path_delay max -corner slow] {
+    set worst [$path slack]
+  }
+  if {$worst eq ""} {
+    error "eco: no path through [$inst getName]/$pin"
+  }
+  return $worst
+}
+
 set race_nets {}
 for {set port 0} {$port < 2} {incr port} {
   set race_flop [register "rc_race\[$port\]"]
-  set race_input [lindex $base_race_nets $port]
+  set driver [[[lindex $base_race_nets $port] getFirstOutput] getInst]
+  set driver_master [[$driver getMaster] getName]
+  if {[regexp {^AND([2-5])x} $driver_master -> inputs]} {
+    set joint_pin ""
+    foreach pin [lrange {A B C D E} 0 [expr {$inputs - 1}]] {
+      set slack [input_slack $driver $pin]
+      if {$joint_pin eq "" || $slack > $joint_slack} {
+        set joint_pin $pin
+        set joint_slack $slack
+      }
+    }
+    set compare NOR3x1_ASAP7_75t_L
+    set joint AND2x2_ASAP7_75t_L
+  } elseif {[regexp {^AOI21x} $driver_master]} {
+    set joint_pin B
+    set compare OR3x1_ASAP7_75t_L
+    set joint OR2x2_ASAP7_75t_L
+  } else {
+    error "eco: race flop $port is driven by $driver_master"
+  }
 
   set differences {}
   for {set bit 0} {$bit < 3} {incr bit} {
@@ -24,18 +57,19 @@ for {set port 0} {$port < 2} {incr port} {
     set fill_way [register_output "u_tag_write.fill_held_way\[$bit\]"]
     set difference [new_net eco1_way_difference_${port}_$bit]
     new_cell eco1_way_xor_${port}_$bit XOR2x1_ASAP7_75t_L \
-      [list A $hit_way B $fill_way Y $difference] $race_flop
+      [list A $hit_way B $fill_way Y $difference] $driver
     lappend differences $difference
   }
 
-  set same_way [new_net eco1_same_way_$port]
-  new_cell eco1_way_nor_$port NOR3x1_ASAP7_75t_L \
-    [list A [lindex $differences 0] B [lindex $differences 1] C [lindex $differences 2] Y $same_way] $race_flop
+  set way_compare [new_net eco1_way_compare_$port]
+  new_cell eco1_way_compare_$port $compare \
+    [list A [lindex $differences 0] B [lindex $differences 1] C [lindex $differences 2] Y $way_compare] $driver
 
-  set race [new_net eco1_race_$port]
-  new_cell eco1_race_and_$port AND2x2_ASAP7_75t_L [list A $race_input B $same_way Y $race] $race_flop
-  reconnect $race_flop D $race
-  lappend race_nets [$race getName]
+  set joint_input [[$driver findITerm $joint_pin] getNet]
+  set race_term [new_net eco1_race_term_$port]
+  new_cell eco1_race_term_$port $joint [list A $joint_input B $way_compare Y $race_term] $driver
+  reconnect $driver $joint_pin $race_term
+  lappend race_nets [[lindex $base_race_nets $port] getName]
 }
 
 legalize_new_cells
