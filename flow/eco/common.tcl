@@ -49,7 +49,7 @@ proc moved_cells {} {
 # the like, brackets escaped)
 set registers [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\$_[A-Z]+_[A-Z_]*$} [$inst getName] -> register]} {
+  if {[regexp {^(.*)\$_[A-Z0-9_]+$} [$inst getName] -> register]} {
     dict set registers [string map {\\ {}} $register] $inst
   }
 }
@@ -118,12 +118,12 @@ proc reconnect {inst pin net} {
   touched_net $net
 }
 
-# The new cells go to free sites near their places. Fill cells within a few
-# rows of each are taken out first, and every other cell is locked, so that
-# only the new cells move.
+# The new cells go to free sites near their places. Fill cells within 6 um
+# of each are taken out first, and every other cell is locked, so that only
+# the new cells move. A flop may have to go that far in a full sequencer.
 proc legalize_new_cells {} {
   global block micron eco_cells
-  set reach [expr {round(3.0 * $micron)}]
+  set reach [expr {round(6.0 * $micron)}]
   foreach inst $eco_cells {
     lassign [$inst getLocation] x y
     foreach other [$block getInsts] {
@@ -145,7 +145,7 @@ proc legalize_new_cells {} {
       lappend held $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement 10
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -199,4 +199,57 @@ proc worst_slack_through {kind corner nets} {
     error "eco: no $kind path through $nets"
   }
   return [format %.1f [sta::time_sta_ui $worst]]
+}
+
+# A new scan flop on the clock leaf and scan enable of a register beside it,
+# put into that register's chain just ahead of it
+proc new_register {name output_name d_net beside} {
+  set output [new_net $output_name]
+  set flop [new_cell $name SDFHx1_ASAP7_75t_L [list \
+    CLK [[$beside findITerm CLK] getNet] SE [[$beside findITerm SE] getNet] \
+    SI [[$beside findITerm SI] getNet] D $d_net QN $output] $beside]
+  reconnect $beside SI $output
+  return $flop
+}
+
+# A new output port with its pin on the given layer and edge, at the free
+# track nearest the given distance along the edge
+proc new_output_port {name net layer edge along} {
+  global block micron
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType OUTPUT
+  $bterm setSigType SIGNAL
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$edge in {north south}} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set offset [lindex $tracks 0]
+  set place [expr {$offset + round((round($along * $micron) - $offset) / double($pitch)) * $pitch}]
+  set die [$block getDieArea]
+  switch $edge {
+    north {set location [list [expr {$place / double($micron)}] [expr {[$die yMax] / double($micron)}]]}
+    south {set location [list [expr {$place / double($micron)}] [expr {[$die yMin] / double($micron)}]]}
+    east {set location [list [expr {[$die xMax] / double($micron)}] [expr {$place / double($micron)}]]}
+    west {set location [list [expr {[$die xMin] / double($micron)}] [expr {$place / double($micron)}]]}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  touched_net $net
+  return $bterm
+}
+
+# Centre of a port's pin, in um along its edge
+proc port_along {name edge} {
+  global block micron
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {$edge in {north south}} {
+    return [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  }
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
