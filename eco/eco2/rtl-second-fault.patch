@@ -137,12 +137,15 @@
    logic [1:0]                event_port;
    logic [1:0]                done_port;
    logic [3:0]                new_done;
-@@ -142,11 +149,17 @@
+@@ -142,11 +149,20 @@
    // Re-check stage, each port on its own. A fault and a race on one port count as a fault.
    assign recheck_live = at_recheck.valid && !at_recheck.squash;
  
 +  // A hit of a quad that has faulted before gives up on a second fault: it
 +  // is neither a fault nor replayed, and its lanes are committed as errors.
++  // A slice reports a fault only on its own lookups, and a hit names the
++  // pass's lookup on that port, so the second fault needs no mask of the
++  // pass's slices.
 +  assign refault = recheck_outcome.hit & {2{head_faulted}};
 +
    always_comb begin
@@ -152,12 +155,12 @@
 -    fault[1] = alive[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
 +    fault[0] = alive[0] && !refault[0] && ((sl_rc_fault & at_recheck.port_slice & PORT0) != 8'b0);
 +    fault[1] = alive[1] && !refault[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
-+    second_fault[0] = alive[0] && refault[0] && ((sl_rc_fault & at_recheck.port_slice & PORT0) != 8'b0);
-+    second_fault[1] = alive[1] && refault[1] && ((sl_rc_fault & at_recheck.port_slice & PORT1) != 8'b0);
++    second_fault[0] = recheck_live && refault[0] && ((sl_rc_fault & PORT0) != 8'b0);
++    second_fault[1] = recheck_live && !recheck_outcome.port1_dead && refault[1] && ((sl_rc_fault & PORT1) != 8'b0);
      race[0] = alive[0] && ((sl_rc_race & at_recheck.port_slice & PORT0) != 8'b0);
      race[1] = alive[1] && ((sl_rc_race & at_recheck.port_slice & PORT1) != 8'b0);
      event_port = fault | race;
-@@ -165,6 +178,16 @@
+@@ -165,6 +181,16 @@
      end
    end
  
@@ -174,7 +177,7 @@
    // A live pass at its re-check always belongs to the head entry.
    assign complete = recheck_live && (((head_done | new_done) & at_recheck.quad_lanes) == at_recheck.quad_lanes);
    assign free_head = complete;
-@@ -180,16 +203,30 @@
+@@ -180,16 +206,30 @@
      end
    end
  

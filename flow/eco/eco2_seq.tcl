@@ -51,32 +51,19 @@ new_cell eco2_not_marked NOR2x1_ASAP7_75t_L \
 new_cell eco2_head_faulted NOR2x1_ASAP7_75t_L \
   [list A [[$commit_valid_flop findITerm D] getNet] B $not_marked Y $faulted_input] $commit_valid_flop
 
-# Per port, the raw fault of the pass (a slice's fault on that port where
-# the pass looked up) and the second fault of a marked hit
+# Per port, any slice's fault on that port, and the second fault of a
+# marked hit. A slice faults only on the pass's own lookups, so the pass's
+# slices need no mask here.
 set outcome_flop [register "$outcome\[2\]"]
 set second_faults {}
 set fault_gates {}
 for {set port 0} {$port < 2} {incr port} {
   set not_hit [register_output "$outcome\[[expr {2 + $port}]\]"]
 
-  set pairs {}
-  foreach slice {0 1 2 3} {
-    set bit [expr {2 * $slice + $port}]
-    set looked [new_net eco2_looked_$bit]
-    new_cell eco2_looked_$bit INVx1_ASAP7_75t_L \
-      [list A [register_output "$recheck\[[expr {20 + $bit}]\]"] Y $looked] $outcome_flop
-    lappend pairs [lindex $raw_faults $bit] $looked
-  }
-  set halves {}
-  foreach half {0 1} {
-    set net [new_net eco2_fault_half_${port}_$half]
-    lassign [lrange $pairs [expr {4 * $half}] [expr {4 * $half + 3}]] fault_a looked_a fault_b looked_b
-    new_cell eco2_fault_half_${port}_$half AO22x1_ASAP7_75t_L \
-      [list A1 $fault_a A2 $looked_a B1 $fault_b B2 $looked_b Y $net] $outcome_flop
-    lappend halves $net
-  }
   set raw_fault [new_net eco2_raw_fault_$port]
-  new_cell eco2_raw_fault_$port OR2x2_ASAP7_75t_L [list A [lindex $halves 0] B [lindex $halves 1] Y $raw_fault] $outcome_flop
+  new_cell eco2_raw_fault_$port OR4x1_ASAP7_75t_L [list \
+    A [lindex $raw_faults $port] B [lindex $raw_faults [expr {2 + $port}]] \
+    C [lindex $raw_faults [expr {4 + $port}]] D [lindex $raw_faults [expr {6 + $port}]] Y $raw_fault] $outcome_flop
 
   set marked_hit [new_net eco2_marked_hit_$port]
   new_cell eco2_marked_hit_$port NOR3x1_ASAP7_75t_L \
