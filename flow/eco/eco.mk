@@ -94,5 +94,5 @@ eco2-top:
 $(LEVELS:%=eco-equiv-final-%): eco-equiv-final-%:
 	$(MAKE) --no-print-directory eco-tree REV=$(ECO_REV_$*)
 	cd $(call eco_tree,$(ECO_REV_$*)) && LIBS="$(SLOW_LIBS) $(call macro_libs,$*)" BOXES="$(BLACKBOXES_$*)" \
-	  tools/equiv_final.sh tl1_$* $(abspath $(ECO_BUILD)/$(ECO_REV_$*)/$*/final.v) \
+	  $(EQUIV_FINAL) tl1_$* $(abspath $(ECO_BUILD)/$(ECO_REV_$*)/$*/final.v) \
 	  $(abspath $(ECO_BUILD)/$(ECO_REV_$*)/$*/equiv_final) $$(scripts/rtl_files.sh tl1_$* $(BLACKBOXES_$*))
