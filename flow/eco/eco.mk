@@ -42,7 +42,8 @@ $(LEVELS:%=eco-equiv-%): eco-equiv-%: eco-synth-%
 	$(call eco_make,$(eco_rev)) equiv-$*
 
 # ECO scripts on the routed database of the base
-eco_env = LEVEL=tl1_$(2) RESULTS=$(ECO_BUILD)/$(1)/$(2) BASE_DB=$(BUILD)/$(2)/4_route.odb SDC=$(call SDC_func,$(2)) \
+eco_base = $(if $(filter top,$(2)),$(ECO_BUILD)/$(1)/top/4_base.odb,$(BUILD)/$(2)/4_route.odb)
+eco_env  = LEVEL=tl1_$(2) RESULTS=$(ECO_BUILD)/$(1)/$(2) BASE_DB=$(call eco_base,$(1),$(2)) SDC=$(call SDC_func,$(2)) \
           $(if $(filter top,$(2)),BLOCKS="tl1_slice tl1_seq" \
           BLOCK_VIEWS="$(ECO_BUILD)/eco1/slice/views $(ECO_BUILD)/eco2/seq/views")
 
@@ -86,7 +87,15 @@ eco1-slice:
 eco2-seq:
 	$(call eco_level,eco2,seq)
 
+# The top's base is read again from its DEF with the revision's partition
+# abstracts, and keeps the base's extracted wires.
 eco2-top:
+	@mkdir -p $(ECO_BUILD)/eco2/top
+	BLOCK_LEFS="$(ECO_BUILD)/eco1/slice/views/tl1_slice.lef $(ECO_BUILD)/eco2/seq/views/tl1_seq.lef" \
+	  BASE_DEF=$(BUILD)/top/4_route.def BASE_DB=$(ECO_BUILD)/eco2/top/4_base.odb \
+	  $(call PNR_RUN,flow/eco/top_base.tcl) > $(ECO_BUILD)/eco2/top/4_base.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/eco2/top/4_base.log; exit 1; }
+	ln -sf $(abspath $(BUILD)/top/4_route.spef) $(ECO_BUILD)/eco2/top/4_base.spef
 	$(call eco_level,eco2,top)
 
 # The ECO's netlist against the RTL of its revision, with the partitions as
