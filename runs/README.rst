@@ -351,6 +351,39 @@ it.
      - -
      - 290,980
      - 8.1%
+   * - ECO 1 script on the routed base (eco_scripts.rst)
+     - tl1_slice
+     - route and extraction
+     - -29.5
+     - -
+     - 4.2
+     - -
+     - 0
+     - -
+     - +10
+     - -
+   * - ECO 2 script on the routed base (eco_scripts.rst)
+     - tl1_seq
+     - route and extraction
+     - 0.5
+     - -
+     - 6.0
+     - -
+     - 0
+     - -
+     - +40
+     - -
+   * - ECO 2 script on the routed base (eco_scripts.rst)
+     - tl1_top
+     - placement; detailed route stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - +41
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -361,7 +394,8 @@ seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
 top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
 its SLVT share), slice_signoff.rst and top_route.rst, and in this revision
 signoff_whole.rst (the whole runs of every level, the port budgets' reference
-register, the crossbar window, the top's DRC). The layout pictures are
+register, the crossbar window, the top's DRC), and eco_scripts.rst (the
+late-change scripts on the routed base). The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
 tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
 of commit 7140284.
