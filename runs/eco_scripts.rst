@@ -100,6 +100,16 @@ eco-equiv-final-seq``. The synthesized sequencer of eco2 is also proved equal
 to its RTL (``make eco-equiv-seq REV=eco2``). Sign-off's slack check on the
 sequencer's ECO database (``signoff run signoff/tl1_seq_eco2.toml --only
 slack``) passed with setup +10.4 ps and hold +5.5 ps, against +9.6 and +5.5 on
-the base. No whole sign-off run was made of either revision. The shift mode
+the base. On the slice (``signoff run signoff/tl1_slice_eco1.toml --only
+slack``) it fails as the base does, on the same paths::
+
+   fail setup/func/SS: -0.020577 ns (at least 0), lk_tag[36] to look_tag[36]$_DFF_P_/D; 73 of 27996 endpoints miss, by 0.2014 ns in all
+   fail output_setup/func/SS: -0.009428 ns (at least 0), rc_fault[1]$_DFF_P_/QN to rc_fault[1]; 4 of 1064 endpoints miss, by 0.03554 ns in all
+
+The base's run gave -20.5 ps on 71 endpoints (194.6 ps in all) and -9.4 ps
+on the same four outputs. The race flops that the change feeds meet setup by
++6.0 ps (port 1) and +33.7 ps (port 0) and hold by over 100 ps. Both
+configurations were taken from the sign-off branch for these runs. No whole
+sign-off run was made of either revision. The shift mode
 was not timed by the scripts, so the hold of the new chain links rests on
 sign-off.
