@@ -198,6 +198,7 @@ final: $(LEVELS:%=final-%)
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 

@@ -404,6 +404,38 @@ it.
      - 0
      - 637
      - 4,735
+   * - ECO 1 script on the routed base (eco_scripts.rst)
+     - tl1_slice
+     - route and extraction
+     - -29.5
+     - -
+     - 4.2
+     - -
+     - 0
+     - -
+     - +10
+     - -
+   * - ECO 2 script on the routed base (eco_scripts.rst)
+     - tl1_seq
+     - route and extraction
+     - 0.5
+     - -
+     - 6.0
+     - -
+     - 0
+     - -
+     - +40
+     - -
+   * - ECO 2 script on the routed base (eco_scripts.rst)
+     - tl1_top
+     - placement; detailed route stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - +41
      - -
 
 The records beside this table give the cause and fix of each decision:
@@ -420,6 +452,8 @@ enable repaired on the routed top, and a trial placement of the fill bus
 stage). The layout pictures are
 register, the crossbar window, the top's DRC), then gds_bytes.rst (a GDS
 without time stamps). The layout pictures are
+register, the crossbar window, the top's DRC), and eco_scripts.rst (the
+late-change scripts on the routed base). The layout pictures are
 tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
 tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
 of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq`` drew
