@@ -167,10 +167,20 @@ module tl1_tb;
     bench.reg_release_cycle = bench.cycle;
   endtask
 
+  // A test may ask for the pin to fall just before a reg_clk edge (1) or
+  // just before a clk edge without one (0), so the start waits a cycle more
+  // when the next edge is of the other kind.
+  task automatic align_to_edge_kind();
+    if (bench.reset_edge_kind >= 0 && bench.next_edge_is_reg() != bench.reset_edge_kind[0]) begin
+      @(bench.tick_event);
+    end
+  endtask
+
   // Each pin falls at the offset after a clk edge and rises at the same
   // offset after its low time in clk cycles.
   task automatic pulse_clk_reset(int start, int cycles, real offset_ns);
     repeat (start + 1) @(bench.tick_event);
+    align_to_edge_kind();
     #(offset_ns);
     assert_clk_reset();
     repeat (cycles) @(bench.tick_event);
@@ -180,6 +190,7 @@ module tl1_tb;
 
   task automatic pulse_reg_reset(int start, int cycles, real offset_ns);
     repeat (start + 1) @(bench.tick_event);
+    align_to_edge_kind();
     #(offset_ns);
     assert_reg_reset();
     repeat (cycles) @(bench.tick_event);
@@ -599,6 +610,9 @@ module tl1_tb;
       bench.cycle = bench.cycle + 1;
       bench.now_ns = $realtime;
       reg_edge = reg_clk_en;
+      if (reg_edge) begin
+        bench.reg_edge_parity = int'(bench.cycle % 2);
+      end
       clk_in_reset = clk_reset_seen || !rst_n;
       reg_in_reset = reg_reset_seen || !reg_rst_n;
       clk_reset_seen = 1'b0;
@@ -614,6 +628,8 @@ module tl1_tb;
       bench.irq_pin = irq;
       bench.bvalid_pin = s_axil_bvalid;
       bench.rvalid_pin = s_axil_rvalid;
+      bench.arready_pin = s_axil_arready;
+      bench.reg_edge_now = reg_edge;
 
       if (checking) begin
         check_unknowns();

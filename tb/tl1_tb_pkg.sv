@@ -40,6 +40,10 @@ package tl1_tb_pkg;
     logic irq_pin;
     logic bvalid_pin;
     logic rvalid_pin;
+    logic arready_pin;
+    bit reg_edge_now;
+    int reg_edge_parity;
+    real period_ns;
 
     // request driver
     tl1_quad stimulus [$];
@@ -99,8 +103,11 @@ package tl1_tb_pkg;
     int reset_clk_start;
     int reset_reg_start;
     real reset_offset_ns;
+    int reset_edge_kind;
     longint clk_release_cycle;
     longint reg_release_cycle;
+    longint reg_reset_cycle;
+    longint clk_reset_cycle;
 
     bit trace;
     int fresh_index;
@@ -108,6 +115,8 @@ package tl1_tb_pkg;
     line_t pool [$];
     bit reads_running;
     bit traffic_running;
+    bit register_traffic_running;
+    bit register_traffic_done;
 
     function new(string name, int run_seed);
       test_name = name;
@@ -124,6 +133,11 @@ package tl1_tb_pkg;
       irq_pin = 1'b0;
       bvalid_pin = 1'b0;
       rvalid_pin = 1'b0;
+      arready_pin = 1'b0;
+      reg_edge_now = 1'b0;
+      reg_edge_parity = 0;
+      period_ns = 0.709;
+      void'($value$plusargs("period_ns=%f", period_ns));
       offered = null;
       offering = 1'b0;
       ready_low_until = -1;
@@ -163,12 +177,17 @@ package tl1_tb_pkg;
       reset_clk_start = 0;
       reset_reg_start = 0;
       reset_offset_ns = 0.1;
+      reset_edge_kind = -1;
       clk_release_cycle = 0;
       reg_release_cycle = 0;
+      reg_reset_cycle = -1;
+      clk_reset_cycle = -1;
       fresh_index = 0;
       trace = $test$plusargs("trace");
       reads_running = 1'b0;
       traffic_running = 1'b0;
+      register_traffic_running = 1'b0;
+      register_traffic_done = 1'b1;
     endfunction
 
     function void fail(string text);
@@ -229,6 +248,7 @@ package tl1_tb_pkg;
 
     // The bench's view of an rst_n assertion: everything in flight is lost.
     function void on_clk_reset();
+      clk_reset_cycle = cycle;
       model.clear_clk_domain();
       fill_active = 1'b0;
       beat_offered = 1'b0;
@@ -239,10 +259,15 @@ package tl1_tb_pkg;
     endfunction
 
     function void on_reg_reset();
+      reg_reset_cycle = cycle;
       irq_mask = 4'b0;
       inj_data_reg = '0;
       inj_tag_reg = '0;
       model.data_injection_armed = 1'b0;
+    endfunction
+
+    function bit next_edge_is_reg();
+      return int'((cycle + 1) % 2) == reg_edge_parity;
     endfunction
 
     function void finish_op(int id, int state, logic [31:0] data);
@@ -2349,6 +2374,174 @@ package tl1_tb_pkg;
         check_all_registers($sformatf("after both resets in round %0d", round));
         program_reg_domain();
       end
+
+      // each reset alone just before clk and reg_clk edges
+      test_resets_near_edges();
+    endtask
+
+    // Register accesses beside the quads: ID and STATUS reads, and IRQ_MASK
+    // writes. A write counts only if it ended after the last reg_rst_n.
+    task background_register_traffic();
+      int id;
+      int state;
+      bit write;
+      logic [11:0] addr;
+      logic [3:0] pattern;
+      logic [31:0] value;
+      register_traffic_done = 1'b0;
+      while (register_traffic_running) begin
+        write = rng.chance(40);
+        pattern = 4'(rng.below(16));
+        addr = write ? REG_IRQ_MASK : (rng.chance(50) ? REG_ID : REG_STATUS);
+        id = queue_op(write, addr, {28'b0, pattern}, 4'hF);
+        wait_op(id, state, value);
+        if (state == 1 && write && op_cycle[id] > reg_reset_cycle) begin
+          irq_mask = pattern;
+        end
+        if (state == 1 && addr == REG_ID && value !== ID_VALUE) begin
+          fail($sformatf("ID read %h beside a reset", value));
+        end
+        if (state == 1 && addr == REG_STATUS && value[31:2] != 30'b0) begin
+          fail($sformatf("STATUS read %h beside a reset", value));
+        end
+        tick(rng.below(3));
+      end
+      register_traffic_done = 1'b1;
+    endtask
+
+    // edges of the first transfers after the near-edge resets, for the log
+    bit first_quad_edges [int];
+    bit first_read_edges [int];
+
+    // The first reg_clk edge after the given cycle
+    function longint next_reg_edge(longint after);
+      return int'((after + 1) % 2) == reg_edge_parity ? after + 1 : after + 2;
+    endfunction
+
+    // One reset alone, falling in the last picoseconds before a clk edge
+    // (edge_kind 0) or a reg_clk edge (1), in quad and register traffic. It
+    // rises the same time before an edge of the same kind. A quad and a
+    // register read wait at the ports through the reset, and must be taken
+    // in the first cycle that the interface allows after it.
+    task reset_near_edge(bit clk_domain, int edge_kind, int before_ps);
+      real offset;
+      int id;
+      int state;
+      logic [31:0] value;
+      longint start_captures;
+      longint released;
+      longint taken;
+      longint open_edge;
+      longint asked;
+      string where;
+      string pin;
+      string edge_name;
+      string cover_name;
+
+      // One simulator pads a string from ?: to its longer side, so these are set apart.
+      if (clk_domain) begin
+        pin = "rst_n";
+        cover_name = "reset_clk_before_";
+      end else begin
+        pin = "reg_rst_n";
+        cover_name = "reset_reg_before_";
+      end
+      if (edge_kind == 1) begin
+        edge_name = "reg_clk";
+      end else begin
+        edge_name = "clk";
+      end
+      where = $sformatf("%s falling %0d ps before a %s edge", pin, before_ps, edge_name);
+      start_traffic();
+      register_traffic_running = 1'b1;
+      fork
+        background_register_traffic();
+      join_none
+      tick(rng.range(10, 40));
+      offset = period_ns - real'(before_ps) / 1000.0;
+      reset_edge_kind = edge_kind;
+      asked = cycle;
+      reset_start(clk_domain, !clk_domain, 8, 16, offset);
+      while ((clk_domain ? clk_reset_cycle : reg_reset_cycle) < asked) begin
+        tick();
+      end
+      traffic_running = 1'b0;
+      register_traffic_running = 1'b0;
+      if (!offering && stimulus.size() == 0) begin
+        send(random_quad(0, 15, 20));
+      end
+      start_captures = captures;
+
+      // The register traffic's last access ends in a reset of reg_clk, so a
+      // read queued after it is the first access once the port opens.
+      id = -1;
+      if (!clk_domain) begin
+        while (!register_traffic_done) begin
+          tick();
+        end
+        id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
+      end
+      reset_wait();
+      reset_edge_kind = -1;
+      released = clk_domain ? clk_release_cycle : reg_release_cycle;
+
+      // the first transfers after the release
+      if (clk_domain) begin
+        while (captures == start_captures && cycle < released + 40) begin
+          tick();
+        end
+        taken = cycle;
+        if (taken < released + 5 || taken > released + 12) begin
+          fail($sformatf("%s: first quad after the reset taken at edge n+%0d", where, taken - released - 1));
+        end
+        first_quad_edges[int'(taken - released - 1)] = 1'b1;
+      end else begin
+        open_edge = -1;
+        while (open_edge < 0 && cycle < released + 60) begin
+          tick();
+          if (reg_edge_now && arready_pin === 1'b1) begin
+            open_edge = cycle;
+          end
+        end
+        if (open_edge < next_reg_edge(released) + 8 || open_edge > released + 40) begin
+          fail($sformatf("%s: register port ready again at reg_clk edge m+%0d", where,
+                         (open_edge - next_reg_edge(released)) / 2));
+        end
+        first_read_edges[int'(open_edge - next_reg_edge(released)) / 2] = 1'b1;
+        wait_op(id, state, value);
+        if (state != 1 || value !== ID_VALUE) begin
+          fail($sformatf("%s: read waiting through the reset ended %0d with %h", where, state, value));
+        end
+      end
+      drain();
+      check_all_registers(where);
+      if (!clk_domain) begin
+        program_reg_domain();
+      end
+      hit_cover({cover_name, edge_name, "_edge"});
+    endtask
+
+    task test_resets_near_edges();
+      int offsets_ps [$];
+      string edges;
+      offsets_ps = {1, 4, 10, 20, 35, 60};
+      for (int domain = 0; domain < 2; domain++) begin
+        for (int edge_kind = 0; edge_kind < 2; edge_kind++) begin
+          foreach (offsets_ps[i]) begin
+            reset_near_edge(domain == 0, edge_kind, offsets_ps[i]);
+          end
+        end
+      end
+      edges = "";
+      foreach (first_quad_edges[index]) begin
+        edges = {edges, $sformatf(" n+%0d", index)};
+      end
+      $display("tl1_tb: first quad after rst_n taken at edge%s", edges);
+      edges = "";
+      foreach (first_read_edges[index]) begin
+        edges = {edges, $sformatf(" m+%0d", index)};
+      end
+      $display("tl1_tb: first read after reg_rst_n taken at reg_clk edge%s", edges);
     endtask
 
     // rst_n while a register response waits for the master's ready
@@ -2545,7 +2738,8 @@ package tl1_tb_pkg;
         "resets": begin
           test_resets();
           required = {"reset_clk_in_a_fill", "reset_clk_with_fill_address_waiting", "reset_clk_in_a_hit_stream",
-                      "reset_reg_in_traffic", "reset_both"};
+                      "reset_reg_in_traffic", "reset_both", "reset_clk_before_clk_edge", "reset_clk_before_reg_clk_edge",
+                      "reset_reg_before_clk_edge", "reset_reg_before_reg_clk_edge"};
         end
         "reset_transfer": begin
           test_reset_transfer();
