@@ -10,7 +10,7 @@
       - After the fault in the full slice, the lines of its set miss once each,
         and every other line, the same set's lines in the other slices
         included, hits. For each injection, the exact order of fills (the line
-@@ -346,8 +347,48 @@
+@@ -346,8 +347,56 @@
         1 once B has been filled again, and its set is invalidated then.
  
  Under the second-fault change the quad of the second row faults again on a
@@ -28,7 +28,7 @@
 +------------
 +
 +The interface, section Tag re-check, gives the rule. The recheck run adds
-+three cases after an ``rst_n`` that frees every set.
++these cases after an ``rst_n`` that frees every set.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -58,6 +58,14 @@
 +       and ``irq`` low. After it the mask is set again and ``irq`` rises. The
 +       read through ``rst_n`` returns the mask as written, IRQ_STATUS is 0
 +       and ``irq`` low. Both waiting quads are answered.
++   * - The first case again, with ``reg_rst_n`` alone falling as B's held
++       refill data are let go, so that the refill, the second fault and the
++       answer come while the register domain is in reset.
++     - The same outcome as the first case. IRQ_MASK reads 0 afterwards.
++   * - The first case again, with ``rst_n`` alone falling as B's held refill
++       data are let go.
++     - The refill and both quads are lost. Every register reads as after
++       ``rst_n``, IRQ_STATUS 0 and INJ_TAG with its fields and no arm.
  
  Checks seen to fail
  -------------------
@@ -198,7 +206,7 @@
        // every line now hits
        hit_lines({a});
        hit_lines({b});
-@@ -1339,6 +1362,188 @@
+@@ -1339,6 +1362,206 @@
        end
      endtask
  
@@ -216,6 +224,7 @@
 +      value = {1'b1, 22'b0, 1'b1, 2'b0, 6'(rng.below(33))};
 +      reg_write(REG_INJ_TAG, value);
 +      reg_expect(REG_INJ_TAG, value, {"armed for ", what});
++      inj_tag_reg = {1'b0, value[30:0]};
 +      l2_pause = 1'b0;
 +    endtask
 +
@@ -225,8 +234,10 @@
 +    // re-check a second time. It is answered with rsp_err high, B is not
 +    // filled a third time, and IRQ_STATUS bit 4 is set. A one-lane quad on A
 +    // behind it is answered next. With keep set the case ends there, with
-+    // the bit set and enabled.
-+    task second_fault_case(bit keep = 1'b0);
++    // the bit set and enabled. A reset of one domain can be given to fall
++    // while B's refill and the second fault are in flight (0 for rst_n, 1 for
++    // reg_rst_n).
++    task second_fault_case(bit keep = 1'b0, int reset_domain = -1);
 +      line_t a;
 +      line_t b;
 +      line_t expected [$];
@@ -250,6 +261,20 @@
 +      send(quad);
 +      send(lane0_quad(a, 3));
 +      arm_tag_for_fill(first_fill, 1, "B's refill");
++      if (reset_domain == 0) begin
++
++        // Everything in flight is lost, the bit included, and the quads
++        // behind the reset start from an empty cache.
++        reset(1'b1, 1'b0, 8, 0, 0.3);
++        drain();
++        check_all_registers({where, ", rst_n in flight"});
++        hit_cover("second_fault_in_flight_rst_n");
++        return;
++      end
++      if (reset_domain == 1) begin
++        reset(1'b0, 1'b1, 0, 16, 0.3);
++        hit_cover("second_fault_in_flight_reg_rst_n");
++      end
 +      drain();
 +      expected = {};
 +      for (int i = 0; i < first_fill; i++) begin
@@ -379,6 +404,7 @@
 +        fail($sformatf("IRQ_MASK read across rst_n ended %0d with %h", state, value));
 +      end
 +      drain();
++      model.expect_events(0, 1, 0);
 +      check_interrupt("bit 4 after rst_n");
 +      set_mask(5'b00000);
 +      hit_cover("second_fault_through_resets");
@@ -387,7 +413,7 @@
      task test_recheck();
        int invalidated;
        int upset;
-@@ -1370,6 +1575,16 @@
+@@ -1370,6 +1593,18 @@
        tag_case(20, 1'b1, 3);
        port1_fault_case(9, 1'b1);
        port1_fault_case(32, 1'b0);
@@ -401,10 +427,12 @@
 +      second_fault_case();
 +      fault_behind_fault_case();
 +      second_fault_resets();
++      second_fault_case(1'b0, 1);
++      second_fault_case(1'b0, 0);
      endtask
  
      // Fill race. After a miss on line A of set s, the quads behind A are
-@@ -2002,8 +2217,8 @@
+@@ -2002,8 +2237,8 @@
  
        // fields
        reg_write(REG_IRQ_MASK, 32'hFFFF_FFFF);
@@ -415,7 +443,7 @@
        reg_write(REG_INJ_DATA, 32'h7FFF_FFFF);
        inj_data_reg = 32'h001F_FFFF;
        reg_expect(REG_INJ_DATA, inj_data_reg, "all ones written");
-@@ -2023,8 +2238,8 @@
+@@ -2023,8 +2258,8 @@
          reg_expect(REG_INJ_TAG, inj_tag_reg, $sformatf("after a write with wstrb %b", 4'(strb)));
          written = 32'(rng.next64());
          reg_write(REG_IRQ_MASK, written, 4'(strb));
@@ -426,7 +454,7 @@
        end
        reg_write(REG_INJ_DATA, 32'b0);
        inj_data_reg = 32'b0;
-@@ -2632,7 +2847,7 @@
+@@ -2632,7 +2867,7 @@
              case (kind)
                0: begin
                  if (domain == 0 || (state == 1 && op_cycle[id] > reg_release_cycle)) begin
@@ -435,13 +463,14 @@
                  end
                end
                1: begin
-@@ -2722,7 +2937,8 @@
+@@ -2722,7 +2957,9 @@
            test_recheck();
            required = {"tag_upset_shadow", "tag_upset_primary", "tag_upset_mode0", "tag_upset_mode1", "tag_upset_mode2",
                        "tag_upset_mode3", "invalidation_of_one_set_in_a_full_slice", "valid_bit_upset_in_every_way",
 -                      "tag_upset_port1", "two_faults_different_sets", "two_faults_equal_sets"};
 +                      "tag_upset_port1", "two_faults_different_sets", "two_faults_equal_sets", "second_fault",
-+                      "fault_in_replay_behind_a_fault", "second_fault_through_resets"};
++                      "fault_in_replay_behind_a_fault", "second_fault_through_resets",
++                      "second_fault_in_flight_rst_n", "second_fault_in_flight_reg_rst_n"};
          end
          "race": begin
            test_race();
