@@ -40,30 +40,34 @@ set output_outside [expr {398 + 150}]
 set request_outside [expr {140 + 60}]
 set result_outside [expr {140 + 200}]
 
-proc seq_inputs {ports delay} {
+# Minimum delays are the fastest launch and the shortest top wire at FF,
+# less 5 ps for hold read flat. Every output is held to leave no sooner
+# than 15 ps after the mean clock, which is what the slices' inputs count on.
+set launch_floor 15
+proc seq_inputs {ports delay least} {
   set_input_delay {*}$::clk_outside -max $delay [get_ports $ports]
-  set_input_delay {*}$::clk_outside -min 0 [get_ports $ports]
+  set_input_delay {*}$::clk_outside -min $least [get_ports $ports]
 }
 proc seq_outputs {ports delay} {
   set_output_delay {*}$::clk_outside -max $delay [get_ports $ports]
-  set_output_delay {*}$::clk_outside -min 0 [get_ports $ports]
+  set_output_delay {*}$::clk_outside -min [expr {8 - $::launch_floor}] [get_ports $ports]
 }
 
 # reset, retimed here from the top's synchroniser
-seq_inputs rst_n $input_outside
+seq_inputs rst_n $input_outside 14
 
 # request register: new quads in, issue control out
-seq_inputs {rq_valid rq_addr* rq_lane_valid* rq_pending*} $request_outside
+seq_inputs {rq_valid rq_addr* rq_lane_valid* rq_pending*} $request_outside 13
 seq_outputs {issue_stop issue_flush} $output_outside
 
 # lookup bus and invalidation to the slices, results back
 seq_outputs {lk_*} $output_outside
 seq_outputs {inv_valid* inv_set*} $output_outside
-seq_inputs {sl_hit* sl_miss* sl_victim* sl_rc_fault* sl_rc_race*} $result_outside
+seq_inputs {sl_hit* sl_miss* sl_victim* sl_rc_fault* sl_rc_race*} $result_outside 10
 
 # fill unit
 seq_outputs {fill_req_valid fill_req_line* fill_req_way*} $output_outside
-seq_inputs fill_done $input_outside
+seq_inputs fill_done $input_outside 54
 
 # response register
 seq_outputs {commit_lane_en* commit_valid commit_lane_valid*} $output_outside
@@ -72,5 +76,5 @@ seq_outputs {commit_lane_en* commit_valid commit_lane_valid*} $output_outside
 seq_outputs {event_fault event_race event_replay stopped} $output_outside
 
 # scan chain ends, idle in this mode
-seq_inputs {scan_in*} $input_outside
+seq_inputs {scan_in*} $input_outside 207
 seq_outputs {scan_out*} $output_outside

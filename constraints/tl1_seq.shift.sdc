@@ -32,6 +32,15 @@ set clk_outside [at_mean_arrival clk]
 set ports_in [all_inputs -no_clocks]
 set ports_out [all_outputs]
 set_input_delay {*}$clk_outside -max 4000 $ports_in
-set_input_delay {*}$clk_outside -min 0 $ports_in
 set_output_delay {*}$clk_outside -max 4000 $ports_out
-set_output_delay {*}$clk_outside -min 0 $ports_out
+
+# The ports' earliest arrivals come from the same flops and wires as in
+# functional mode, so the minimum delays are the functional ones. The scan
+# flops' data arcs are timed here too.
+set_input_delay {*}$clk_outside -min 14 [get_ports {rst_n}]
+set_input_delay {*}$clk_outside -min 13 [get_ports {rq_*}]
+set_input_delay {*}$clk_outside -min 10 [get_ports {sl_*}]
+set_input_delay {*}$clk_outside -min 54 [get_ports {fill_done}]
+set_input_delay {*}$clk_outside -min 207 [get_ports {scan_in*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_output_delay {*}$clk_outside -min -7 $ports_out

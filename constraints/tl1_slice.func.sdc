@@ -35,25 +35,31 @@ set clk_outside [at_mean_arrival clk]
 set input_outside [expr {140 + 398}]
 set output_outside [expr {398 + 150}]
 
-proc slice_inputs {ports delay} {
+# Minimum delays are the fastest launch and the shortest top wire at FF,
+# less 5 ps for hold read flat, so that hold repair here adds no more than
+# the top's wiring leaves to do. Every output is held to leave no sooner
+# than 6 ps after the mean clock, which is what the inputs of the other
+# side count on.
+set launch_floor 6
+proc slice_inputs {ports delay least} {
   set_input_delay {*}$::clk_outside -max $delay [get_ports $ports]
-  set_input_delay {*}$::clk_outside -min 0 [get_ports $ports]
+  set_input_delay {*}$::clk_outside -min $least [get_ports $ports]
 }
 proc slice_outputs {ports delay} {
   set_output_delay {*}$::clk_outside -max $delay [get_ports $ports]
-  set_output_delay {*}$::clk_outside -min 0 [get_ports $ports]
+  set_output_delay {*}$::clk_outside -min [expr {8 - $::launch_floor}] [get_ports $ports]
 }
 
 # reset, retimed here from the top's synchroniser
-slice_inputs rst_n $input_outside
+slice_inputs rst_n $input_outside 76
 
 # lookup bus and invalidation from the sequencer
-slice_inputs {lk_valid* lk_set* lk_tag* lk_lane_valid* lk_lane_port* lk_lane_bank*} $input_outside
-slice_inputs {inv_valid inv_set*} $input_outside
+slice_inputs {lk_valid* lk_set* lk_tag* lk_lane_valid* lk_lane_port* lk_lane_bank*} $input_outside 15
+slice_inputs {inv_valid inv_set*} $input_outside 15
 
 # fill data and tag write buses from the fill unit
-slice_inputs {dw_*} $input_outside
-slice_inputs {tw_*} $input_outside
+slice_inputs {dw_*} $input_outside 3
+slice_inputs {tw_*} $input_outside 5
 
 # lookup and re-check results to the sequencer
 slice_outputs {lk_hit* lk_miss* lk_victim* rc_fault* rc_race*} $output_outside
@@ -62,5 +68,5 @@ slice_outputs {lk_hit* lk_miss* lk_victim* rc_fault* rc_race*} $output_outside
 slice_outputs {lane_*} $output_outside
 
 # scan chain ends, idle in this mode
-slice_inputs {scan_in*} $input_outside
+slice_inputs {scan_in*} $input_outside 20
 slice_outputs {scan_out*} $output_outside

@@ -33,6 +33,15 @@ set clk_outside [at_mean_arrival clk]
 set ports_in [all_inputs -no_clocks]
 set ports_out [all_outputs]
 set_input_delay {*}$clk_outside -max 4000 $ports_in
-set_input_delay {*}$clk_outside -min 0 $ports_in
 set_output_delay {*}$clk_outside -max 4000 $ports_out
-set_output_delay {*}$clk_outside -min 0 $ports_out
+
+# The ports' earliest arrivals come from the same flops and wires as in
+# functional mode, so the minimum delays are the functional ones. The scan
+# flops' data arcs are timed here too.
+set_input_delay {*}$clk_outside -min 76 [get_ports {rst_n}]
+set_input_delay {*}$clk_outside -min 15 [get_ports {lk_* inv_*}]
+set_input_delay {*}$clk_outside -min 3 [get_ports {dw_*}]
+set_input_delay {*}$clk_outside -min 5 [get_ports {tw_*}]
+set_input_delay {*}$clk_outside -min 20 [get_ports {scan_in*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_output_delay {*}$clk_outside -min 2 $ports_out

@@ -57,8 +57,6 @@ the sequencer must bring it to its pin within 140 ps of the edge, and the
 slice's lookup register takes it at edge 2 within 150 ps of arriving at the
 slice's pin.
 
-Minimum delays are 0 ps on every partition port. The real hold margins of
-these paths depend on the top's wiring, so hold is closed on the flat design.
 
 Two inputs of the sequencer have shorter wires, and the sequencer keeps what
 they leave because it acts on them in the cycle they arrive. The request
@@ -68,6 +66,109 @@ pass and load the issue register. The slices' result pins face the sequencer
 (slices 2 and 3 are mirrored), at most about 250 um away, so their wire takes
 200 ps, and the sequencer keeps 348 ps to stop issue, squash younger passes
 and read the retry queue on a miss, fault or race.
+
+Minimum delays
+--------------
+
+Hold is the other end of the same path. The earliest a partition input can
+change is the fastest launch on the other side (the flop's clock to output
+at FF, its inverter and port buffer) plus the shortest top wire with its
+buffers, both counted from the capturing partition's mean clock arrival.
+With a minimum input delay of 0 ps the partition has to make up that whole
+time with delay cells of its own, and at SS those cells cost setup. In the
+slice, hold repair had put about 97 ps (at SS) of delay cells on the lookup
+and fill inputs for this reason, and setup then missed by 20.5 ps on 71
+input registers.
+
+We measure the two shares flat on the routed design at FF with
+``scripts/port_min_delays.tcl``, which gives for every partition port bit
+its earliest arrival against the mean clock arrival of its own instance.
+An input's figure is read at the top's driver of the net, so it leaves out
+the last piece of wire. The minimum input delay of a group is the earliest
+arrival over the group's bits and all instances, less 5 ps, because hold
+inside a partition reads 4 to 6 ps worse flat than alone. For example, the
+earliest lookup bit is ``lk_lane_bank`` of slice 2, 20.0 ps after that
+slice's mean clock arrival, so the lookup inputs get 15 ps.
+
+An output's minimum delay says how early the partition may change it. Each
+partition keeps its outputs from changing sooner than a launch floor after
+its mean clock, which the other side's inputs count on. The floor is the
+partition's earliest output, less 5 ps (slice 11.3 ps at ``lane_data`` of
+slice 0, so 6 ps, sequencer 20.6 ps at ``event_replay``, so 15 ps). The
+hold check adds its 8 ps of uncertainty, so the output's minimum delay is
+8 ps less the floor.
+
+.. list-table:: Minimum delays at FF, from the routed levels of commit
+   ``7140284`` (``port_min_delays.tcl`` on each level's ``final.v`` and
+   ``4_route.spef``, the top's ``func`` constraints)
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Earliest arrival (ps)
+     - Minimum delay (ps)
+   * - Slice
+     - ``lk_*``, ``inv_*``
+     - 20.0
+     - 15
+   * - Slice
+     - ``dw_*``
+     - 8.1
+     - 3
+   * - Slice
+     - ``tw_*``
+     - 10.0
+     - 5
+   * - Slice
+     - ``rst_n``
+     - 81.1
+     - 76
+   * - Slice
+     - ``scan_in``
+     - 25.1
+     - 20
+   * - Slice
+     - every output
+     - 11.3
+     - 2
+   * - Sequencer
+     - ``rq_*``
+     - 18.0
+     - 13
+   * - Sequencer
+     - ``sl_*``
+     - 20.9
+     - 10
+   * - Sequencer
+     - ``fill_done``
+     - 59.7
+     - 54
+   * - Sequencer
+     - ``rst_n``
+     - 19.3
+     - 14
+   * - Sequencer
+     - ``scan_in``
+     - 212.8
+     - 207
+   * - Sequencer
+     - every output
+     - 20.6
+     - -7
+
+The results (``sl_*``) are the one group set below its measured figure. They
+come from the slices, whose floor is 6 ps, and slices 1 and 2 abut the
+sequencer, so the shortest wire is only a few picoseconds. The fill buses
+give the slices the least, because the fill bus stage stands in the north
+band right above slice 2. The ``lane_valid`` outputs have no timed path at
+the top and are left out of the figures.
+
+The same minimum delays stand in the ``shift`` constraints, since the ports
+are driven by the same flops and wires in both modes and the scan flops'
+data arcs are timed in ``shift`` as well. They hold only as long as the
+top's wiring and the partitions' port paths stay as measured, so they are
+measured again when either changes, and hold at FF on the flat design
+(``make flat-timing``) is what proves them.
 
 Ports
 -----
