@@ -22,8 +22,11 @@ spread_pins $fill_pins north {*}[span 0.10 0.47] M5
 
 spread_pins {clk rst_n} north {*}[span 0.49 0.52] M5
 
+# The re-check results leave from registers beside the shadow compare,
+# about 70 um from the west edge, so their pins open the lookup group
+# rather than close it 125 um further east.
 set lookup_pins {}
-foreach base {inv_valid inv_set lk_valid lk_set lk_tag lk_lane_valid lk_lane_port lk_lane_bank lk_hit lk_miss lk_victim rc_fault rc_race} {
+foreach base {rc_fault rc_race inv_valid inv_set lk_valid lk_set lk_tag lk_lane_valid lk_lane_port lk_lane_bank lk_hit lk_miss lk_victim} {
   lappend lookup_pins {*}[bus_ports $base]
 }
 spread_pins $lookup_pins north {*}[span 0.55 0.97] M5
