@@ -22,13 +22,31 @@ sdc = ["constraints/tl1_seq.shift.sdc"]
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.013, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sl_*"
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.010, 0.340]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fill_done"
+modes = ["func"]
+input_ns = [0.054, 0.538]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.014, 0.538]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.207, 0.538]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -39,7 +57,37 @@ output_ns = [0.0, 0.548]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# the tester in shift mode
+# the tester in shift mode, with the functional minimum delays
+[[timing.port]]
+name = "rq_*"
+modes = ["shift"]
+input_ns = [0.013, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sl_*"
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fill_done"
+modes = ["shift"]
+input_ns = [0.054, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.014, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.207, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
