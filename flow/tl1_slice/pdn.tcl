@@ -17,7 +17,6 @@ set core_right [expr {double([$core xMax]) / $micron}]
 set core_bottom [expr {double([$core yMin]) / $micron}]
 set halo_x [lindex $macro_halo 0]
 set spans {}
-set span_kinds {}
 set data_spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -28,9 +27,6 @@ foreach inst [$block getInsts] {
   lappend spans $span
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     lappend data_spans $span
-    lappend span_kinds data
-  } else {
-    lappend span_kinds check
   }
 }
 set strap_width 0.216
@@ -79,27 +75,6 @@ foreach west [lrange $pairs 0 end-1] east [lrange $pairs 1 end] {
     if {$middle > [lindex $span 0] && $middle < [lindex $span 1]} {
       set pitch $band_strap_pitch
     }
-  }
-
-  # A bank channel lies between two data macros with no check macro
-  # between them. Its repair buffers stand far from the M6 pins, so the
-  # drop accrues along the M5 straps there and they stand closer.
-  set west_kind ""
-  set east_kind ""
-  set west_edge -1e9
-  set east_edge 1e9
-  foreach span $spans kind $span_kinds {
-    if {[lindex $span 1] <= $middle && [lindex $span 1] > $west_edge} {
-      set west_edge [lindex $span 1]
-      set west_kind $kind
-    }
-    if {[lindex $span 0] >= $middle && [lindex $span 0] < $east_edge} {
-      set east_edge [lindex $span 0]
-      set east_kind $kind
-    }
-  }
-  if {$west_kind eq "data" && $east_kind eq "data"} {
-    set pitch $bank_strap_pitch
   }
   set count [expr {int(ceil(($east - $west) / $pitch))}]
   for {set i 1} {$i < $count} {incr i} {

@@ -12,10 +12,9 @@ set bank_channel_least 21.0
 set tap_distance 25
 
 # Power grid: core M5 pairs at most this far apart in the channels, and
-# half as far over the macro columns and in the bank channels
+# half as far over the macro columns
 set strap_pitch 5.4
 set band_strap_pitch 2.7
-set bank_strap_pitch 2.7
 
 # Placement
 set keep_threshold 0
