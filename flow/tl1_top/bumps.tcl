@@ -1,6 +1,6 @@
 # Bump array over the top, an integration assumption: each rail's bumps
 # stand 50 um apart in both directions, the VSS array 25 um off the VDD
-# array in x and y, each on a 16 um pad. The M9 straps follow the array.
+# array in x and y, each on a 16 um pad.
 #
 # Run alone on the top's DEF (tclsh bumps.tcl DEF), it prints the [power]
 # table of the top's sign-off configuration: each bump as points on the M9
@@ -9,11 +9,6 @@
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_origins {VDD {25.0 25.0} VSS {50.0 50.0}}
-
-# M9 straps: VDD on multiples of the strap pitch and VSS halfway between,
-# so that with the bump pitch an odd multiple of the strap pitch every pad
-# stands midway between two straps of its own net
-set bump_strap_pitch [expr {round($bump_pitch / 7 * 1000) / 1000.0}]
 
 # Points along each strap under a pad, from its centre
 set bump_point_steps {-6.0 -3.0 0.0 3.0 6.0}
