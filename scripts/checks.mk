@@ -282,6 +282,23 @@ drc-blackbox-selftest:
 	! python3 scripts/drc_blackbox.py $(DRC_CASES)/report.json $(DRC_CASES)/unread.txt $(DRC_CASES)/top.def \
 	  tl1_slice=$(DRC_CASES)/slice.def -- $(DRC_BLACKBOX_LEFS)
 
+# Each layer's part of a partition's static IR drop at the top, from a
+# sign-off run's ir folder (IR_RUN) and the top's DEF. Its self-test holds a
+# solver figure that the resistors do not add up to.
+IR_RUN      ?= $(BUILD)/signoff/tl1_top
+IR_CASES    := tests/cases/ir_layers
+IR_LAYERS   ?= VDD:u_slice0:slice VSS:u_slice3:slice VDD:u_seq:seq
+
+.PHONY: ir-layers ir-layers-selftest
+ir-layers:
+	$(foreach item,$(IR_LAYERS),python3 scripts/ir_layers.py $(IR_RUN)/ir $(word 1,$(subst :, ,$(item))) \
+	  $(BUILD)/top/final.def $(word 2,$(subst :, ,$(item))) \
+	  $(BUILD)/$(word 3,$(subst :, ,$(item)))/views/tl1_$(word 3,$(subst :, ,$(item))).lef &&) true
+
+ir-layers-selftest:
+	python3 scripts/ir_layers.py $(IR_CASES)/good VDD $(IR_CASES)/top.def u_part $(IR_CASES)/part.lef
+	! python3 scripts/ir_layers.py $(IR_CASES)/mismatch VDD $(IR_CASES)/top.def u_part $(IR_CASES)/part.lef
+
 # The flat run's summary and worst paths for runs/, after make flat-timing
 FLAT_EXCERPT_COMMIT ?= $(shell git rev-parse --short HEAD)
 flat-timing-excerpt:
