@@ -752,10 +752,67 @@ points under the pad about 1.1 to 1.3%, while a partition's drop is about 0.2%
 (all estimates). An even split of 2.0% and 1.0% would leave the top without
 margin.
 
+The top's grid over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition is a black box to the top's drop analysis, which draws the
+partition's current, at the power of its own sign-off run, from the middle of
+each of its M6 supply pins. A slice at 134.4 mW takes 192 mA, so each of its
+13 VDD pins takes about 15 mA at one point on its centre line, and each of its
+14 VSS pins about 14 mA. That current has to get into the top's M7 straps right
+there, because the pin is only 0.288 um wide (1.32 ohm per um). From M7 it
+goes up to M8, along M8 to the M9 straps, and along M9 to the bumps. M8 is the
+only horizontal layer above a partition, so it carries all of the current
+from the bump columns to each partition's centre line.
+
+The grid is built from that path:
+
+* M7 over each partition has two VSS and two VDD straps of 0.544 um (the
+  widest M7 that the kit allows) side by side across the pins' centre line,
+  0.072 um apart, so that each net has a strap edge 0.036 um from the point
+  where the current enters and a second one 0.65 um away. Each crossing with a
+  pin has a V6 array of 4 by 7 cuts at 0.078 um pitch. Further out, a VDD and
+  VSS pair every 10.8 um covers the rest of the pins. Top signals do not use
+  M7 over the slices, so these straps take no routing from them.
+* M8 straps are 1.832 um wide every 5.664 um a net, which is the most metal
+  that the deck's 1 um spacing between long M8 shapes allows (32% of the area
+  for each net). The pitch is half the slices' pin pitch (11.328 um), and each
+  VDD strap starts 0.3 um above a slice VDD pin. The VSS strap below it then
+  ends 0.316 um below the VSS pin of the pair, so both pins reach M8 through
+  about 0.3 um of M7.
+* M9 straps are 1.76 um wide, nine sets to the 50 um bump pitch. Each VDD
+  strap column is centred on a VDD bump column, so every pad covers three
+  straps of its own net, and the same holds for VSS.
+* M8 to M9 vias use a 0.114 um cut pitch and M6 to M7 vias 0.078 um, since
+  the default arrays break the deck's cut spacing.
+
+.. list-table:: The top's share of the drop along the worst slice pin, at 15 mA a pin
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+   * - M6 pin and V6, from the pin's middle into the two nearest M7 straps
+     - 5.5 mV (0.8%)
+   * - M7 from the pin to the M8 strap, and V7
+     - 3.5 mV (0.5%)
+   * - M8 from the partition's centre line to the M9 straps, V8, M9 to the
+       bumps
+     - 7.8 mV (1.1%)
+   * - Top, in all
+     - 16.8 mV (2.4%)
+
+The first two rows are worked from the resistances that the analysis uses
+(8.2 ohm a V6 or V7 cut, 0.401 ohm a square on M7, M8 and M9) and are
+nearly fixed by the kit. The third is what is left for the array, and it is
+the one at risk: the current of a slice has to travel up to 25 um along M8
+to the nearest bump columns, while the neighbouring slices draw on the same
+bumps. The measured split of each grid is in the run record Top: power grid
+and static IR drop.
+
 For the drop analysis each macro draws a fixed power: 2.5 mW for a 64x256, 0.4
 mW for a 64x21 and 0.6 mW for a 32x46. That is 23.2 mW a slice and 95.2 mW for
-the block at 8 ways. The measured power and drop will come from the sign-off
-runs recorded in runs/.
+the block at 8 ways. A partition's own sign-off run adds its cells' power from
+the workload, and the top counts every partition at that figure.
 
 
 Timing
