@@ -84,6 +84,33 @@ detailed routing), from ``make cts-slice``.
      - ``rc_race[0]``, ``rc_fault[0]``, then ``dw_check`` and ``dw_data``
        at 0 to +3 ps
 
+After detailed routing and the repair on extracted wires (``make
+final-slice``, the route stage's own extraction, ``reports/route_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Router violations
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold at FF (ps)
+   * - scripts of ``7140284``
+     - 0
+     - -29.3
+     - -548.4
+     - 4.2
+   * - ``8c20279``
+     - 0
+     - -7.4
+     - -43.5
+     - 5.3
+
+On ``8c20279`` the worst ends are ``dw_data`` inputs (-7.4 ps), whose
+minimum delay of 3 ps still leaves hold cells on them, and ``lane_data``
+registers (-2.8 ps). The ``lk_*`` inputs and ``rc_*`` outputs are no longer
+among them.
+
 The sequencer was rebuilt on its new constraints (``make final-seq`` on
 ``6623a66``) and its sign-off timing checks passed (``signoff run
 signoff/tl1_seq.toml --only slack,electrical,clocks,sdc -j 4`` on
@@ -93,9 +120,11 @@ signoff/tl1_seq.toml --only slack,electrical,clocks,sdc -j 4`` on
 What is open
 ------------
 
-* The routed slice of ``8c20279`` and its sign-off (``slack``,
-  ``electrical``, ``ir``) were not reached by the end of this work. The
-  output ports ``rc_*`` still miss by about 3 ps at the clock tree stage.
+* The slice of ``8c20279`` routed, but its sign-off (``slack``,
+  ``electrical``, ``ir``) was not run by the end of this work. The
+  At the clock tree stage the ``rc_*`` outputs missed by about 3 ps,
+  because placement moved the port 0 registers west with their pins, to
+  x = 46 and 49 um; after routing they are not among the worst ends.
 * Flat hold at FF on a top rebuilt on these partitions (``make final-top``,
   then ``make flat-timing``) was not run, so the minimum delays are not yet
   proved on the flat design.
