@@ -121,7 +121,7 @@ What is open
 ------------
 
 * The slice of ``8c20279`` routed, but its sign-off (``slack``,
-  ``electrical``, ``ir``) was not run by the end of this work. The
+  ``electrical``, ``ir``) was not run by the end of this work.
   At the clock tree stage the ``rc_*`` outputs missed by about 3 ps,
   because placement moved the port 0 registers west with their pins, to
   x = 46 and 49 um; after routing they are not among the worst ends.
