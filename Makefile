@@ -255,7 +255,7 @@ CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(leve
 
 CI_STEPS = designs-current designs-eco-current eco-limits-selftest lint $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(CI_LAYOUT) $(CI_EQUIV_FINAL) \
            $(LEVELS:%=check-%) $(LEVELS:%=early-%) reset-fanout reset-fanout-selftest \
-           pass-last-equiv pass-last-equiv-selftest queue-full queue-full-selftest
+           pass-last-equiv pass-last-equiv-selftest queue-full queue-full-selftest ir-layers-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci
