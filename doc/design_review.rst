@@ -37,7 +37,7 @@ still open.
        first replayed lookup now reads the primary in the cycle of the write,
        at offset 4, and is not raced.
      - Testbench run race, shadow writes at offsets 0 to 4, same way and other
-       way, on the base and the ECO 1 revision. At commit df6bddf the oldest race was always the missed line on its own way, so the rules looked alike. After the replay timing change (5622575) the race run passes at commit 11bced4 with hits on other ways and on the missed line at offsets 3, 2 and 1, each the oldest race of its replay; a scratch copy of the RTL with the late change's compare fails it. The ECO 1 revision's bench is written down in tb/README.rst and not run.
+       way, on the base and the ECO 1 revision. At commit df6bddf the oldest race was always the missed line on its own way, so the rules looked alike. After the replay timing change (5622575) the race run passes at commit 11bced4 with hits on other ways and on the missed line at offsets 3, 2 and 1, each the oldest race of its replay; a scratch copy of the RTL with the late change's compare fails it. The ECO 1 revision's race run (eco/eco1, applied by ``make eco-tree REV=eco1``) passes at 8, 4 and 2 ways, and the base bench fails its race run on the ECO 1 RTL, as the ECO 1 bench does on the base RTL.
    * - R2
      - One shadow tag bit of a resident line flips. Each hit on the line fails
        its re-check, replays, reads the same flops and fails again. No miss
