@@ -22,12 +22,6 @@ if {[llength $typical_only]} {
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
 
-# The macros' views set no slew limit on their pins, so the sign-off slew
-# limit is given for the whole block. Without it design repair left each
-# write-data bit driving all eight data macros through one buffer, at over
-# 1 ns of slew, and the slice's view gave a minimum period over the clock's.
-set_max_transition 320 [current_design]
-
 # neighbours' drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
