@@ -383,6 +383,8 @@ it.
      - -
      - -
      - -
+     - -
+
    * - sequencer taller at 60% of routed cells (seq_outline.rst)
      - tl1_seq
      - GDS, sign-off slack, electrical, ir
@@ -404,6 +406,8 @@ it.
      - 0
      - 637
      - 4,735
+     - -
+
    * - ECO 1 script on the routed base (eco_scripts.rst)
      - tl1_slice
      - route and extraction
@@ -437,6 +441,50 @@ it.
      - -
      - +41
      - -
+   * - partial sign-off, layout of commit 5846954 (integration_5846954.rst)
+     - tl1_seq
+     - GDS; sign-off slack, electrical, placement, goals, IR
+     - +12.3
+     - 0
+     - +7.7
+     - 0
+     - 0 (router)
+     - 1,556.3 (die)
+     - -
+     - -
+   * - partial sign-off, layout of commit 5846954 (integration_5846954.rst)
+     - tl1_slice
+     - GDS; sign-off slack, electrical
+     - -6.7
+     - -15.0
+     - +3.6
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - partial sign-off, layout of commit 5846954 (integration_5846954.rst)
+     - tl1_top
+     - GDS; sign-off slack, electrical, power, IR
+     - -48.7
+     - -318.7
+     - met
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - slice with a block-wide slew limit, commit 4b88260 (integration_5846954.rst)
+     - tl1_slice
+     - detailed route stopped at 291 violations, tenth iteration
+     - -
+     - -
+     - -
+     - -
+     - 291
+     - -
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -445,16 +493,16 @@ slice_clock_tree.rst, slice_route_trial.rst, seq_outline.rst,
 top_first_placement.rst, and from the second revision top_placement.rst,
 seq_signoff.rst, seq_power_grid.rst, slice_route.rst,
 top_clock_tree.rst, flat_timing.rst (the whole design timed flat, and
-its SLVT share), slice_signoff.rst and top_route.rst, and in this revision
+its SLVT share), slice_signoff.rst and top_route.rst. In the third revision:
 signoff_whole.rst (the whole runs of every level, the port budgets' reference
-register, the crossbar window, the top's DRC) and top_timing.rst (the scan
+register, the crossbar window, the top's DRC), top_timing.rst (the scan
 enable repaired on the routed top, and a trial placement of the fill bus
-stage). The layout pictures are
-register, the crossbar window, the top's DRC), then gds_bytes.rst (a GDS
-without time stamps). The layout pictures are
-register, the crossbar window, the top's DRC), and eco_scripts.rst (the
-late-change scripts on the routed base). The layout pictures are
-tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png, and
-tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the layout
-of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq`` drew
-from the wider sequencer of commit 836d46a.
+stage), gds_bytes.rst (a GDS without time stamps), eco_scripts.rst (the
+late-change scripts on the routed base), slice_budgets.rst (minimum port
+delays and the bank channels' grid trial), top_ir.rst (the top's grid and
+its drop by layer), top_drc_macro_lef.rst (the SRAM macros' LEF named at the
+top) and integration_5846954.rst (the changes built together). The layout
+pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
+and tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the
+layout of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq``
+drew from the wider sequencer of commit 836d46a.
