@@ -105,7 +105,17 @@ flow's own figures: the gate stands 208 um from the east-edge pin, behind
 register's ``same_line_q`` (-17.2 ps) and ``rq_pending`` (-9.8 ps), two
 gates longer since the reset fix, a fill-data input (-10.6 ps) and the fill
 bus into slice 0 (-6.8 ps, was -24.5 ps). No placement constraint holds the
-clock gate near its phase pin; that is the next fix.
+clock gate near its phase pin.
+
+A trial (not committed) kept the gate in a 12 um wide region by the east
+edge in the north band. At routing the flow's own figures got worse: setup
+-106.2 ps (-3,272.5 ps in all) where they had been -46.1 ps. The gate's
+enable still missed by 75.0 ps over 251 um, and the request register's
+paths fell to -105.2 ps (``same_line_q``) and -58.4 ps (``rq_pending``),
+since the clock tree was built afresh about the moved gate. The region was
+dropped. The phase input's path needs its buffers placed with the gate,
+and the request register's input paths need the two gates that the reset
+fix added taken out of their cone, before the top is built again.
 
 A trial with the sign-off slew limit set on the whole slice in its
 constraints (commit ``4b88260``, reverted in ``5846954``) was stopped in
