@@ -486,6 +486,18 @@ it.
      - -
      - -
 
+   * - register clock's gate kept by its phase pin, trial (integration_5846954.rst)
+     - tl1_top
+     - GDS
+     - -106.2
+     - -3,272.5
+     - +10.8 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
 checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
