@@ -39,7 +39,7 @@ set_output_delay {*}$clk_outside -max 4000 $ports_out
 # functional mode, so the minimum delays are the functional ones. The scan
 # flops' data arcs are timed here too.
 set_input_delay {*}$clk_outside -min 76 [get_ports {rst_n}]
-set_input_delay {*}$clk_outside -min 15 [get_ports {lk_* inv_*}]
+set_input_delay {*}$clk_outside -min 15 [get_ports {lk_valid* lk_set* lk_tag* lk_lane_* inv_*}]
 set_input_delay {*}$clk_outside -min 3 [get_ports {dw_*}]
 set_input_delay {*}$clk_outside -min 5 [get_ports {tw_*}]
 set_input_delay {*}$clk_outside -min 20 [get_ports {scan_in*}]
