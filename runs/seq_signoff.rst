@@ -125,3 +125,38 @@ list has no row left for the sequencer::
 
 The sequencer is signed off at this revision. Its figures are in
 runs/signoff.csv.
+
+Whole run on the re-outlined sequencer
+--------------------------------------
+
+The sequencer's layout of commit ``5846954`` (60% placed, die 1,556 um2) is
+built unchanged by commit ``642ad66``. Its whole run there (``signoff run
+signoff/tl1_seq.toml -j 4 --record``) gives SIGNOFF PASS, with the figures
+written to runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS / hold
+     - +12.3 ps / +7.7 ps
+   * - Static IR drop
+     - 0.38%
+   * - Power
+     - 36.4 mW
+   * - Die area
+     - 1,556.3 um2
+   * - DRC markers judged
+     - 0
+
+::
+
+    PASS  slack        36 of 36 items passed, 270 s
+    PASS  ir           2 of 2 items passed, 499 s
+    PASS  drc          3 of 3 items passed, 552 s
+    PASS  mutants      2 of 2 items passed, 617 s
+    SIGNOFF PASS tl1_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run without ``--record`` just before it failed only ``record``, on the
+area and wire length that the new outline changed.

@@ -4,18 +4,18 @@ tl1_seq,bench_hit_latency_cycles,10
 tl1_seq,bench_hit_quads_per_kcycle,1000
 tl1_seq,bench_hit_stream_end_ns,8105
 tl1_seq,bench_hit_stream_start_ns,1738
-tl1_seq,cell_area_um2,642.657
-tl1_seq,core_area_um2,1287.05
-tl1_seq,die_area_um2,1450.35
+tl1_seq,cell_area_um2,630.031
+tl1_seq,core_area_um2,1388.09
+tl1_seq,die_area_um2,1556.28
 tl1_seq,excepted_endpoints,0
 tl1_seq,exceptions,2
-tl1_seq,hold_slack_ns,0.005517
+tl1_seq,hold_slack_ns,0.007691
 tl1_seq,period_ns,0.709
-tl1_seq,power_mw,36.3982
-tl1_seq,setup_slack_ns,0.00963
+tl1_seq,power_mw,36.3695
+tl1_seq,setup_slack_ns,0.012349
 tl1_seq,synth_cells,3466
 tl1_seq,timed_endpoints,3548
-tl1_seq,wire_length_um,29177.2
+tl1_seq,wire_length_um,29791.8
 tl1_slice,bench_cycles,11550
 tl1_slice,bench_hit_latency_cycles,10
 tl1_slice,bench_hit_quads_per_kcycle,1000
