@@ -2377,6 +2377,9 @@ package tl1_tb_pkg;
 
       // each reset alone just before clk and reg_clk edges
       test_resets_near_edges();
+
+      // the exact first-accept edges after each reset and both together
+      test_first_transfers();
     endtask
 
     // Register accesses beside the quads: ID and STATUS reads, and IRQ_MASK
@@ -2472,42 +2475,58 @@ package tl1_tb_pkg;
       end
       start_captures = captures;
 
-      // The register traffic's last access ends in a reset of reg_clk, so a
-      // read queued after it is the first access once the port opens.
+      // After reg_rst_n the port is watched from the release on, because the
+      // register traffic's last access can wait through the reset and end
+      // after it. The ID read is queued once that access has ended.
       id = -1;
+      open_edge = -1;
       if (!clk_domain) begin
-        while (!register_traffic_done) begin
+        while (open_edge < 0 || id < 0) begin
+          if (id < 0 && register_traffic_done) begin
+            id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
+          end
           tick();
+          if (!reset_request) begin
+            released = reg_release_cycle;
+            if (captures != start_captures && cycle < next_reg_edge(released) + 7) begin
+              fail($sformatf("%s: quad taken at edge m+%0d, before m+7", where,
+                             cycle - next_reg_edge(released)));
+              start_captures = captures;
+            end
+            if (open_edge < 0 && reg_edge_now && arready_pin === 1'b1) begin
+              open_edge = cycle;
+            end
+          end
+          if (cycle > asked + 3000) begin
+            stop($sformatf("%s: register port not open 3000 cycles after the reset", where));
+          end
         end
-        id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
       end
       reset_wait();
       reset_edge_kind = -1;
       released = clk_domain ? clk_release_cycle : reg_release_cycle;
 
-      // the first transfers after the release
+      // The first transfers after the release. An rst_n clears everything
+      // in flight, so the quad waiting at the port is taken at exactly edge
+      // n+5. After reg_rst_n the clk domain may still be busy with a fill,
+      // so its quad is only held to no earlier than edge m+7, and the
+      // register port must be ready again at exactly edge m+8.
       if (clk_domain) begin
         while (captures == start_captures && cycle < released + 40) begin
           tick();
         end
         taken = cycle;
-        if (taken < released + 5 || taken > released + 12) begin
-          fail($sformatf("%s: first quad after the reset taken at edge n+%0d", where, taken - released - 1));
+        if (taken != released + 6) begin
+          fail($sformatf("%s: first quad after the reset taken at edge n+%0d, expected n+5", where,
+                         taken - released - 1));
         end
         first_quad_edges[int'(taken - released - 1)] = 1'b1;
       end else begin
-        open_edge = -1;
-        while (open_edge < 0 && cycle < released + 60) begin
-          tick();
-          if (reg_edge_now && arready_pin === 1'b1) begin
-            open_edge = cycle;
-          end
+        if (open_edge != next_reg_edge(released) + 8) begin
+          fail($sformatf("%s: register port ready again at edge m+%0d, expected m+8", where,
+                         open_edge - next_reg_edge(released)));
         end
-        if (open_edge < next_reg_edge(released) + 8 || open_edge > released + 40) begin
-          fail($sformatf("%s: register port ready again at reg_clk edge m+%0d", where,
-                         (open_edge - next_reg_edge(released)) / 2));
-        end
-        first_read_edges[int'(open_edge - next_reg_edge(released)) / 2] = 1'b1;
+        first_read_edges[int'(open_edge - next_reg_edge(released))] = 1'b1;
         wait_op(id, state, value);
         if (state != 1 || value !== ID_VALUE) begin
           fail($sformatf("%s: read waiting through the reset ended %0d with %h", where, state, value));
@@ -2541,7 +2560,148 @@ package tl1_tb_pkg;
       foreach (first_read_edges[index]) begin
         edges = {edges, $sformatf(" m+%0d", index)};
       end
-      $display("tl1_tb: first read after reg_rst_n taken at reg_clk edge%s", edges);
+      $display("tl1_tb: first read after reg_rst_n taken at edge%s", edges);
+    endtask
+
+    // The first quad and the first register read after a reset. The cache
+    // and the register port are idle, and both transfers are offered from
+    // the cycle after the last pin fell, so each must be taken at exactly
+    // the edge that its release rule gives, whichever pin rose last.
+    task first_transfers_after_reset(bit clk_domain, bit reg_domain, int clk_start, int reg_start,
+                                     int edge_kind, int phase, real offset_ns);
+      longint asked;
+      longint start_captures;
+      longint last_release;
+      longint quad_edge;
+      longint read_edge;
+      longint quad_expected;
+      longint read_expected;
+      longint reg_first;
+      int id;
+      int state;
+      logic [31:0] value;
+      string pins;
+      string where;
+
+      drain();
+      while (phase >= 0 && next_edge_is_reg() != phase[0]) begin
+        tick();
+      end
+      reset_edge_kind = edge_kind;
+      asked = cycle;
+      reset_start(clk_domain, reg_domain, 8, 16, offset_ns, clk_start, reg_start);
+      while ((clk_domain && clk_reset_cycle < asked) || (reg_domain && reg_reset_cycle < asked)) begin
+        tick();
+      end
+      start_captures = captures;
+      send(random_quad(0, 15, 20));
+      id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
+      reset_wait();
+      reset_edge_kind = -1;
+
+      // Quad at n+5 after rst_n and m+7 after reg_rst_n, read at m+6 after
+      // rst_n and m+8 after reg_rst_n, and the later of the two when both
+      // pins were low. A pin rises after its release cycle, so n is that
+      // cycle plus one, and m is the first reg_clk edge after it.
+      quad_expected = 0;
+      read_expected = 0;
+      last_release = 0;
+      if (clk_domain) begin
+        quad_expected = clk_release_cycle + 6;
+        read_expected = next_reg_edge(clk_release_cycle) + 6;
+        last_release = clk_release_cycle;
+      end
+      if (reg_domain) begin
+        reg_first = next_reg_edge(reg_release_cycle);
+        if (reg_first + 7 > quad_expected) begin
+          quad_expected = reg_first + 7;
+        end
+        if (reg_first + 8 > read_expected) begin
+          read_expected = reg_first + 8;
+        end
+        if (reg_release_cycle > last_release) begin
+          last_release = reg_release_cycle;
+        end
+      end
+      if (clk_domain && reg_domain) begin
+        pins = "both resets";
+      end else if (clk_domain) begin
+        pins = "rst_n";
+      end else begin
+        pins = "reg_rst_n";
+      end
+      where = $sformatf("first transfers after %s (rst_n up after edge %0d, reg_rst_n after edge %0d)", pins,
+                        clk_release_cycle, reg_release_cycle);
+
+      if (captures != start_captures) begin
+        fail($sformatf("%s: quad taken before the last pin rose", where));
+      end
+      quad_edge = -1;
+      read_edge = -1;
+      while ((quad_edge < 0 || read_edge < 0) && cycle < last_release + 60) begin
+        tick();
+        if (quad_edge < 0 && captures != start_captures) begin
+          quad_edge = cycle;
+        end
+        if (read_edge < 0 && reg_edge_now && arready_pin === 1'b1) begin
+          read_edge = cycle;
+        end
+      end
+      if (quad_edge != quad_expected) begin
+        fail($sformatf("%s: quad taken at clk edge %0d, expected %0d", where, quad_edge, quad_expected));
+      end
+      if (read_edge != read_expected) begin
+        fail($sformatf("%s: read address taken at clk edge %0d, expected %0d", where, read_edge, read_expected));
+      end
+      if (trace) begin
+        $display("TRACE %s: quad at %0d, read at %0d", where, quad_edge, read_edge);
+      end
+      if (clk_domain && !reg_domain) begin
+        first_transfer_edges[$sformatf("rst_n alone: quad at edge n+%0d, read at edge m+%0d",
+                                       quad_edge - clk_release_cycle - 1,
+                                       read_edge - next_reg_edge(clk_release_cycle))] = 1'b1;
+      end else if (!clk_domain) begin
+        first_transfer_edges[$sformatf("reg_rst_n alone: quad at edge m+%0d, read at edge m+%0d",
+                                       quad_edge - reg_first, read_edge - reg_first)] = 1'b1;
+      end else begin
+        first_transfer_edges[$sformatf("both, rst_n released %0d cycles after reg_rst_n: quad %0d and read %0d cycles past reg_rst_n's own edges",
+                                       clk_release_cycle - reg_release_cycle, quad_edge - reg_first - 7,
+                                       read_edge - reg_first - 8)] = 1'b1;
+      end
+      wait_op(id, state, value);
+      if (state != 1 || value !== ID_VALUE) begin
+        fail($sformatf("%s: read ended %0d with %h", where, state, value));
+      end
+      drain();
+      check_all_registers(where);
+      if (reg_domain) begin
+        program_reg_domain();
+      end
+    endtask
+
+    // first-transfer edges by case, for the log
+    bit first_transfer_edges [string];
+
+    // Each reset alone, its pin rising before a clk edge without a reg_clk
+    // edge and before one with it, then both pins released from four
+    // cycles apart in either order to together, on both reg_clk phases.
+    task test_first_transfers();
+      for (int edge_kind = 0; edge_kind < 2; edge_kind++) begin
+        first_transfers_after_reset(1'b1, 1'b0, 0, 0, edge_kind, -1, 0.05);
+        hit_cover("first_transfers_after_rst_n");
+        first_transfers_after_reset(1'b0, 1'b1, 0, 0, edge_kind, -1, 0.65);
+        hit_cover("first_transfers_after_reg_rst_n");
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int apart = -4; apart <= 4; apart++) begin
+          first_transfers_after_reset(1'b1, 1'b1, apart > 0 ? 8 + apart : 8, apart < 0 ? -apart : 0, -1, phase,
+                                      0.3);
+          hit_cover("first_transfers_after_both_resets");
+        end
+      end
+      foreach (first_transfer_edges[line]) begin
+        $display("tl1_tb: first transfers after %s", line);
+      end
     endtask
 
     // rst_n while a register response waits for the master's ready
@@ -2739,7 +2899,9 @@ package tl1_tb_pkg;
           test_resets();
           required = {"reset_clk_in_a_fill", "reset_clk_with_fill_address_waiting", "reset_clk_in_a_hit_stream",
                       "reset_reg_in_traffic", "reset_both", "reset_clk_before_clk_edge", "reset_clk_before_reg_clk_edge",
-                      "reset_reg_before_clk_edge", "reset_reg_before_reg_clk_edge"};
+                      "reset_reg_before_clk_edge", "reset_reg_before_reg_clk_edge",
+                      "first_transfers_after_rst_n", "first_transfers_after_reg_rst_n",
+                      "first_transfers_after_both_resets"};
         end
         "reset_transfer": begin
           test_reset_transfer();
