@@ -527,9 +527,40 @@ Resets
 
 Both resets are asynchronous: the outputs named below go low within the cycle in
 which the reset pin falls, without a clock edge. They leave reset on clock
-edges, a few cycles after the pin rises; ``req_ready`` and the AXI4-Lite ready
-outputs rise no earlier than the first cycle in which all logic behind them is
-out of reset. ``reg_clk_en`` must keep toggling while ``reg_rst_n`` is low.
+edges a few cycles after the pin rises. ``reg_clk_en`` must keep toggling while
+``reg_rst_n`` is low.
+
+The first transfers after a reset are taken at fixed edges. Edge n is the
+first ``clk`` edge after the pin rises, and edge m is the first ``clk`` edge
+after it that is also a ``reg_clk`` edge (n or n+1). A transfer is taken at
+an edge when its valid and ready are both high in the cycle that the edge
+ends. The table holds for a transfer that is already offered when the ready
+output rises, on a port that has nothing else to wait for.
+
+.. list-table:: First transfer taken after a reset, in ``clk`` edges
+   :header-rows: 1
+
+   * - Reset
+     - First quad
+     - First AXI4-Lite address or data
+   * - ``rst_n`` alone
+     - n+5
+     - m+6
+   * - ``reg_rst_n`` alone
+     - m+7
+     - m+8
+   * - Both
+     - the later of the two edges, each counted from its own pin
+     - the later of the two edges, each counted from its own pin
+
+So ``req_ready`` is first high in the cycle that starts at edge n+4 after
+``rst_n``, or at m+6 after ``reg_rst_n``. The AXI4-Lite ready outputs are
+first high in the cycle that starts at m+4 after ``rst_n``, or at m+6 after
+``reg_rst_n``. For example, if ``rst_n`` rises between ``clk`` edges 99 and
+100, a quad waiting at the port is taken at edge 105. After ``rst_n`` nothing
+else can hold ``req_ready`` low, because the cache is empty.
+After ``reg_rst_n`` alone, a quad in progress or a fill can hold it low for
+longer, as section Passes states.
 
 While ``rst_n`` is low or its domain has not yet left reset, ``req_ready``,
 ``rsp_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are low, and so are the
@@ -542,10 +573,10 @@ flight is lost, and the L2 fabric, which shares ARESETn, is reset with it.
 
 While ``reg_rst_n`` alone is low, the AXI4-Lite outputs are low and the register
 fields that it clears return to their reset values. ``req_ready`` is low as
-well, so that no new quad enters while the registers that report its errors
-are being reset. Quads already accepted, fills and responses carry on,
-counters keep counting and IRQ_STATUS keeps its bits. ``irq`` is low while
-IRQ_MASK is zero.
+well, from the fall of the pin until edge m+6 after its rise, so that no new
+quad enters while the registers that report its errors are being reset.
+Quads already accepted, fills and responses carry on, counters keep counting
+and IRQ_STATUS keeps its bits. ``irq`` is low while IRQ_MASK is zero.
 
 A transfer on any port completes only if neither reset that it depends on is
 asserted in that cycle.

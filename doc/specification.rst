@@ -322,24 +322,71 @@ has a second synchroniser on ``reg_clk``, and the ``clk`` domain's retimed
 reset is taken into a ``reg_clk`` flop, so that the register port's enable
 changes only on ``reg_clk`` edges and leaves the port its whole 709 ps budget.
 
-.. list-table:: Release after the pin rises between edges n-1 and n
+The request port is gated with the register domain's reset as well, so that
+no new quad enters while the registers that report its errors are being
+reset. Its take enable has its own ``reg_clk`` copy of the register domain's
+last retiming stage, placed at the north pins like the ``clk`` copy.
+
+We count the release in ``clk`` edges. Edge n is the first ``clk`` edge after
+the pin rises, and edge m is the first ``reg_clk`` edge after it, which is n
+or n+1. Every second ``clk`` edge from m is a ``reg_clk`` edge.
+
+.. list-table:: Release after a reset pin rises, in ``clk`` edges
    :header-rows: 1
 
-   * - Edge
-     - Event
-   * - n
-     - first synchroniser flop high
-   * - n+1
-     - synchroniser output high
-   * - n+2
-     - first retiming stage high
-   * - n+3
-     - retimed reset high, port gating opens for the cycle from edge n+3
-   * - n+4
-     - first edge at which the logic acts and a transfer can complete
+   * - Step
+     - ``rst_n``
+     - ``reg_rst_n``
+   * - First synchroniser flop high
+     - n
+     - m
+   * - Synchroniser output high
+     - n+1
+     - m+2
+   * - First retiming stage high
+     - n+2
+     - m+4
+   * - Retimed reset high, port gating opens
+     - n+3
+     - m+6
+   * - First edge at which the logic acts
+     - n+4
+     - m+8
+   * - ``req_ready`` high in the cycle after this edge
+     - n+4
+     - m+6
+   * - First quad taken
+     - n+5
+     - m+7
+   * - First AXI4-Lite address or data taken
+     - m+6
+     - m+8
 
-The register port counts the same steps in ``reg_clk`` edges, and waits in
-addition for the ``clk`` domain.
+After ``rst_n`` the request port's gating opens at n+3, but ``req_ready``
+also needs the sequencer's ``issue_stop`` low. That flop is 1 in reset and
+takes its first computed value at n+4, the first edge at which the sequencer
+acts. So ``req_ready`` rises one cycle after the gating opens, and the first
+quad is taken at n+5. The fill port has no transfer to take before the
+first miss, and the response port has no ready.
+
+After ``reg_rst_n`` the sequencer runs on, so ``req_ready`` rises with the
+request port's copy of the register domain's retimed reset at m+6, and the
+first quad is taken at the next ``clk`` edge, m+7, which is not a ``reg_clk``
+edge. No ``reg_clk`` flop is clocked between m+6 and m+7, so the register
+domain has left reset by then. The register port opens at m+6 and takes its
+first address or data at the next ``reg_clk`` edge, m+8.
+
+After ``rst_n`` the register port waits for the ``clk`` domain. The
+``reg_clk`` flop that takes the ``clk`` domain's retimed reset rises at the
+first ``reg_clk`` edge after n+3, which is m+4, and the second flop on
+``rst_n``'s own ``reg_clk`` synchroniser rises at m+4 too. So the port opens
+at m+4 and takes its first address or data at m+6.
+
+When both pins were low, each port takes its first transfer at the later of
+the two edges, each counted from its own pin. For example, if ``reg_rst_n``
+rises between edges 99 and 100 and ``rst_n`` four cycles later, the first
+quad is taken at edge 109 by the ``rst_n`` rule, and not at 107 or 108 by the
+``reg_rst_n`` rule.
 
 On assertion the outputs fall at once. The retimed reset falls at edge 2 after
 the pin falls, or edge 3 when the first retiming stage resolves late, and the
@@ -358,11 +405,14 @@ the register domain sees no edges.
    * - Tags, retry queue, issue
      - cleared, all lines invalid
      - kept, traffic goes on
-   * - Quad and fill ports
-     - outputs low, quads and fills in flight lost
+   * - Quad request port
+     - ``req_ready`` low, quads in flight lost
+     - ``req_ready`` low until m+6, quads already taken go on
+   * - Response and fill ports
+     - outputs low, responses and fills in flight lost
      - unaffected
    * - AXI4-Lite outputs
-     - low
+     - ready outputs low, a response already valid stays valid
      - low
    * - Counters and IRQ_STATUS
      - cleared
