@@ -176,11 +176,29 @@ module tl1_tb;
     end
   endtask
 
+  // A test may ask for its next quad to be offered in the cycle in which a
+  // pin falls, so that the design sees it at the edge just after the fall.
+  // It is driven here because the edge's own request step has already run.
+  function automatic void offer_at_fall();
+    tl1_quad quad;
+    if (!bench.offer_at_fall || bench.offering || bench.stimulus.size() == 0) begin
+      return;
+    end
+    quad = bench.stimulus.pop_front();
+    bench.offered = quad;
+    bench.offering = 1'b1;
+    bench.offer_at_fall = 1'b0;
+    req_valid <= 1'b1;
+    req_lane_valid <= quad.lane_valid;
+    req_addr <= quad.addr;
+  endfunction
+
   // Each pin falls at the offset after a clk edge and rises at the same
   // offset after its low time in clk cycles.
   task automatic pulse_clk_reset(int start, int cycles, real offset_ns);
     repeat (start + 1) @(bench.tick_event);
     align_to_edge_kind();
+    offer_at_fall();
     #(offset_ns);
     assert_clk_reset();
     repeat (cycles) @(bench.tick_event);
@@ -191,6 +209,7 @@ module tl1_tb;
   task automatic pulse_reg_reset(int start, int cycles, real offset_ns);
     repeat (start + 1) @(bench.tick_event);
     align_to_edge_kind();
+    offer_at_fall();
     #(offset_ns);
     assert_reg_reset();
     repeat (cycles) @(bench.tick_event);

@@ -104,6 +104,7 @@ package tl1_tb_pkg;
     int reset_reg_start;
     real reset_offset_ns;
     int reset_edge_kind;
+    bit offer_at_fall;
     longint clk_release_cycle;
     longint reg_release_cycle;
     longint reg_reset_cycle;
@@ -178,6 +179,7 @@ package tl1_tb_pkg;
       reset_reg_start = 0;
       reset_offset_ns = 0.1;
       reset_edge_kind = -1;
+      offer_at_fall = 1'b0;
       clk_release_cycle = 0;
       reg_release_cycle = 0;
       reg_reset_cycle = -1;
@@ -2564,9 +2566,11 @@ package tl1_tb_pkg;
     endtask
 
     // The first quad and the first register read after a reset. The cache
-    // and the register port are idle, and both transfers are offered from
-    // the cycle after the last pin fell, so each must be taken at exactly
-    // the edge that its release rule gives, whichever pin rose last.
+    // and the register port are idle. The quad is offered in the cycle in
+    // which the first pin falls, so the request register loads it at the
+    // edge after the fall and must drop it, and the read from the cycle
+    // after the last pin fell. Each must then be taken at exactly the edge
+    // that its release rule gives, whichever pin rose last.
     task first_transfers_after_reset(bit clk_domain, bit reg_domain, int clk_start, int reg_start,
                                      int edge_kind, int phase, real offset_ns);
       longint asked;
@@ -2589,12 +2593,17 @@ package tl1_tb_pkg;
       end
       reset_edge_kind = edge_kind;
       asked = cycle;
+      start_captures = captures;
+      send(random_quad(0, 15, 20), cycle + 100000);
+      offer_at_fall = 1'b1;
       reset_start(clk_domain, reg_domain, 8, 16, offset_ns, clk_start, reg_start);
       while ((clk_domain && clk_reset_cycle < asked) || (reg_domain && reg_reset_cycle < asked)) begin
         tick();
       end
-      start_captures = captures;
-      send(random_quad(0, 15, 20));
+      if (offer_at_fall) begin
+        fail("first transfers: the quad was not offered as the first pin fell");
+        offer_at_fall = 1'b0;
+      end
       id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
       reset_wait();
       reset_edge_kind = -1;
