@@ -177,28 +177,21 @@ module tl1_tb;
   endtask
 
   // A test may ask for its next quad to be offered in the cycle in which a
-  // pin falls, so that the design sees it at the edge just after the fall.
-  // It is driven here because the edge's own request step has already run.
-  function automatic void offer_at_fall();
-    tl1_quad quad;
-    if (!bench.offer_at_fall || bench.offering || bench.stimulus.size() == 0) begin
-      return;
-    end
-    quad = bench.stimulus.pop_front();
-    bench.offered = quad;
-    bench.offering = 1'b1;
-    bench.offer_at_fall = 1'b0;
-    req_valid <= 1'b1;
-    req_lane_valid <= quad.lane_valid;
-    req_addr <= quad.addr;
-  endfunction
+  // pin falls. The pin then falls a cycle later, once the request step of
+  // that edge has offered the quad, so that no other process drives it.
+  task automatic offer_before_fall();
+    bench.offer_now = bench.offer_at_fall;
+    @(bench.tick_event);
+  endtask
 
   // Each pin falls at the offset after a clk edge and rises at the same
   // offset after its low time in clk cycles.
-  task automatic pulse_clk_reset(int start, int cycles, real offset_ns);
+  task automatic pulse_clk_reset(int start, int cycles, real offset_ns, bit offer);
     repeat (start + 1) @(bench.tick_event);
     align_to_edge_kind();
-    offer_at_fall();
+    if (offer) begin
+      offer_before_fall();
+    end
     #(offset_ns);
     assert_clk_reset();
     repeat (cycles) @(bench.tick_event);
@@ -206,10 +199,12 @@ module tl1_tb;
     release_clk_reset();
   endtask
 
-  task automatic pulse_reg_reset(int start, int cycles, real offset_ns);
+  task automatic pulse_reg_reset(int start, int cycles, real offset_ns, bit offer);
     repeat (start + 1) @(bench.tick_event);
     align_to_edge_kind();
-    offer_at_fall();
+    if (offer) begin
+      offer_before_fall();
+    end
     #(offset_ns);
     assert_reg_reset();
     repeat (cycles) @(bench.tick_event);
@@ -219,22 +214,25 @@ module tl1_tb;
 
   // reset requests of the tests
   initial begin : reset_service
+    bit offer;
     wait (bench_ready);
     forever begin
       @(bench.tick_event);
       if (bench.reset_request) begin
+        offer = bench.offer_at_fall;
         fork
           begin
             if (bench.reset_clk_domain) begin
-              pulse_clk_reset(bench.reset_clk_start, bench.reset_clk_cycles, bench.reset_offset_ns);
+              pulse_clk_reset(bench.reset_clk_start, bench.reset_clk_cycles, bench.reset_offset_ns, offer);
             end
           end
           begin
             if (bench.reset_reg_domain) begin
-              pulse_reg_reset(bench.reset_reg_start, bench.reset_reg_cycles, bench.reset_offset_ns);
+              pulse_reg_reset(bench.reset_reg_start, bench.reset_reg_cycles, bench.reset_offset_ns, offer);
             end
           end
         join
+        bench.offer_now = 1'b0;
         bench.reset_request = 1'b0;
       end
     end
@@ -325,8 +323,11 @@ module tl1_tb;
         bench.offering = 1'b0;
       end
     end
-    if (!bench.offering && bench.stimulus.size() > 0 && bench.stimulus[0].not_before <= bench.cycle) begin
+    if (!bench.offering && bench.stimulus.size() > 0 &&
+        (bench.stimulus[0].not_before <= bench.cycle || bench.offer_now)) begin
       quad = bench.stimulus.pop_front();
+      bench.offer_now = 1'b0;
+      bench.offer_at_fall = 1'b0;
       bench.offered = quad;
       bench.offering = 1'b1;
       req_valid <= 1'b1;
