@@ -46,16 +46,18 @@ interface, section Resets, gives the edges of the first transfers.
 The resets run checks them exactly. After a drain it offers a quad and an ID
 read through each reset alone, rising before a ``clk`` edge with and without
 a ``reg_clk`` edge, and through both with ``rst_n`` released from four cycles
-before to four after ``reg_rst_n`` on both ``reg_clk`` phases. The near-edge
-``rst_n`` cases require n+5, and the near-edge ``reg_rst_n`` cases require
-the register port at m+8 and no quad before m+7.
+before to four after ``reg_rst_n`` on both ``reg_clk`` phases. The quad is
+offered in the cycle in which the first pin falls, so the request register
+loads it at the next edge and must drop it, which no run had shown before.
+The near-edge ``rst_n`` cases require n+5, and the near-edge ``reg_rst_n``
+cases require the register port at m+8 and no quad before m+7.
 
 .. list-table:: First transfers after a reset (edges in ``clk`` edges)
    :header-rows: 1
 
    * - Transfer
      - Documents before
-     - RTL, resets run at 8, 4 and 2 ways (commit 09fbd64)
+     - RTL, resets run at 8, 4 and 2 ways (commit 4d5ab26)
      - Bench check before
      - Bench check after
    * - Quad after ``rst_n``
@@ -85,7 +87,7 @@ the register port at m+8 and no quad before m+7.
      - exactly the later edge, 18 cases
 
 The resets run prints, at every size (``make bench``, ``make bench WAYS=4``
-and ``make bench WAYS=2`` on commit 09fbd64)::
+and ``make bench WAYS=2`` on commit 4d5ab26)::
 
     tl1_tb: first quad after rst_n taken at edge n+5
     tl1_tb: first read after reg_rst_n taken at edge m+8
@@ -93,9 +95,20 @@ and ``make bench WAYS=2`` on commit 09fbd64)::
     tl1_tb: first transfers after reg_rst_n alone: quad at edge m+7, read at edge m+8
     tl1_tb: first transfers after rst_n alone: quad at edge n+5, read at edge m+6
 
-All twelve runs pass at 8, 4 and 2 ways in the simulator, and at 8 ways in
-sign-off's own build (``signoff run signoff/tl1_top.toml --only design,bench``,
-both checks pass, 60 s for the twelve runs).
+All twelve runs pass at 8, 4 and 2 ways in the simulator. Sign-off's
+design, bench and mutant checks pass at the top on commit 4d5ab26
+(``signoff run signoff/tl1_top.toml --only design,bench,mutants``, the
+twelve runs in 11.0 s of simulation). The top's mutant 105, which keeps the
+request register from dropping a quad, was a survivor and is now caught by
+the resets run, so the control mutants caught rose from 18 to 19 of 20
+(the same check on commit 4aaf217, before the quad was offered as a pin
+falls). All mutants stay at 28 of 30.
+
+The first version of the offer (commit 594e7b3) drove ``req_valid`` from the reset task as
+well as from the request step, and in sign-off's build the request step's
+assignment won, so the first quad after ``rst_n`` was never offered (quad
+taken at clk edge -1, expected 19208). The pin now falls a cycle later when
+a test asks for the offer, and only the request step drives the quad.
 
 Tightening the near-edge register check first failed at 4 and 2 ways (port
 ready at m+14 to m+20, counted in ``clk`` edges). The bench had started to
@@ -107,7 +120,9 @@ Seen to fail
 ------------
 
 Each bad case below was run as the resets run alone at 8 ways, on a copy
-patched as the testbench's README shows.
+patched as the testbench's README shows. The no-drop case also fails in
+sign-off's build, first on a fill of line 0000080c5d that no outstanding lane
+names.
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +130,18 @@ patched as the testbench's README shows.
    * - Case in tests/cases
      - First failure
    * - ``first_quad_expected_at_n4.patch``, bench expects n+4
-     - first transfers after rst_n: quad taken at clk edge 18006, expected
-       18005
+     - first transfers after rst_n: quad taken at clk edge 18007, expected
+       18006
    * - ``first_quad_expected_at_m8.patch``, bench expects m+8
-     - first transfers after reg_rst_n: quad taken at clk edge 18231,
-       expected 18232
+     - first transfers after reg_rst_n: quad taken at clk edge 18241,
+       expected 18242
    * - ``req_take_without_reg_stage.patch``, RTL without ``req_reg_stage``
      - reg_rst_n falling 35 ps before a clk edge: quad taken at edge m+6,
        before m+7
+   * - ``req_reg_no_drop.patch``, request register that never drops
+     - fill of line 000008045d that no outstanding lane names, then first
+       transfers after reg_rst_n: quad taken at clk edge 18254, expected
+       18241
 
 Not checked
 -----------
@@ -131,4 +150,5 @@ These are RTL simulations, in which a pin that falls just before an edge
 acts like one that falls earlier, so the synchronisers' own timing is not
 shown. The netlist runs of sign-off (gatesim) were not repeated for this
 change. The integration notes, section Resets, still give edge n+4 for the
-first transfer and should follow the interface.
+first transfer, and the design review table, row S3, still says that no
+bench run shows the dropping step. Both should follow this record.
