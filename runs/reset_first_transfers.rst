@@ -12,10 +12,11 @@ Cause
 -----
 
 After ``rst_n`` the request port's gating opens at n+3, but ``req_ready``
-also needs the sequencer's ``issue_stop`` low. That flop is 1 in reset and loads its first computed value at n+4, so ``req_ready`` rises one
-cycle later than the gating and the first quad is taken at n+5. The RTL is
-right and the table was wrong. The logic behind the port acts from n+4, so the
-port opens one edge later than it has to, which is allowed.
+also needs the sequencer's ``issue_stop`` low. That flop is 1 in reset and
+loads its first computed value at n+4, so ``req_ready`` rises one cycle later
+than the gating and the first quad is taken at n+5. The RTL is right and the
+table was wrong. The logic behind the port acts from n+4, so the port opens
+one edge later than it has to, which is allowed.
 
 The request port's take enable in ``tl1_reset`` is built from both domains'
 retimed resets, as the change for review finding S3 built every port's take
