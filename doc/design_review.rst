@@ -209,7 +209,7 @@ still open.
        ready outputs are gated with both the synchroniser's output and the
        retimed reset.
      - Testbench run resets, an access in the first cycle after each reset
-       ends, and the four-state simulation after reset. Passed at commit df6bddf, and the four-state check passes (runs/checks.rst). The port handshakes still took the synchroniser's output as data, so a request-register or register-port flop could take it inside its setup window when one reset fell alone. Since commit 7fd2af2 the ports take transfers under clocked enables and drop one taken at the edge after a pin fell. ``make reset-fanout`` lists 246 flops that took a synchroniser's output on the frozen top's netlist and none at any level after the change. On 7fd2af2 the twelve bench runs pass, the top's netlist is equal to its RTL, and sign-off's lock, design, bench, coverage and mutant checks pass at the top. No bench run shows the dropping step yet, and the top's mutant 105, which disables it, survives.
+       ends, and the four-state simulation after reset. Passed at commit df6bddf, and the four-state check passes (runs/checks.rst). The port handshakes still took the synchroniser's output as data, so a request-register or register-port flop could take it inside its setup window when one reset fell alone. Since commit 7fd2af2 the ports take transfers under clocked enables and drop one taken at the edge after a pin fell. ``make reset-fanout`` lists 246 flops that took a synchroniser's output on the frozen top's netlist and none at any level after the change. On 7fd2af2 the twelve bench runs pass, the top's netlist is equal to its RTL, and sign-off's lock, design, bench, coverage and mutant checks pass at the top. Since commit 4d5ab26 the first-transfer cases offer a quad in the cycle a pin falls, so the dropping step is shown, and the top's mutant 105, which disables it, is caught by the resets run (runs/reset_first_transfers.rst).
    * - S4
      - The AXI4-Lite port accepts a write while the ``clk`` logic that carries
        it out is in reset. The write gets OKAY and has no effect, for example

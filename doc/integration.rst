@@ -103,9 +103,12 @@ Resets
 ------
 
 Both resets are asynchronous and active low. The valid and ready outputs
-fall within the cycle in which a reset pin falls. After the pin rises, the
-first transfer can complete at the fifth clock edge of that domain (edge n+4
-in the specification, section Resets).
+fall within the cycle in which a reset pin falls. After ``rst_n`` rises, the
+first quad is taken at the sixth ``clk`` edge (edge n+5 in the specification,
+section Resets) and the first register address at m+6. After ``reg_rst_n`` rises, the first quad is taken at edge
+m+7 and the first register address at m+8, where m is the first ``reg_clk``
+edge after the pin, because ``req_ready`` is held low while the register
+domain resets.
 
 .. list-table::
    :header-rows: 1
