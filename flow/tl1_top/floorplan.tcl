@@ -156,7 +156,7 @@ keep_in_region fill_bus [list [expr {$fill_bus_centre - $fill_bus_width / 2}] $n
 # of commit 08e09d8).
 set members {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_reset\.(u_clk_sync\.|u_req_sync\.|u_req_reg_sync\.|req_stage|req_reg_stage|req_clk_seen|req_reg_seen)} [$inst getName]]} {
+  if {[regexp $request_reset_units [$inst getName]]} {
     lappend members $inst
   }
 }

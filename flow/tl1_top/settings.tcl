@@ -15,6 +15,7 @@ set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
 set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage|fill_seen)}
+set request_reset_units {^u_reset\.(u_clk_sync\.|u_req_sync\.|u_req_reg_sync\.|req_stage|req_reg_stage|req_clk_seen|req_reg_seen)}
 set fill_bus_width 160.0
 set response_rows 10.8
 set crossbar_window 120.0
@@ -44,6 +45,14 @@ set clock_skew_limit 25
 set clock_cluster_size 32
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set hold_margin 10
+# Register clock's gate and its branches. The window is the specification's
+# limit on skew between clk and reg_clk leaves that exchange data.
+set reg_clk_gate_cell ICGx4_ASAP7_75t_SL
+set far_branch_cell BUFx16f_ASAP7_75t_SL
+set far_branch_step 130.0
+set far_skew_limit 35.0
+set tap_steps 8
+set tree_delay_cell BUFx4_ASAP7_75t_SL
 # The scan enable reaches every scan flop of the top and each partition's
 # scan_en pin. The functional constraints hold it at 0, so design repair
 # left its nets alone: 61 pins over the slew limit, up to 537 ps (sign-off
