@@ -51,11 +51,10 @@ top_inputs $reg_clk_outside [get_ports {s_axil_*} -filter "direction == input"] 
 top_outputs $reg_clk_outside [get_ports {s_axil_*} -filter "direction == output"] 709
 top_outputs $reg_clk_outside [get_ports irq] 709
 
-# The register clock's phase from the GPU's clock controller gets half the
-# cycle. Of the 333 ps left inside after uncertainty, the divider's clock pin
-# sees the clock about 40 ps before the registers' mean (the depth of the
-# register clock's short branch) and its setup takes 30, which leaves about
-# 260 for the input buffer and the wire to the divider.
+# The register clock's phase gets half the cycle outside, since the plan
+# does not place the GPU's clock controller. The divider stands by the pin,
+# and its clock pin sees clk about 260 ps before the registers' mean, the
+# depth of its branch to the request port's flops with derates.
 top_inputs $clk_outside [get_ports reg_clk_en] 355
 
 # scan ports, a tenth of the cycle outside
