@@ -272,12 +272,48 @@ that exchange data must stay within 35 ps (5% of the period), and the whole
 tree is checked flat.
 
 The gate latches ``reg_clk_en`` while ``clk`` is low. The enable is therefore
-timed to the gate's clock pin, which sees the clock earlier than the leaves by
-the delay of the gated branch. We keep that branch a short local tree (the
-register file has about 140 ``reg_clk`` flops, an estimate). The gate's clock
-pin then sees the clock about 100 ps before the leaves' mean, and of the 298 ps
-that the budget of ``reg_clk_en`` leaves after the uncertainty, about 170 ps
-remain for the input buffer and the wire once the gate's setup is taken.
+timed to the gate's clock pin, which sees the clock earlier than the
+``reg_clk`` leaves by the delay of the gated branch. Of the 139 ``reg_clk``
+flops, 136 (the register file, the register port and the register domain's
+reset logic) stand at the east end beside the gate. The other three stand at
+the request register, about 550 um west, because they gate ``req_ready`` and
+the request port's take enable in the same cycle: the request port's
+``reg_rst_n`` synchroniser (two flops) and its copy of the register domain's
+last retiming stage. One balanced tree over both groups is six levels deep.
+
+The top's clock-tree stage therefore builds the gated tree for the east group
+alone and gives the three far flops a chain of buffers from the gate along
+the north band. The chain is slower than the east group's tree, so that tree
+gets delay buffers at its root, and the gate takes the latest ``clk`` tap
+that keeps both groups within 35 ps of their ``clk`` neighbours on the
+placement's wire estimate. The gate (an ICGx4 SLVT cell, for its drive and
+its shorter setup) stays by its phase pin, because the repaired wire to it
+costs about 0.7 ps a micron against 0.5 in a clock branch.
+
+The phase comes from the GPU's clock controller, whose place in the GPU the
+plan leaves open, so we split the cycle evenly and give 355 ps (half of 709,
+rounded up) to the outside. The table below shows how the 354 ps inside are
+spent on the layout of commit ``4d81498`` at SS (sign-off's timing).
+
+.. list-table:: ``reg_clk_en`` inside the block at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Uncertainty
+     - 21
+   * - Input buffer to the gate's enable
+     - 20
+   * - The gate's setup (its clock pin's slew is 114 ps)
+     - 54
+   * - Lead of the gate's clock pin on the registers' mean, derates included
+     - 257
+   * - Slack
+     - 2
+
+The lead is the gated branch's depth (about 210 ps) and about 45 ps of
+derates, which the timer takes in full here because the budget's reference
+register and the gate share no clock path that it can credit.
 
 
 Resets
@@ -1011,8 +1047,8 @@ Timing
    * - Register-clock phase
      - ``reg_clk_en``
      - ``clk``
-     - 390 ps
-     - 319 ps
+     - 355 ps
+     - 354 ps
 
 Each budget applies in both directions where a port group has inputs and
 outputs, and counts from the mean clock arrival at the registers. The inside
