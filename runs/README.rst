@@ -497,6 +497,17 @@ it.
      - -
      - -
      - -
+   * - register clock's gated tree built in two groups, commit 4d81498 (top_reg_clk_gate.rst)
+     - tl1_top
+     - GDS, sign-off slack, electrical, clocks
+     - -3.5
+     - -3.5
+     - +5.6 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -513,7 +524,8 @@ stage), gds_bytes.rst (a GDS without time stamps), eco_scripts.rst (the
 late-change scripts on the routed base), slice_budgets.rst (minimum port
 delays and the bank channels' grid trial), top_ir.rst (the top's grid and
 its drop by layer), top_drc_macro_lef.rst (the SRAM macros' LEF named at the
-top) and integration_5846954.rst (the changes built together). The layout
+top), integration_5846954.rst (the changes built together) and
+top_reg_clk_gate.rst (the register clock's gated tree). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
 and tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the
 layout of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq``
