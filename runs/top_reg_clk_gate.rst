@@ -102,7 +102,8 @@ Results
 
 Runs: ``make final-top`` at 8 threads, then ``signoff run
 signoff/tl1_top.toml --only slack,electrical -j 4`` and ``--only clocks``,
-with the partitions' views of the layout of commit ``5846954``. The other
+with the partitions' views of the layout of commit ``5846954``. A rebuild of
+the top at commit ``b03ed96`` gave a byte-identical final DEF. The other
 stages' settings did not change, so the fill bus, request register and fill
 data paths gained through the new tree and repair alone, not through a fix
 of their own. The fill bus stage keeps its place.
