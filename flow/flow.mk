@@ -31,8 +31,10 @@ flow_env = LEVEL=tl1_$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SD
            $(if $(filter top,$(1)),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(BUILD)/slice/views $(BUILD)/seq/views")
 view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
 
-# The top's routing stage repairs the scan enable's nets once more at its end.
-ROUTE_SCRIPT_slice := flow/route.tcl
+# The slice's and the top's routing stages repair the scan enable's nets
+# once more at their end, and the slice makes its input hold cells smaller
+# where the extracted wires leave them too much hold slack.
+ROUTE_SCRIPT_slice := flow/tl1_slice/route.tcl
 ROUTE_SCRIPT_seq   := flow/route.tcl
 ROUTE_SCRIPT_top   := flow/tl1_top/route.tcl
 
@@ -114,6 +116,7 @@ $(LEVELS:%=$(BUILD)/%/4_route.hash): $(BUILD)/%/4_route.hash: $(BUILD)/%/3_cts.h
 	+$(call flow_stamp,$(call route_command,$*))
 
 $(BUILD)/top/4_route.hash: flow/tl1_top/route.tcl flow/tl1_top/scan_enable.tcl
+$(BUILD)/slice/4_route.hash: flow/tl1_slice/route.tcl flow/tl1_slice/hold_trim.tcl flow/tl1_top/scan_enable.tcl
 
 $(LEVELS:%=$(BUILD)/%/4_route.odb): $(BUILD)/%/4_route.odb: $(BUILD)/%/4_route.hash | $(BUILD)/%/3_cts.odb
 	$(call flow_stage,$*,4_route,$(call route_command,$*))
