@@ -90,6 +90,11 @@ inside a partition reads 4 to 6 ps worse flat than alone. For example, the
 earliest lookup bit is ``lk_lane_bank`` of slice 2, 20.0 ps after that
 slice's mean clock arrival, so the lookup inputs get 15 ps.
 
+For the same reason the slice's input paths keep at least 7 ps of hold
+slack at FF once routed. Hold repair on the global routes leaves some of
+them about 20 ps, which costs the fill-data inputs their setup at SS, so the
+slice's routing stage makes those hold cells smaller down to that margin.
+
 An output's minimum delay says how early the partition may change it. Each
 partition keeps its outputs from changing sooner than a launch floor after
 its mean clock, which the other side's inputs count on. The floor is the

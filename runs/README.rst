@@ -498,6 +498,29 @@ it.
      - -
      - -
 
+   * - slice with every input buffered at the floorplan, trial (slice_closure.rst)
+     - tl1_slice
+     - detailed route stopped at 65 violations, fourteenth iteration
+     - -9.4 (clock tree)
+     - -30.5
+     - +4.2 (FF)
+     - -
+     - 158
+     - 9,697
+     - -
+     - -
+   * - partial sign-off, layout of commit b66102f (slice_closure.rst)
+     - tl1_slice
+     - GDS; sign-off slack, electrical
+     - -4.1
+     - -4.1
+     - +3.4
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
 checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
@@ -513,7 +536,10 @@ stage), gds_bytes.rst (a GDS without time stamps), eco_scripts.rst (the
 late-change scripts on the routed base), slice_budgets.rst (minimum port
 delays and the bank channels' grid trial), top_ir.rst (the top's grid and
 its drop by layer), top_drc_macro_lef.rst (the SRAM macros' LEF named at the
-top) and integration_5846954.rst (the changes built together). The layout
+top), integration_5846954.rst (the changes built together) and
+slice_closure.rst (the slice's own routing stage: a lost port buffer put
+back, input hold cells made smaller, the scan enable repaired, and the
+drop's cause). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
 and tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the
 layout of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq``
