@@ -36,8 +36,10 @@ CTS_SCRIPT_slice := flow/cts.tcl
 CTS_SCRIPT_seq   := flow/cts.tcl
 CTS_SCRIPT_top   := flow/tl1_top/cts.tcl
 
-# The top's routing stage repairs the scan enable's nets once more at its end.
-ROUTE_SCRIPT_slice := flow/route.tcl
+# The slice's and the top's routing stages repair the scan enable's nets
+# once more at their end, and the slice makes its input hold cells smaller
+# where the extracted wires leave them too much hold slack.
+ROUTE_SCRIPT_slice := flow/tl1_slice/route.tcl
 ROUTE_SCRIPT_seq   := flow/route.tcl
 ROUTE_SCRIPT_top   := flow/tl1_top/route.tcl
 
@@ -121,6 +123,7 @@ $(LEVELS:%=$(BUILD)/%/4_route.hash): $(BUILD)/%/4_route.hash: $(BUILD)/%/3_cts.h
 $(BUILD)/top/3_cts.hash: flow/tl1_top/cts.tcl
 
 $(BUILD)/top/4_route.hash: flow/tl1_top/route.tcl flow/tl1_top/scan_enable.tcl
+$(BUILD)/slice/4_route.hash: flow/tl1_slice/route.tcl flow/tl1_slice/hold_trim.tcl flow/tl1_top/scan_enable.tcl
 
 $(LEVELS:%=$(BUILD)/%/4_route.odb): $(BUILD)/%/4_route.odb: $(BUILD)/%/4_route.hash | $(BUILD)/%/3_cts.odb
 	$(call flow_stage,$*,4_route,$(call route_command,$*))
