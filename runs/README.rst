@@ -511,7 +511,7 @@ it.
      - -
    * - partial sign-off, layout of commit b66102f (slice_closure.rst)
      - tl1_slice
-     - GDS; sign-off slack, electrical
+     - GDS; sign-off slack, electrical, IR (0.90%)
      - -4.1
      - -4.1
      - +3.4

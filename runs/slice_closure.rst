@@ -100,7 +100,8 @@ Built with ``make final-slice`` from commit ``b66102f`` and measured with
      - 0
    * - IR drop (sign-off)
      - 0.98% VDD, 0.86% VSS (layout of 7140284)
-     - still running at the time of this record
+     - 0.90% VDD (6.27 mV at ``rebuffer6640``, 47.3, 87.8 um), 0.85% VSS
+       (5.93 mV at ``rebuffer6655``, 52.3, 88.6 um)
 
 The restored port buffer costs the ``dw_valid`` path 35 ps at SS in the
 flow's figures, since it stands at the pin, 25 um from the AND gate that
@@ -146,6 +147,13 @@ channel's worst cell:
 Only denser M5 helps much, and that is the change whose detailed route
 stalled before (runs/slice_budgets.rst). Extra M6 pins would also halve the
 pitch from which the top sets its M8 straps. No grid change was built.
+
+On the layout of ``b66102f`` the drop is 0.90% (VDD) and 0.85% (VSS) at the
+same place, and its worst cells are again write-data drivers
+(``rebuffer6640``, a BUFx5 on ``wd_in[83]``, and ``rebuffer6655``, a BUFx10
+on ``wd_in[98]`` of all eight data macros). Spreading these drivers, or
+driving each bit through a small tree nearer the macros, would lower the
+current where the drop accrues without a denser grid. That was not tried.
 
 Open
 ----
