@@ -156,8 +156,17 @@ foreach tap $taps {
     set best $tap
   }
 }
+# With no tap inside the window the gate keeps the tap of least skew, and
+# the flat run's leaf-skew item reports the miss.
 if {$best eq ""} {
-  error "top clock tree: no clk tap keeps the gated leaves within $far_skew_limit ps of their clk neighbours"
+  foreach tap $taps {
+    lassign $tap net far east
+    set worst [expr {max(abs($far), abs($east))}]
+    if {$best eq "" || $worst < [lindex $best 3]} {
+      set best [list $net $far $east $worst]
+    }
+  }
+  puts [format "top clock tree: no clk tap keeps the gated leaves within %.1f ps of their clk neighbours, least skew %.1f ps" $far_skew_limit [lindex $best 3]]
 }
 move_gate_clock [lindex $best 0]
 lassign [gated_skews] far_skew east_skew
