@@ -16,13 +16,6 @@ proc um {value} {
   global micron
   return [expr {double($value) / $micron}]
 }
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # The register clock's gate stays where placement put it, by its phase
 # pin, because the repaired wire to it costs about 0.7 ps a micron against
