@@ -179,7 +179,9 @@ Results of the second tree
 Layout of commit ``64b2671`` against that of ``4d81498`` (both with the
 partitions of ``5846954``). Flat figures come from ``make flat-timing``,
 the flow's own from the route stage's summary, sign-off's from ``signoff
-run signoff/tl1_top.toml --only slack,electrical,clocks -j 4``.
+run signoff/tl1_top.toml --only slack,electrical,clocks -j 4``. The clock
+tree stage of commit ``343022b``, which only drops an unused helper, gives
+a byte-identical DEF.
 
 .. list-table::
    :header-rows: 1
