@@ -67,8 +67,8 @@ and the integration notes state. The specification's table had 390 ps; it now
 has 355 ps with its derivation (the specification, section Clocks), so no
 budget was loosened to reach this figure.
 
-Results
--------
+Results of the first tree
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -108,32 +108,158 @@ stages' settings did not change, so the fill bus, request register and fill
 data paths gained through the new tree and repair alone, not through a fix
 of their own. The fill bus stage keeps its place.
 
+The window once routed
+---------------------
+
+That layout missed the specification's 35 ps window between ``clk`` and
+``reg_clk`` leaves that exchange data, on both sides. Flat timing put the
+register file 39.8 ps before the fill unit's ``clk`` flops at SS, and the
+request port's three far flops 41.6 ps after the request register at FF.
+The stage had judged the window on group means, at SS alone, and against
+the reset unit's ``clk`` flops without the request register, while the
+flat check takes the worst pair at each corner.
+
+The stage now judges each group on its extremes at both corners (the slow
+corner's late arrivals and the fast corner's early ones), with the request
+register counted among the far flops' neighbours. A BUFx4f beside the gate
+drives its clock pin, so the pin sees a 15 ps edge in place of the tap
+wire's 114 ps, and the phase input's buffer is a BUFx4f. The driver then
+walks up the ``clk`` tree and keeps the tap that brings the far flops
+closest to the window less 8 ps for routing while ``reg_clk_en`` keeps
+5 ps of slack. The register file's tree is centred afterwards, with delay
+buffers at its root, which do not move the far flops.
+
+The walk showed that the far flops and the enable trade one for one. At
+every tap on the gate's line of the tree, the far flops' late side at SS
+is the enable's slack plus about 27 ps (placement estimate, commit
+``64b2671``)::
+
+    tap                  far flops late (SS)   reg_clk_en slack
+    clknet_9_3_0_clk     94.5 ps               67.2 ps
+    clknet_8_2_0_clk     72.6 ps               44.4 ps
+    clknet_7_3_0_clk     55.4 ps               28.3 ps
+    clknet_6_3_0_clk     54.7 ps               26.6 ps
+    clknet_3_0_0_clk     -39.2 ps              -54.8 ps
+
+The driver stayed on ``clknet_7_3_0_clk``. The stage reported the far
+flops 28.7 ps outside the window less its margin, that is 55.4 ps late on
+the estimate, but routed they came out well inside: 33.7 ps at FF on the
+worst pair, about 20 ps earlier than the estimate. We think the estimate's
+clock wire values (those of M5) are the reason, since the router puts
+these nets on M6 and M7, but this was not checked.
+
+The request port's flat path
+----------------------------
+
+Flat timing had ``u_req_reg.same_line_q[10]`` into ``req_ready`` at
+-26.2 ps, while the top's own timing of the same routed layout gave +9.5 ps
+(the route stage's database and extracted wires of commit ``4d81498``,
+timed with the functional constraints at SS) and sign-off +25.5 ps. The data path and the launch were identical in both
+(564.2 ps clock, 384 ps of logic). The difference lies in the output
+budget's reference register, which is the register whose clock arrival is
+nearest the mean. In the top's own timing that is a fill-bus register
+(``u_fill_bus.dw_data[201]``), which shares 14 levels of the tree with the
+request register, so 58.2 ps of on-chip variation is credited back. Flat
+timing sees the 55,801 registers of every level, and the one nearest the
+mean lies inside slice 0 (``u_slice0/u_shadow.tag[2453]``), whose clock
+path leaves the request register's at level 4. Only 23.2 ps comes back, so
+the flat budget is 35 ps tighter on this port. The request register is not
+late (529.9 ps mean against 531.7 for every register at SS), so the cause is
+not in the top's clock or placement. The top's repair stopped at its 5 ps
+margin on the view it has.
+
+On the new layout the path is no longer among the 20 worst endpoints in
+flat timing (all at least +12.4 ps behind the worst). That came from the
+repair at the clock tree, which saw -57.1 ps on ``rq_pending[1]`` into
+``req_ready`` and sized that cone, not from a change aimed at the cause.
+
+Results of the second tree
+--------------------------
+
+Layout of commit ``64b2671`` against that of ``4d81498`` (both with the
+partitions of ``5846954``). Flat figures come from ``make flat-timing``,
+the flow's own from the route stage's summary, sign-off's from ``signoff
+run signoff/tl1_top.toml --only slack,electrical,clocks -j 4``. The clock
+tree stage of commit ``343022b``, which only drops an unused helper, gives
+a byte-identical DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``4d81498``
+     - ``64b2671``
+   * - Flat leaf skew, SS (limit 35 ps)
+     - -39.8 ps, fails
+     - -26.2 ps (``u_regfile.u_cnt_fault.count[21]`` to
+       ``u_regfile.u_port.s_axil_rdata[21]``), passes
+   * - Flat leaf skew, FF
+     - -41.6 ps, fails
+     - -33.7 ps (``u_reset.req_reg_stage`` to ``u_req_reg.rq_addr[141]``),
+       passes
+   * - Flat setup, SS
+     - -26.2 ps (``same_line_q[10]`` into ``req_ready``)
+     - -2.4 ps, 1 endpoint (``u_slice0`` lane 0 into
+       ``u_xbar.lane_data[6]``)
+   * - Flat hold, FF
+     - +8.0 ps
+     - +8.0 ps
+   * - Flat ``reg_clk`` to ``clk`` setup (SS), hold (FF)
+     - +37.5 ps, +83.7 ps
+     - +62.9 ps, +58.3 ps
+   * - Flat ``clk`` to ``reg_clk`` setup (SS), hold (FF)
+     - +90.8 ps, +33.2 ps
+     - +88.5 ps, +33.8 ps
+   * - Flow at routing: setup, hold (FF), router violations
+     - +1.1 ps, +9.3 ps, 0
+     - -2.7 ps (``u_slice0`` into ``u_xbar.lane_data[6]``), +8.0 ps, 0
+   * - Flow at the clock tree: setup
+     - -31.8 ps
+     - -57.1 ps
+   * - Sign-off setup at SS
+     - -3.5 ps, 1 of 9,803 endpoints
+     - -16.7 ps, 18 endpoints, -101.7 ps in all (slice 3's lanes into the
+       crossbar, the fill bus into slice 0, slice 3's ``rc_fault`` into the
+       sequencer)
+   * - ``reg_clk_en`` into the gate (sign-off)
+     - +2.0 ps
+     - +24.6 ps
+   * - Sign-off hold at FF
+     - +5.6 ps
+     - +0.5 ps (``m_axi_rdata[87]`` into ``u_fill.beat_data[87]``)
+   * - Sign-off electrical, clocks
+     - both pass
+     - both pass; ``reg_clk`` port registers within 40.5 ps of their mean
+       (FF, limit 70.9), ``clk`` within 21.3 ps (limit 35.5)
+
+Flat timing now fails on one item, setup at SS, in the functional mode
+only. Sign-off's setup got worse, on wires between the partitions and the
+top that the clock change does not touch. The tree itself is the same as
+before apart from the gate's driver and the phase input's buffer, so we
+put this down to the repair's course, which we did not confirm.
+
 Open
 ----
 
-* The slice-to-sequencer result ``rc_fault[1]`` misses by 3.5 ps. It is a
-  partition-to-partition wire of the top and was not looked at.
-* The far flops' own window is not met once routed. Sign-off's clock arrivals
-  put them 43 ps (SS) and 60 ps (FF) after the ``clk`` flops beside them,
-  over the specification's 35 ps for leaves that exchange data, and the
-  register file 24 ps before its neighbours at SS. Every transfer between
-  them meets setup and hold at both corners (``req_reg_seen`` from the
-  synchroniser +113 ps hold at FF, ``req_reg_stage`` from
-  ``req_clk_seen`` +29 ps hold at FF), but the window itself is a miss. The
-  stage judges the window on the placement's estimate at SS alone, and the
-  chain's routed wires come out slower, more so at FF. No tap between
-  ``clknet_8_2_0_clk`` and ``clknet_7_3_0_clk`` exists, so the next step up
-  would cost the enable about 20 ps.
-* The three flops' place is the cause. Moving them to ``clk`` or next to the
-  register file is an RTL or floorplan change of the reset unit with its own
-  request-port timing, and was not tried.
-* Flat timing (``make flat-timing`` on this layout with the partitions of
-  commit ``5846954``) fails 5 of 32 items. Setup at SS misses by 26.2 ps on
-  one endpoint, ``u_req_reg.same_line_q[10]`` into ``req_ready``. Hold passes
-  (+8.0 ps at FF), and so do setup and hold between ``clk`` and ``reg_clk`` in
-  both directions (worst +37.5 ps, ``reg_clk`` to ``clk`` setup at SS). The
-  leaf skew item fails in both modes at both corners: -39.8 ps at SS between
-  ``u_regfile.u_cnt_fault.count[21]`` and ``u_regfile.u_port.s_axil_rdata[21]``
-  (the register file's early side) and -41.6 ps at FF from
-  ``u_reset.req_reg_stage`` to ``u_req_reg.rq_addr[141]`` (the far flops'
-  late side), against 35 ps.
+* Setup between the partitions and the top misses in sign-off by up to
+  16.7 ps on 18 endpoints, and flat by 2.4 ps on ``u_slice0`` lane 0 into
+  ``u_xbar.lane_data[6]`` (2.7 ps in the route stage). The repair at global
+  routing ended at -82.1 ps on another path between partitions
+  (``rc_fault[1]``) and came back in the routed rounds. The repairs do not
+  follow the same course from one tree to the next (the clock tree stage's
+  repair ended at -57.1 ps here and -31.8 ps before, from nearly the same
+  start), so these small misses move between partition-to-top wires from
+  run to run.
+* The far flops' margin at FF is 1.3 ps. The stage judges them on the
+  placement estimate, which came out about 20 ps pessimistic at FF once
+  routed, and its own verdict said they missed. A routed measure of the
+  window in the route stage would be the better judge.
+* The enable has 24.6 ps of slack in sign-off. The taps above
+  ``clknet_7_3_0_clk`` do not bring the far flops earlier (table above),
+  so spending it needs a finer step than the gate's line of the tree gives.
+* The flat budget on ``req_ready`` stays 35 ps tighter than the top's own,
+  since the reference registers differ. Any repair against it has to come
+  from a margin on that port in the top's flow.
+* The three far flops' place is the deeper cause of the trade between the
+  far flops and ``reg_clk_en``. Moving them is an RTL or floorplan change
+  of the reset unit and was not tried.
