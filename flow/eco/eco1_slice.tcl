@@ -8,8 +8,12 @@ source [file join [file dirname [info script]] common.tcl]
 # are flops with QN outputs, so XOR of the two outputs is XOR of the ways.
 # The race flop's input ends in the shadow re-check's fault, which leaves it
 # no slack, so the compare joins the race term at the least critical input
-# of the gate that drives the flop: an AND input takes the equality, and
-# the OR input (B) of an AOI21 takes the difference.
+# of the gate that drives the flop, on an input whose one value holds the
+# gate's output at 0. An input that holds it at 0 when low takes the
+# equality through an AND, and one that holds it at 0 when high takes the
+# difference through an OR. Either way the output becomes the old race term
+# and the equality. The gate is judged by its Liberty function, since the
+# routed bases differ in the cell that synthesis and repair chose there.
 set base_race_nets {}
 for {set port 0} {$port < 2} {incr port} {
   lappend base_race_nets [[[register "rc_race\[$port\]"] findITerm D] getNet]
@@ -27,29 +31,76 @@ proc input_slack {inst pin} {
   return $worst
 }
 
+# Inputs of a one-output cell, each with the value that holds its output
+# at 0 whatever the other inputs do, from the cell's Liberty function
+proc zero_holding_inputs {inst} {
+  set master [[$inst getMaster] getName]
+  set inputs {}
+  set function ""
+  foreach lib_pin [get_lib_pins */$master/*] {
+    set direction [get_property $lib_pin direction]
+    if {$direction eq "input"} {
+      lappend inputs [get_name $lib_pin]
+    } elseif {$direction eq "output"} {
+      set function [get_property $lib_pin function]
+    }
+  }
+  set inputs [lsort -unique $inputs]
+  if {$function eq "" || ![regexp {^[A-Za-z0-9_()*+! ]+$} $function]} {
+    error "eco: no function of $master that this script can read: '$function'"
+  }
+  regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $function {$value(\1)} condition
+  set condition [string map {* && + ||} $condition]
+  set holding {}
+  foreach pin $inputs {
+    set others [lsearch -all -inline -exact -not $inputs $pin]
+    foreach held {0 1} {
+      set always_zero 1
+      for {set row 0} {$row < (1 << [llength $others])} {incr row} {
+        array unset value
+        set value($pin) $held
+        set bit 0
+        foreach other $others {
+          set value($other) [expr {($row >> $bit) & 1}]
+          incr bit
+        }
+        if {[expr $condition]} {
+          set always_zero 0
+          break
+        }
+      }
+      if {$always_zero} {
+        lappend holding $pin $held
+      }
+    }
+  }
+  return $holding
+}
+
 set race_nets {}
 for {set port 0} {$port < 2} {incr port} {
   set race_flop [register "rc_race\[$port\]"]
   set driver [[[lindex $base_race_nets $port] getFirstOutput] getInst]
-  set driver_master [[$driver getMaster] getName]
-  if {[regexp {^AND([2-5])x} $driver_master -> inputs]} {
-    set joint_pin ""
-    foreach pin [lrange {A B C D E} 0 [expr {$inputs - 1}]] {
-      set slack [input_slack $driver $pin]
-      if {$joint_pin eq "" || $slack > $joint_slack} {
-        set joint_pin $pin
-        set joint_slack $slack
-      }
+  set joint_pin ""
+  foreach {pin held} [zero_holding_inputs $driver] {
+    set slack [input_slack $driver $pin]
+    if {$joint_pin eq "" || $slack > $joint_slack} {
+      set joint_pin $pin
+      set joint_held $held
+      set joint_slack $slack
     }
+  }
+  if {$joint_pin eq ""} {
+    error "eco: no input of [[$driver getMaster] getName] holds race flop $port at 0"
+  }
+  if {$joint_held == 0} {
     set compare NOR3x1_ASAP7_75t_L
     set joint AND2x2_ASAP7_75t_L
-  } elseif {[regexp {^AOI21x} $driver_master]} {
-    set joint_pin B
+  } else {
     set compare OR3x1_ASAP7_75t_L
     set joint OR2x2_ASAP7_75t_L
-  } else {
-    error "eco: race flop $port is driven by $driver_master"
   }
+  puts "eco1: port $port joins [[$driver getMaster] getName] [$driver getName]/$joint_pin, held at $joint_held, slack [format %.1f [sta::time_sta_ui $joint_slack]] ps"
 
   set differences {}
   for {set bit 0} {$bit < 3} {incr bit} {
