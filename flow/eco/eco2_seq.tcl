@@ -39,17 +39,24 @@ set commit_valid_flop [register u_control.commit_valid]
 
 # Marked quad: set by a fault that replays, cleared at the commit. The
 # event_fault flop's input is that fault under reset, and the commit_valid
-# flop's input is the commit under reset.
+# flop's input is the commit under reset. The fault comes late, so it takes
+# one SLVT AOI21 to the flop, in its complement: the input of the inverter
+# that drives it where there is one.
 set faulted_input [new_net eco2_head_faulted_d]
 set faulted_flop [new_register "u_control.head_faulted\$_SDFF_PP0_" eco2_head_faulted_q $faulted_input $commit_valid_flop]
 set not_faulted [[$faulted_flop findITerm QN] getNet]
-set kept [new_net eco2_faulted_kept]
-new_cell eco2_faulted_kept NOR2x1_ASAP7_75t_L [list A $not_faulted B $not_reset Y $kept] $commit_valid_flop
-set not_marked [new_net eco2_not_marked]
-new_cell eco2_not_marked NOR2x1_ASAP7_75t_L \
-  [list A [[$event_fault_flop findITerm D] getNet] B $kept Y $not_marked] $commit_valid_flop
-new_cell eco2_head_faulted NOR2x1_ASAP7_75t_L \
-  [list A [[$commit_valid_flop findITerm D] getNet] B $not_marked Y $faulted_input] $commit_valid_flop
+set not_kept [new_net eco2_faulted_not_kept]
+new_cell eco2_faulted_not_kept OR2x2_ASAP7_75t_L [list A $not_faulted B $not_reset Y $not_kept] $commit_valid_flop
+set fault_event [[$event_fault_flop findITerm D] getNet]
+set fault_driver [[$fault_event getFirstOutput] getInst]
+if {[regexp {^INVx} [[$fault_driver getMaster] getName]]} {
+  set not_fault_event [[$fault_driver findITerm A] getNet]
+} else {
+  set not_fault_event [new_net eco2_not_fault_event]
+  new_cell eco2_not_fault_event INVx1_ASAP7_75t_L [list A $fault_event Y $not_fault_event] $commit_valid_flop
+}
+new_cell eco2_head_faulted AOI21x1_ASAP7_75t_SL [list A1 $not_fault_event A2 $not_kept \
+  B [[$commit_valid_flop findITerm D] getNet] Y $faulted_input] $commit_valid_flop
 
 # Per port, any slice's fault on that port, and the second fault of a
 # marked hit. A slice faults only on the pass's own lookups, so the pass's
@@ -116,7 +123,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     [list A $not_second B [register_output "$recheck\[[expr {16 + $lane}]\]"] C $not_reset Y $error] $enable_flop
 
   set error_flop [new_register "u_control.commit_lane_err\\\[$lane\\\]\$_SDFF_PP0_" eco2_commit_lane_err_q_$lane $error $enable_flop]
-  set port_net [new_net "commit_lane_err\[$lane\]"]
+  set port_net [new_net "commit_lane_err\[$lane\]" ""]
   set enable_port "commit_lane_en\[$lane\]"
   set enable_buffer [[lindex [[[$block findBTerm $enable_port] getNet] getITerms] 0] getInst]
   new_cell eco2_commit_lane_err_$lane INVx2_ASAP7_75t_L \
