@@ -19,6 +19,12 @@ foreach corner $corners {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The global router follows the edits from before the first one, so that
+# every new net gets guides. Started after them, it saw only the destroyed
+# wires, and the detailed router searched the whole die for each new net
+# (the top's override nets, 700 um long, held it for minutes each).
+global_route -start_incremental
+
 set micron [$block getDbUnitsPerMicron]
 set eco_cells {}
 set eco_nets {}
@@ -73,8 +79,12 @@ proc register_output {name} {
   error "eco: register $name drives no net"
 }
 
-proc new_net {name} {
+# A new net, named for the cell that drives it with "_net" added, since a
+# netlist reader refuses a net and a cell of one name. A port's net keeps
+# the port's name (an empty suffix).
+proc new_net {name {suffix _net}} {
   global block eco_nets
+  set name $name$suffix
   if {[$block findNet $name] ne "NULL"} {
     error "eco: net $name exists"
   }
@@ -151,11 +161,10 @@ proc legalize_new_cells {} {
   }
 }
 
-# Global and detailed routing of the touched nets only: their old wires go,
-# the rest of the routing stays as it is.
+# Global and detailed routing of the new and touched nets only: their old
+# wires go, the rest of the routing stays as it is.
 proc route_touched_nets {} {
   global eco_nets signal_layers reports
-  global_route -start_incremental
   foreach net $eco_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

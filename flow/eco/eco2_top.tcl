@@ -12,49 +12,141 @@ set base_irq_nets [list [[[register u_regfile.irq] findITerm D] getNet] \
   [[[register "u_regfile.u_port.s_axil_rdata\[4\]"] findITerm D] getNet]]
 set base_timing [touched_slack [get_nets [lmap net $base_irq_nets {$net getName}]]]
 
-# The run signal reaches the four lanes of the response register, a
-# millimetre apart, through a tree of buffers and inverters. Each new gate
-# takes the copy whose driver is nearest, and a new inverter where that copy
-# has the other polarity: one net across the south band held the router for
-# minutes.
-set run_copies {}
-set pending [list $not_clk_run 0]
-while {$pending ne {}} {
-  set pending [lassign $pending net positive]
-  lappend run_copies $net $positive
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
-      continue
+# Copies of a net through the buffers and inverters that carry it, each as
+# {net positive previous}: its polarity against the signal (the first copy
+# has the one given) and the index of the copy that drives it
+proc copies_of {net positive} {
+  set copies [list [list $net $positive -1]]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    lassign [lindex $copies $index] copy positive
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
+        continue
+      }
+      lappend copies [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$positive : $positive}] $index]
     }
-    lappend pending [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$positive : $positive}]
   }
+  return $copies
 }
 
-proc local_run {flop name {positive_wanted 1}} {
-  global run_copies
-  lassign [$flop getLocation] x y
+# Index of the copy whose driving cell stands nearest an instance
+proc nearest_copy {copies inst} {
+  lassign [$inst getLocation] x y
   set best ""
-  foreach {net positive} $run_copies {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+  set index 0
+  foreach copy $copies {
+    set driver [[lindex $copy 0] getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "eco: no buffered copy of [[lindex $copies 0 0] getName]"
+  }
+  return $best
+}
+
+# The signal, or its complement, near an instance: its nearest copy,
+# through a new inverter where that copy has the other polarity
+proc local_copy {copies inst name {positive_wanted 1}} {
+  lassign [lindex $copies [nearest_copy $copies $inst]] net positive
+  if {$positive == $positive_wanted} {
+    return $net
+  }
+  set signal [new_net $name]
+  new_cell $name INVx1_ASAP7_75t_L [list A $net Y $signal] $inst
+  return $signal
+}
+
+# Cells that carry a signal from its net towards an instance: the path
+# through the signal's fan-out, registers and partitions aside, to the cell
+# that stands nearest the instance. It is the way that the base's own
+# buffering and logic take there.
+proc signal_route {net inst} {
+  lassign [$inst getLocation] x y
+  set cells [list [list "" -1]]
+  set nets [list $net]
+  set seen [dict create]
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $nets] && $index < 20000} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $seen $load]} {
+        continue
+      }
+      dict set seen $load 1
+      set output ""
+      foreach candidate [$load getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output [$candidate getNet]
+        }
+      }
+      if {$output eq ""} {
+        continue
+      }
+      lappend cells [list $load $index]
+      lappend nets $output
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best [expr {[llength $cells] - 1}]
+        set best_distance $distance
+      }
+    }
+  }
+  set route {}
+  while {$best > 0} {
+    lassign [lindex $cells $best] cell best
+    set route [linsert $route 0 $cell]
+  }
+  return $route
+}
+
+# A new net carried along a route of cells to a target instance by new
+# SLVT buffers: the first beside the first cell, and the next beside the
+# last cell before the way from the previous buffer grows over the given
+# distance. Returns the last buffer's net.
+proc repeat_along {net route target name spacing} {
+  global micron
+  set reach [expr {round($spacing * $micron)}]
+  set count 0
+  set stops [concat $route [list $target]]
+  for {set index 0} {$index < [llength $route]} {incr index} {
+    set inst [lindex $stops $index]
+    lassign [$inst getLocation] x y
+    lassign [[lindex $stops [expr {$index + 1}]] getLocation] next_x next_y
+    if {$count > 0 && abs($next_x - $last_x) + abs($next_y - $last_y) <= $reach} {
       continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_positive $positive
-      set best_distance $distance
-    }
+    set repeated [new_net ${name}_$count]
+    new_cell ${name}_$count BUFx6f_ASAP7_75t_SL [list A $net Y $repeated] $inst
+    set net $repeated
+    set last_x $x
+    set last_y $y
+    incr count
   }
-  if {$best_positive == $positive_wanted} {
-    return $best
-  }
-  set run [new_net $name]
-  new_cell $name INVx1_ASAP7_75t_L [list A $best Y $run] $flop
-  return $run
+  return $net
 }
+
+# The run signal, the commit enables and the sequencer's fault event cross
+# the strip through chains of buffers and inverters that the base's repair
+# put in. Every new gate takes the local copy of such a signal, and a new
+# net from the sequencer follows the way of its neighbour pin's signal with
+# a buffer at most 60 um on from the last. Taken straight from the pins,
+# the override nets went 450 um on the sequencer's own output inverters
+# (-354 ps at the register file's event flop), and the enable wire that
+# they added at the pin cost the enable path 27 ps.
+set repeater_spacing 60
+set run_copies [copies_of $not_clk_run 0]
 
 # Sequencer's override, under the response register's run, ORed into each
 # lane's error flop where commit_lane_en writes it
@@ -64,10 +156,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
   [$sequencer findITerm "commit_lane_err\[$lane\]"] connect $override
   lappend overrides $override
   set error_flop [register "u_rsp_reg.err_q\[$lane\]"]
-  set clk_run [local_run $error_flop eco2_clk_run_$lane]
-  set enable [[$sequencer findITerm "commit_lane_en\[$lane\]"] getNet]
+  set clk_run [local_copy $run_copies $error_flop eco2_clk_run_$lane]
+  set enable_net [[$sequencer findITerm "commit_lane_en\[$lane\]"] getNet]
+  set enable [local_copy [copies_of $enable_net 1] $error_flop eco2_commit_lane_en_$lane]
+  set carried [repeat_along $override [signal_route $enable_net $error_flop] $error_flop eco2_override_$lane \
+    $repeater_spacing]
   set error_input [new_net eco2_error_input_$lane]
-  new_cell eco2_error_input_$lane AO31x2_ASAP7_75t_L [list A1 $clk_run A2 $enable A3 $override \
+  new_cell eco2_error_input_$lane AO31x2_ASAP7_75t_L [list A1 $clk_run A2 $enable A3 $carried \
     B [[$error_flop findITerm D] getNet] Y $error_input] $error_flop
   reconnect $error_flop D $error_input
 }
@@ -90,12 +185,30 @@ set not_status [[$status_flop findITerm QN] getNet]
 set not_mask [[$mask_flop findITerm QN] getNet]
 set not_clear_mask [[$clear_mask_flop findITerm QN] getNet]
 
-# Second-fault event: any lane's override, under run
+# Second-fault event: any lane's override, under run. The OR4 stands at the
+# sequencer's pins, by the first load of commit_lane_en[0] there, and its
+# output goes to the register file beside the sequencer's own fault event.
+set enable_pin [$sequencer findITerm "commit_lane_en\[0\]"]
+set pin_box [$enable_pin getBBox]
+set pin_load ""
+foreach iterm [[$enable_pin getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+  if {$pin_load eq "" || $distance < $pin_distance} {
+    set pin_load [$iterm getInst]
+    set pin_distance $distance
+  }
+}
 set any_override [new_net eco2_any_override]
-new_cell eco2_any_override OR4x1_ASAP7_75t_L [list A [lindex $overrides 0] B [lindex $overrides 1] \
-  C [lindex $overrides 2] D [lindex $overrides 3] Y $any_override] $event_flop
-new_cell eco2_irq_event AND2x2_ASAP7_75t_L [list A [local_run $event_flop eco2_clk_run_event] B $any_override \
-  Y $event_input] $event_flop
+new_cell eco2_any_override OR4x2_ASAP7_75t_SL [list A [lindex $overrides 0] B [lindex $overrides 1] \
+  C [lindex $overrides 2] D [lindex $overrides 3] Y $any_override] $pin_load
+set any_carried [repeat_along $any_override [signal_route [[$sequencer findITerm event_fault] getNet] $event_flop] \
+  $event_flop eco2_any_override $repeater_spacing]
+new_cell eco2_irq_event AND2x2_ASAP7_75t_L [list A [local_copy $run_copies $event_flop eco2_clk_run_event] \
+  B $any_carried Y $event_input] $event_flop
 
 # Sticky status: set by the event, cleared by the clear pulse where the
 # written mask has bit 4 (the pulse is the toggle against its seen copy,
@@ -110,16 +223,23 @@ set not_kept [new_net eco2_status_not_kept]
 new_cell eco2_status_not_kept OR2x2_ASAP7_75t_L [list A $not_status B $clear Y $not_kept] $status_flop
 set not_set [new_net eco2_status_not_set]
 new_cell eco2_status_not_set AND2x2_ASAP7_75t_L [list A $not_event B $not_kept Y $not_set] $status_flop
-new_cell eco2_irq_status NOR2x1_ASAP7_75t_L [list A [local_run $status_flop eco2_not_clk_run_status 0] \
+new_cell eco2_irq_status NOR2x1_ASAP7_75t_L [list A [local_copy $run_copies $status_flop eco2_not_clk_run_status 0] \
   B $not_set Y $status_input] $status_flop
 
 # Write decode of words 4 (IRQ_STATUS) and 5 (IRQ_MASK) with byte 0: the
-# port holds a whole write while its ready flags are low and no response
-# is pending
+# port holds a whole write while its ready flags are low, no response is
+# pending and neither half was taken in the cycle after a reset pin fell
+# (such a half is dropped while both seen flags of the reset are not up)
 set port u_regfile.u_port
+set seen [new_net eco2_port_seen]
+new_cell eco2_port_seen NOR2x1_ASAP7_75t_L [list A [register_output u_reset.reg_own_seen] \
+  B [register_output u_reset.reg_clk_seen] Y $seen] $mask_flop
+set write_taken [new_net eco2_write_taken]
+new_cell eco2_write_taken OA211x2_ASAP7_75t_L [list A1 [register_output $port.aw_took] A2 $seen \
+  B [register_output $port.aw_ready_q] C [register_output $port.w_ready_q] Y $write_taken] $mask_flop
 set write_enable [new_net eco2_write_enable]
-new_cell eco2_write_enable AND3x1_ASAP7_75t_L [list A [register_output $port.aw_ready_q] \
-  B [register_output $port.w_ready_q] C [register_output $port.b_valid_q] Y $write_enable] $mask_flop
+new_cell eco2_write_enable OA211x2_ASAP7_75t_L [list A1 [register_output $port.w_took] A2 $seen \
+  B [register_output $port.b_valid_q] C $write_taken Y $write_enable] $mask_flop
 set write_high [new_net eco2_write_high]
 new_cell eco2_write_high AND4x1_ASAP7_75t_L [list A [register_output "$port.write_addr\[9\]"] \
   B [register_output "$port.write_addr\[8\]"] C [register_output "$port.write_addr\[7\]"] \
@@ -167,10 +287,11 @@ new_cell eco2_irq OR2x2_ASAP7_75t_L [list A [lindex $base_irq_nets 0] B $irq_bit
 reconnect $irq_flop D $irq_input
 
 # Read-back of bit 4 from words 4 and 5, where the port loads its read data
+# (an address taken in the cycle after a reset pin fell is dropped, as above)
 set data_flop [register "$port.s_axil_rdata\[4\]"]
 set read_load [new_net eco2_read_load]
-new_cell eco2_read_load AND2x2_ASAP7_75t_L [list A [register_output $port.ar_ready_q] \
-  B [register_output $port.r_valid_q] Y $read_load] $data_flop
+new_cell eco2_read_load OA211x2_ASAP7_75t_L [list A1 [register_output $port.ar_took] A2 $seen \
+  B [register_output $port.ar_ready_q] C [register_output $port.r_valid_q] Y $read_load] $data_flop
 set read_high [new_net eco2_read_high]
 new_cell eco2_read_high AND4x1_ASAP7_75t_L [list A [register_output "$port.read_addr\[9\]"] \
   B [register_output "$port.read_addr\[8\]"] C [register_output "$port.read_addr\[7\]"] \
