@@ -262,3 +262,51 @@ proc port_along {name edge} {
   }
   return [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
+
+# Setup slack through the given nets under a margin (ps) is mended by
+# swapping the logic on the worst path to its SLVT twins, a round a path,
+# up to the given count of rounds.
+# The twins have the same footprint and pins, so the routing and the
+# extraction stay as they are. Registers and clock cells keep their flavour.
+proc speed_up_through {nets rounds margin} {
+  global block
+  set swapped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set path_end [lindex [find_timing_paths -through $nets -path_delay max -corner slow -group_path_count 1] 0]
+    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $margin} {
+      break
+    }
+    set changed 0
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [lsearch -exact $swapped $inst] >= 0} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+      if {$clock_cell || $twin eq "NULL" || $twin eq $master} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swapped $inst
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return [lmap inst $swapped {$inst getName}]
+}

@@ -93,18 +93,24 @@ for {set port 0} {$port < 2} {incr port} {
 # The slices' faults reach the existing logic only where no second fault
 # is taken, so the second fault neither stops issue nor invalidates. The
 # fault inputs start the sequencer's critical path (the kill of a re-check
-# into the queue's read address), so the gate takes the input buffer's
-# loads straight from the port, in SLVT, and the buffer is left to drive
-# the second-fault logic alone.
+# into the queue's read address), so the gate is an SLVT AND2x4 behind the
+# input buffer, which becomes its SLVT twin. Every port must meet a buffer
+# first, so the gate cannot take the port itself.
 set gated_faults {}
+set input_buffers_swapped {}
 for {set bit 0} {$bit < 8} {incr bit} {
+  set input_buffer [lindex $input_buffers $bit]
   set gated [new_net eco2_fault_$bit]
   lappend gated_faults $gated
-  set port_net [[[lindex $input_buffers $bit] findITerm A] getNet]
   new_cell eco2_fault_$bit AND2x4_ASAP7_75t_SL \
-    [list A $port_net B [lindex $fault_gates [expr {$bit % 2}]] Y $gated] [lindex $input_buffers $bit]
+    [list A [lindex $raw_faults $bit] B [lindex $fault_gates [expr {$bit % 2}]] Y $gated] $input_buffer
   foreach iterm [lindex $raw_loads $bit] {
     reconnect [$iterm getInst] [[$iterm getMTerm] getName] $gated
+  }
+  set twin [[ord::get_db] findMaster [regsub {_L$} [[$input_buffer getMaster] getName] _SL]]
+  if {$twin ne "NULL"} {
+    $input_buffer swapMaster $twin
+    lappend input_buffers_swapped [$input_buffer getName]
   }
 }
 
@@ -139,6 +145,13 @@ route_touched_nets
 write_stage 5_eco
 extract_and_time 5_eco
 
+# The fault gate costs the queue's read address about 20 ps, which the
+# path's own logic gives back in SLVT, with 5 ps kept for sign-off's
+# extraction.
+set resized [concat $input_buffers_swapped [speed_up_through $touched 8 5.0]]
+puts "eco2: resized [llength $resized] cells to SLVT: $resized"
+write_stage 5_eco
+
 # Reports
 report_checks -through $touched -path_delay max -corner slow -group_path_count 4 -digits 1 > $reports/eco2_setup_touched.rpt
 report_checks -through $touched -path_delay min -corner fast -group_path_count 4 -digits 1 > $reports/eco2_hold_touched.rpt
@@ -155,6 +168,7 @@ puts $summary "nets_touched [llength $eco_nets]"
 puts $summary "base_instances $base_instances"
 puts $summary "router_violations $router_violations"
 puts $summary "cells_moved [moved_cells]"
+puts $summary "cells_resized [llength $resized]"
 puts $summary "touched_setup_ps $base_setup $eco_setup"
 puts $summary "touched_hold_ps $base_hold $eco_hold"
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner slow]]
