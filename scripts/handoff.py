@@ -7,7 +7,8 @@ manifest.tsv gives each file's sha256, its size, the build file it was copied
 from and the run that made that file: the make target and the stamp of its
 inputs where the layout flow keeps one, else the checkout. A file older than
 its stage's stamp was built from other inputs than the checkout's, and says
-so. The last column names the sign-off runs that judged the same file, from
+so. A revision's files keep no stamp, and give their make target and the
+time they were written. The last column names the sign-off runs that judged the same file, from
 build/signoff/*/report.json and the reports in HANDOFF_REPORTS. A missing
 source stops the hand-off with nothing copied.
 """
@@ -25,7 +26,7 @@ import sys
 # Stage of the layout flow that writes each kind of file, by its name in the
 # level's folder
 STAGES = {"final.gds": "final", "final.v": "final", "final.def": "final",
-          "4_route.spef": "4_route", "final.spef": "final"}
+          "4_route.spef": "4_route", "final.spef": "final", "5_eco.spef": "5_eco"}
 TARGETS = {"final": "final", "4_route": "route", "views": "views"}
 
 
@@ -49,6 +50,19 @@ def checkout():
 def made_by(source, commit):
     """The make target and input stamp of a built file, or the checkout."""
     path = pathlib.Path(source)
+    parts = path.parts
+    # A revision's tree and its late-change scripts keep no input stamps.
+    if len(parts) > 3 and parts[0] == "build" and parts[1] == "eco":
+        revision = parts[2]
+        built = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
+        when = built.strftime("%Y-%m-%d %H:%M UTC")
+        if parts[3] == "tree":
+            return f"make eco-tree REV={revision}, written {when}"
+        level = parts[3]
+        target = f"make {revision}-{level}"
+        if path.parent.name == "views" and level == "top":
+            target = f"make handoff REV={revision} (views of the top)"
+        return f"{target}, no input stamp, written {when}"
     if path.parent.name == "views":
         folder, stage = path.parent.parent, "views"
     else:
