@@ -16,15 +16,16 @@ name = "shift"
 sdc = ["build/eco/eco1/tree/constraints/tl1_slice.shift.sdc"]
 
 # Late change 1 is made on the base's routed slice. Its outline, pins,
-# macros and clock tree stay, and no cell of the base moves.
+# macros and clock tree stay, and no cell of the base moves. Its ten gates
+# add no flop, port or pin and remove no cell, so nothing is excepted: a
+# run with the earlier list (eco1_* and FILLER_*) found that neither name
+# matched a change.
 [frozen]
 start = "build/slice/final.def"
 keep = ["outline", "pins", "ports", "placement", "clock_tree"]
-except = ["eco1_*", "FILLER_*"]
-reason = "the way compare that late change 1 adds beside each port's race compare, placed by its script under this prefix, and the fill that the script takes out and puts back around it"
 
-# at most 1% of the base's 62,402 cells (fill, decap and taps aside) added or moved
+# at most 1% of the base's 63,647 cells (fill, decap and taps aside) added or moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 624
+max = 636

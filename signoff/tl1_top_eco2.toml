@@ -33,15 +33,25 @@ report = "build/signoff/tl1_seq_eco2/report.json"
 # Late change 2 is made on the base's routed top. Its outline, pins and pin
 # order, the partitions' places and the clock tree stay, and no cell of
 # the base moves. IRQ_STATUS and IRQ_MASK gain bit 4, whose flops join
-# existing clock leaves and scan chains.
+# existing clock leaves and scan chains. The sequencer's new outputs join
+# no top-level port.
 [frozen]
 start = "build/top/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["eco2_*", "FILLER_*", "u_regfile.irq_mask[4]*", "u_regfile.irq_status[4]*", "u_regfile.irq_events[4]*", "u_regfile.status_clear_mask[4]*"]
-reason = "the second-fault interrupt bit of late change 2 (bit 4 of IRQ_STATUS and IRQ_MASK, its event and clear flops) and the response register's error override, placed by its script under the eco2_ prefix or under the registers' own names, and the fill that the script takes out and puts back"
+except = [
+  # bit 4 of IRQ_MASK, beside bit 3 on its clock leaf
+  "u_regfile.irq_mask[4]$_DFFE_PP_",
+  # the clear mask of an IRQ_STATUS write, bit 4, beside bit 3
+  "u_regfile.status_clear_mask[4]$_DFFE_PP_",
+  # the second-fault event gathered in the clk domain, beside bit 3
+  "u_regfile.irq_events[4]$_DFF_P_",
+  # IRQ_STATUS bit 4 (SECOND_FAULT), beside bit 3
+  "u_regfile.irq_status[4]$_DFF_P_",
+]
+reason = "late change 2 adds the four flops of the second-fault interrupt bit, each a new sink of the clock leaf and a link of the scan chain of bit 3 of its register; its other 79 cells are gates and buffers, which no kept item counts"
 
-# at most 1% of the base's 36,728 cells (fill, decap and taps aside) added or moved
+# at most 1% of the base's 37,654 cells (fill, decap and taps aside) added or moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 367
+max = 376
