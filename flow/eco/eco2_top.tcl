@@ -229,34 +229,49 @@ new_cell eco2_irq_status NOR2x1_ASAP7_75t_L [list A [local_copy $run_copies $sta
 # Write decode of words 4 (IRQ_STATUS) and 5 (IRQ_MASK) with byte 0: the
 # port holds a whole write while its ready flags are low, no response is
 # pending and neither half was taken in the cycle after a reset pin fell
-# (such a half is dropped while both seen flags of the reset are not up)
+# (such a half is dropped while both seen flags of the reset are not up).
+# The decode stands beside the write port's flops, which sit by the east
+# pins 140 um south of the interrupt registers. The decode, the address's
+# lowest bit and the data bit then follow the base's own way from data bit
+# 3 to IRQ_MASK bit 3, with buffers: taken straight from the port's flops
+# beside the interrupt registers, their long wires put 84 pins over the
+# slew limit (452 ps against 320).
 set port u_regfile.u_port
+set write_port [register $port.aw_ready_q]
 set seen [new_net eco2_port_seen]
-new_cell eco2_port_seen NOR2x1_ASAP7_75t_L [list A [register_output u_reset.reg_own_seen] \
-  B [register_output u_reset.reg_clk_seen] Y $seen] $mask_flop
+new_cell eco2_port_seen NOR2x2_ASAP7_75t_L [list A [register_output u_reset.reg_own_seen] \
+  B [register_output u_reset.reg_clk_seen] Y $seen] [register u_reset.reg_own_seen]
+set write_seen [repeat_along $seen [signal_route [register_output u_reset.reg_own_seen] $write_port] \
+  $write_port eco2_write_seen $repeater_spacing]
 set write_taken [new_net eco2_write_taken]
-new_cell eco2_write_taken OA211x2_ASAP7_75t_L [list A1 [register_output $port.aw_took] A2 $seen \
-  B [register_output $port.aw_ready_q] C [register_output $port.w_ready_q] Y $write_taken] $mask_flop
+new_cell eco2_write_taken OA211x2_ASAP7_75t_L [list A1 [register_output $port.aw_took] A2 $write_seen \
+  B [register_output $port.aw_ready_q] C [register_output $port.w_ready_q] Y $write_taken] $write_port
 set write_enable [new_net eco2_write_enable]
-new_cell eco2_write_enable OA211x2_ASAP7_75t_L [list A1 [register_output $port.w_took] A2 $seen \
-  B [register_output $port.b_valid_q] C $write_taken Y $write_enable] $mask_flop
+new_cell eco2_write_enable OA211x2_ASAP7_75t_L [list A1 [register_output $port.w_took] A2 $write_seen \
+  B [register_output $port.b_valid_q] C $write_taken Y $write_enable] $write_port
 set write_high [new_net eco2_write_high]
 new_cell eco2_write_high AND4x1_ASAP7_75t_L [list A [register_output "$port.write_addr\[9\]"] \
   B [register_output "$port.write_addr\[8\]"] C [register_output "$port.write_addr\[7\]"] \
-  D [register_output "$port.write_addr\[6\]"] Y $write_high] $mask_flop
+  D [register_output "$port.write_addr\[6\]"] Y $write_high] $write_port
 set write_low [new_net eco2_write_low]
 new_cell eco2_write_low AND5x1_ASAP7_75t_L [list A [register_output "$port.write_addr\[5\]"] \
   B [register_output "$port.write_addr\[4\]"] C [register_output "$port.write_addr\[3\]"] \
-  D [register_output "$port.write_addr\[1\]"] E $write_enable Y $write_low] $mask_flop
+  D [register_output "$port.write_addr\[1\]"] E $write_enable Y $write_low] $write_port
 set write_byte [new_net eco2_write_byte]
 new_cell eco2_write_byte NOR2x1_ASAP7_75t_L [list A [register_output "$port.write_addr\[2\]"] \
-  B [register_output "$port.write_strb\[0\]"] Y $write_byte] $mask_flop
-set not_write_pair [new_net eco2_not_write_pair]
-new_cell eco2_not_write_pair NAND3x1_ASAP7_75t_L [list A $write_high B $write_low C $write_byte Y $not_write_pair] $mask_flop
-set not_write_odd [register_output "$port.write_addr\[0\]"]
-set write_odd [new_net eco2_write_odd]
-new_cell eco2_write_odd INVx1_ASAP7_75t_L [list A $not_write_odd Y $write_odd] $mask_flop
-set not_data [register_output "$port.write_data\[4\]"]
+  B [register_output "$port.write_strb\[0\]"] Y $write_byte] $write_port
+set port_not_write_pair [new_net eco2_not_write_pair]
+new_cell eco2_not_write_pair NAND3x1_ASAP7_75t_L [list A $write_high B $write_low C $write_byte \
+  Y $port_not_write_pair] $write_port
+
+set write_route [signal_route [register_output "$port.write_data\[3\]"] [register "u_regfile.irq_mask\[3\]"]]
+set not_write_pair [repeat_along $port_not_write_pair $write_route $mask_flop eco2_write_pair $repeater_spacing]
+set not_write_odd [repeat_along [register_output "$port.write_addr\[0\]"] $write_route $mask_flop \
+  eco2_write_odd $repeater_spacing]
+set not_data [repeat_along [register_output "$port.write_data\[4\]"] $write_route $mask_flop \
+  eco2_write_data $repeater_spacing]
+set write_odd [new_net eco2_write_odd_inverse]
+new_cell eco2_write_odd_inverse INVx1_ASAP7_75t_L [list A $not_write_odd Y $write_odd] $clear_mask_flop
 
 # IRQ_MASK bit 4 under reg_run
 set mask_load [new_net eco2_mask_load]
