@@ -151,6 +151,7 @@ set run_copies [copies_of $not_clk_run 0]
 # Sequencer's override, under the response register's run, ORed into each
 # lane's error flop where commit_lane_en writes it
 set overrides {}
+set error_inputs {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set override [new_net eco2_commit_lane_err_$lane]
   [$sequencer findITerm "commit_lane_err\[$lane\]"] connect $override
@@ -162,7 +163,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set carried [repeat_along $override [signal_route $enable_net $error_flop] $error_flop eco2_override_$lane \
     $repeater_spacing]
   set error_input [new_net eco2_error_input_$lane]
-  new_cell eco2_error_input_$lane AO31x2_ASAP7_75t_L [list A1 $clk_run A2 $enable A3 $carried \
+  lappend error_inputs $error_input
+  new_cell eco2_error_input_$lane AO31x2_ASAP7_75t_SL [list A1 $clk_run A2 $enable A3 $carried \
     B [[$error_flop findITerm D] getNet] Y $error_input] $error_flop
   reconnect $error_flop D $error_input
 }
@@ -331,12 +333,21 @@ set data_input [new_net eco2_read_data_d]
 new_cell eco2_read_data OR2x2_ASAP7_75t_L [list A [lindex $base_irq_nets 1] B $read_bit Y $data_input] $data_flop
 reconnect $data_flop D $data_input
 
-set touched [get_nets [lmap net [concat $overrides [list $irq_input $data_input $status_input $event_input]] {$net getName}]]
+set touched [get_nets [lmap net [concat $overrides $error_inputs [list $irq_input $data_input $status_input $event_input]] \
+  {$net getName}]]
 
 legalize_new_cells
 route_touched_nets
 write_stage 5_eco
 extract_and_time 5_eco
+
+# The OR of the override comes after the error flops' own input logic, whose
+# run path had little slack (-24.1 ps in sign-off with the gate in LVT). That
+# path's logic takes its SLVT twins until the script's own timing shows
+# 15 ps, the most by which it has read better than sign-off.
+set resized [speed_up_through $touched 12 15.0]
+puts "eco2: resized [llength $resized] cells to SLVT: $resized"
+write_stage 5_eco
 
 # Reports
 report_checks -through $touched -path_delay max -corner slow -group_path_count 4 -digits 1 > $reports/eco2_setup_touched.rpt
@@ -354,6 +365,7 @@ puts $summary "nets_touched [llength $eco_nets]"
 puts $summary "base_instances $base_instances"
 puts $summary "router_violations $router_violations"
 puts $summary "cells_moved [moved_cells]"
+puts $summary "cells_resized [llength $resized]"
 puts $summary "touched_setup_ps $base_setup $eco_setup"
 puts $summary "touched_hold_ps $base_hold $eco_hold"
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner slow]]
