@@ -289,10 +289,35 @@ interface of each revision is its own tree's doc/interface.rst, built by
 The statement holds each change to 1% of a partition's instances added or
 moved, with outlines, top-level pins, SRAM placement and the clock tree
 unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
-against the base's. ``make eco-limits REV=base`` compares the base's layout
-of commit ``7140284`` with itself and passes every rule. It counts 62,402
-instances in a slice, 4,717 in the sequencer and 36,728 in the top, fill,
-decap and taps aside, so 624, 47 and 367 may change.
+against the base's. On the layout of commit ``5846954`` it counts 63,647
+instances in a slice, 4,593 in the sequencer and 37,654 in the top, fill,
+decap and taps aside, so 636, 45 and 376 may change. The changes add 10, 39
+and 99 cells and move none, and every rule passes for eco1 and eco2
+(runs/eco_scripts.rst).
+
+.. list-table:: Late changes on the layout of commit 5846954
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Other cells changed
+     - New ports
+     - New clock sinks
+   * - Slice (eco1)
+     - 10
+     - none
+     - none
+     - none
+   * - Sequencer (eco2)
+     - 39
+     - 32 resized to their SLVT twins in place
+     - ``commit_lane_err[3:0]``
+     - 5
+   * - Top (eco2)
+     - 99
+     - 9 resized to their SLVT twins in place
+     - none
+     - 4
 
 Hand-off views
 --------------
@@ -333,6 +358,13 @@ The base's folder was written from the databases of the layout of commit
 SHA-256, that the whole sign-off runs of that layout judged. The top's LEF and
 Liberty were written afterwards from the same routed top (``make views-top``)
 and no run has judged them.
+
+The eco2 folder is written from the late changes' databases on the layout
+of commit ``5846954``, with the top's own views made from its ECO database
+by ``make handoff REV=eco2``. Its manifest names the sign-off runs that
+judged each file, which are partial runs only. The revision's files keep no
+input stamp, so the manifest gives the make target and the time each was
+written.
 
 What is not signed off
 ----------------------
@@ -383,7 +415,9 @@ an estimate.
 
 The revisions have sign-off configurations of their own at every level
 (signoff/tl1_LEVEL_eco1.toml and tl1_LEVEL_eco2.toml) and design files whose
-sources are the revision's patched tree. At the commit of this note no
-revision had been signed off, and ``make eco-limits`` had not been run on a
-late change's databases. The base's open items above carry over to both
+sources are the revision's patched tree. No revision has a whole sign-off
+run. Partial runs of slack, electrical limits, the frozen items and
+equivalence on the layout of commit ``5846954`` pass for the sequencer of
+eco2, and fail for the slice of eco1 on the base's own slice misses
+(runs/eco_scripts.rst). The base's open items above carry over to both
 revisions, since the late changes do not touch their causes.

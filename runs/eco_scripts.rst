@@ -1,115 +1,238 @@
 Late-change scripts on the routed base
 ======================================
 
-Both late changes are scripts on the base's routed databases of the layout
-of commit ``7140284``. Each adds its gates beside the registers they join,
-legalizes only the new cells (every other cell is locked), routes the touched
-nets, extracts and times the result. New flops take the clock leaf, scan
-enable and chain place of a register beside them. The RTL of each revision is
-the frozen tree with the patches in eco/, built by ``make eco-tree``.
+Both late changes are scripts on the base's routed databases, here the
+layout of commit ``5846954``. Each adds its gates beside the registers they
+join, legalizes only the new cells (every other cell is locked), routes the
+new and touched nets, extracts and times the result. New flops take the
+clock leaf, scan enable and chain place of a register beside them. The RTL
+of each revision is the frozen tree with the patches in eco/, built by
+``make eco-tree``. The scripts find every object by query (registers by
+their RTL names, gates by their function, routes by the base's own
+buffering), so that they run again unchanged on a new base.
+
+All three scripts were run again on the layout of ``5846954``, since the
+databases of the earlier record were made on that of ``7140284``. The
+commands were ``make eco1-slice``, ``make eco2-seq`` and ``make eco2-top``
+(8 threads), then ``make eco-equiv-final-LEVEL`` and ``make eco-limits
+REV=eco2``.
 
 ECO 1 on the slice
 ------------------
 
-The way compare (three XOR gates and a NOR3 or OR3 per port) first went in as
-an AND in front of each race flop. That put it at the end of the shadow
-re-check's fault path, which already had no slack::
+The way compare joins the race term at an input of the gate that drives
+each race flop, not in front of the flop, because the shadow re-check's
+fault path into the flop has no slack. On the new base synthesis and repair
+had left an OA21 there on port 0 where the script expected an AND or an
+AOI21, and it stopped::
 
-   21.7  850.6 ^ remap9312/Y (AND2x4_ASAP7_75t_SL)
-   21.3  871.9 ^ eco1_race_and_1/Y (AND2x2_ASAP7_75t_L)
-        -23.3   slack (VIOLATED)
+   Error: eco1_slice.tcl, 73 eco: race flop 0 is driven by OA21x2_ASAP7_75t_SL
 
-The script now joins the compare at the least critical input of the gate
-that drives each race flop. Port 1's flop is driven by an AND2, which takes
-the equality on its slacker input. Port 0's is driven by an AOI21, whose OR
-input (B) takes the difference. The function is the same, and the fault path
-is untouched.
+The script now reads the driver's Liberty function and takes the input with
+the most slack among those whose one value holds the output at 0. A low
+value is joined by an AND with the way equality, a high one by an OR with
+the difference, so the output becomes the old race term and the equality
+for any gate. On this base it joins the OA21's B input on port 0 (301 ps of
+slack) and an AND2's B input on port 1 (359 ps).
 
 ECO 2 on the sequencer
 ----------------------
 
-The first version kept the second fault's invalidation and its count in
-CNT_FAULT. That needs the fault split inside logic that synthesis merged, so
-the RTL was changed to take the second fault out of the slices' fault inputs
-(the interface's section Tag re-check states the result). The script gates
-the eight ``sl_rc_fault`` inputs and adds the flag, the four override flops
-and their pins beside ``commit_lane_en``. The gates first sat behind the
-input buffers and cost the fault path 52 ps, into the queue's read address
-(-34.1 ps). They now take the port directly in SLVT, and the buffers drive
-only the second-fault logic. Dropping the mask of the pass's slices from the
-second fault (a slice faults only on the pass's own lookups) took the change
-from 52 to 40 cells.
+Two things failed on the new base. The marked-quad flag took the late fault
+event through two NOR2 gates and missed by 2.0 ps, so it now takes the
+event's complement (the input of the inverter that drives it) through one
+SLVT AOI21, and the flag's path has slack again. Sign-off's port-buffer
+check then failed on the eight ``sl_rc_fault`` ports, which met the fault
+gates directly::
+
+   fail port_buffers: 8 ports meet logic with no buffer or pad between: sl_rc_fault[0], ...
+
+The gates now sit behind the input buffers, as the rule asks, and that
+costs the queue's read address about 20 ps (-7.8 ps at the worst endpoint).
+The input buffers take their SLVT twins, and the script then swaps the
+logic on the worst path through the changed nets to SLVT, a path a round,
+until it has 5 ps of slack. That resized 32 cells in place (same footprint
+and pins, so the routing and extraction stay) and added none. The change
+has 39 cells.
 
 ECO 2 at the top
 ----------------
 
-The script (flow/eco/eco2_top.tcl) adds 41 cells and four flops. The top's
-base is read from its DEF with the revisions' abstracts, because the
-database holds the sequencer's old abstract. Detailed routing did not
-finish in either try. The first held on the single run net that spanned the
-four lanes of the response register. With a local copy of the run signal for
-each lane, it held for four minutes on ``eco2_commit_lane_err_3`` with two of
-its three parts joined, and the run was stopped. The top has no routed ECO
-database, no equivalence result and no sign-off figure.
+The detailed route of the top's script never finished. It held for about
+four minutes on each override net in turn::
+
+   [INFO DRT-9983] At work: first routing; 234 s on net eco2_commit_lane_err_3 of 3 pins, 2 of 3 parts joined
+   [INFO DRT-9983] At work: first routing; 30 s on net eco2_commit_lane_err_2 of 3 pins, 2 of 3 parts joined
+
+Listing the guides after global routing showed the cause: every touched
+net had guides and every new net had none. The shared ECO steps started
+incremental global routing only after the edits, so the global router saw
+the destroyed wires of the touched nets and never the new nets, and the
+detailed router searched the whole die for each of them. The short new
+nets of the slice and the sequencer routed so in seconds, but the four
+override nets ran about 700 um, from the sequencer's south pins to their
+lanes' error flops in the south band and on to the register file at the
+east end. Incremental global routing now starts before the first edit.
+With that the top's detailed route took about a minute and left no
+violation.
+
+The routed result then missed setup by 354 ps at the new event flop and by
+23 to 26 ps at the error flops, because the override nets hung on the
+sequencer's own output inverters for 450 um, and the new gate's enable
+input sat at the far end of the enable's first net. The script was
+changed:
+
+* each gate takes the local copy of the run signal and of ``commit_lane_en``,
+  the nearest driver in the base's own buffer tree of that signal;
+* each override follows the way that its lane's enable takes through the
+  base's buffering, with an SLVT BUFx6f beside the last cell before 60 um
+  from the previous buffer;
+* the OR4 of the four overrides stands at the sequencer's pins, and its
+  output follows the way of the sequencer's ``event_fault`` to the register
+  file, so one net crosses the strip where four did.
+
+Sign-off then found two more misses that the script's own reports did not
+cover. The write decode stood beside the interrupt registers and took the
+register port's flop outputs straight from the port, 140 um away by the
+east pins, which put 84 pins over the slew limit::
+
+   fail slew/func/SS: 84 pins over; worst eco2_write_taken/C 0.4526 ns (at most 0.32)
+
+The decode now stands beside the port's flops, and the decode, address bit
+0, data bit 4 and the reset's seen flag follow the base's own way from data
+bit 3 to IRQ_MASK bit 3 with buffers. And the override's OR came after the
+error flops' own input logic, whose run path had little slack::
+
+   -0.0241   slack (VIOLATED)   u_reset.clk_stages[1] to u_rsp_reg.err_q[2]
+
+The OR is now SLVT, the error flops' inputs count as touched nets, and the
+script swaps the logic on the worst touched path to SLVT until its own
+timing shows 15 ps (9 cells resized in place).
+
+The top's equivalence with the eco2 RTL failed once at ``s_axil_rdata[4]``
+after 154 frames. The script's write and read decode predated the reset fix
+(review row S3), which drops an address or data half taken in the cycle
+after a reset pin fell. Both decodes now take the port's ``aw_took``,
+``w_took`` and ``ar_took`` flops and the reset's two seen flags, and the
+netlist is proved equal to the RTL.
+
+Every net name of the scripts now ends in ``_net``, because sign-off's
+netlist reader stopped on a cell and a net that shared a name::
+
+   ERROR: Cannot add cell `\eco1_race_term_0' because a signal with the same name was already created
 
 Results
 -------
 
-Slack is from the script's own extraction, in ps, slow corner for setup and
-fast for hold. "Touched" is the worst path through the changed nets.
+Script figures are from each script's own extraction, in ps, slow corner
+for setup and fast for hold. "Touched" is the worst path through the
+changed nets, on the base route and after the change.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cells added
-     - Cells moved
+     - Moved, resized
      - Router violations
      - Touched setup, before / after
-     - WNS, base route / ECO
-     - Hold, base route / ECO
+     - WNS after
+     - Hold after
      - Equivalence with the revision's RTL
    * - tl1_slice (eco1)
-     - 10 of 133,293 instances
+     - 10 of 63,647
+     - 0, 0
      - 0
-     - 0
-     - -2.1 / -2.5
-     - -29.3 / -29.5
-     - 4.2 / 4.2
+     - +19.0 / +19.0
+     - -7.5
+     - +5.3
      - equivalent
    * - tl1_seq (eco2)
-     - 40 of 7,399 instances
+     - 39 of 4,593
+     - 0, 32
      - 0
-     - 0
-     - +18.2 / +10.6
-     - +0.6 / +0.5
-     - 6.0 / 6.0
+     - +13.3 / +9.0
+     - +5.5
+     - +9.0
      - equivalent
    * - tl1_top (eco2)
-     - 41 (placed, not routed)
+     - 99 of 37,654
+     - 0, 9
      - 0
-     - not finished
-     - -
-     - -
-     - -
-     - not run
+     - +330.1 / +17.3
+     - -46.1 (the base's)
+     - +12.2
+     - equivalent
 
-The scripts are those of commit ``ca75a93`` (``make eco1-slice`` and ``make
-eco2-seq``), and equivalence is ``make eco-equiv-final-slice`` and ``make
-eco-equiv-final-seq``. The synthesized sequencer of eco2 is also proved equal
-to its RTL (``make eco-equiv-seq REV=eco2``). Sign-off's slack check on the
-sequencer's ECO database (``signoff run signoff/tl1_seq_eco2.toml --only
-slack``) passed with setup +10.4 ps and hold +5.5 ps, against +9.6 and +5.5 on
-the base. On the slice (``signoff run signoff/tl1_slice_eco1.toml --only
-slack``) it fails as the base does, on the same paths::
+The cell counts leave out fill, decap and taps, as ``make eco-limits
+REV=eco2`` does, and every one of its rules passes at every level: at most
+636, 45 and 376 cells may change, the outlines, old pins, macros and clock
+trees are as in the base, the sequencer gains exactly its four
+``commit_lane_err`` pins and five clock sinks, and the top four sinks and
+no pin. ``make eco-limits REV=eco1`` passes as well. The sequencer's 39
+cells are 0.85% of its instances, close to its limit of 45.
 
-   fail setup/func/SS: -0.020577 ns (at least 0), lk_tag[36] to look_tag[36]$_DFF_P_/D; 73 of 27996 endpoints miss, by 0.2014 ns in all
-   fail output_setup/func/SS: -0.009428 ns (at least 0), rc_fault[1]$_DFF_P_/QN to rc_fault[1]; 4 of 1064 endpoints miss, by 0.03554 ns in all
+Sign-off of the revisions
+-------------------------
 
-The base's run gave -20.5 ps on 71 endpoints (194.6 ps in all) and -9.4 ps
-on the same four outputs. The race flops that the change feeds meet setup by
-+6.0 ps (port 1) and +33.7 ps (port 0) and hold by over 100 ps. Both
-configurations were taken from the sign-off branch for these runs. No whole
-sign-off run was made of either revision. The shift mode
-was not timed by the scripts, so the hold of the new chain links rests on
-sign-off.
+Each run was ``signoff run signoff/tl1_LEVEL_ecoN.toml --only
+slack,electrical,frozen,equiv -j 4`` on the databases above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - slack
+     - electrical
+     - frozen
+     - equiv
+   * - tl1_slice_eco1
+     - fail: setup -6.7 ps on 6 fill-data inputs, hold +3.6 ps, as the base
+     - fail: 40 scan-enable pins up to 343.5 ps, ``dw_valid`` without a
+       buffer, as the base
+     - pass (after the except list was emptied, see below)
+     - pass
+   * - tl1_seq_eco2
+     - pass: setup +11.7 ps, hold +8.4 ps
+     - pass
+     - pass
+     - pass
+   * - tl1_top_eco2
+     - fail: setup -48.7 ps on 50 of 9,811 endpoints (-300.2 ps in all),
+       every one a path of the base (``reg_clk_en`` into the register
+       clock's gate, the fill bus into slice 0); hold +8.1 ps
+     - pass
+     - pass
+     - pass
+
+At the top the base's own partial run on this layout read -48.7 ps on 53
+of 9,803 endpoints (-318.7 ps in all). No endpoint of the change misses:
+the run's endpoint table has no negative slack at an error flop, the new
+interrupt flops or ``s_axil_rdata[4]``. The sequencer of eco2 meets setup by
+11.7 ps where the base read 12.3 ps, and its electrical check passes.
+Earlier runs of the same configurations on the scripts' first versions
+failed as described in the sections above (the sequencer's port buffers,
+the top's slew and the error flops' setup).
+
+The [frozen] tables list exactly what the check flagged when it was run
+with no exceptions: on the sequencer the four new ports (pins and ports)
+and five new clock sinks, at the top the four new flops of bit 4. On the
+slice it flagged nothing, and the earlier list (``eco1_*``, ``FILLER_*``)
+failed as names that match no change, so the slice's configurations have
+no list. Added gates and the fill that a script takes out and puts back
+are not counted by any kept item.
+
+Not run or not met
+------------------
+
+* The slice's run of ``tl1_slice_eco1`` was made before its except list
+  was emptied; its frozen figure is from a later ``--only frozen`` run.
+  ``tl1_slice_eco2``, ``tl1_seq_eco1`` and ``tl1_top_eco1`` have no run on
+  this layout (the first reads the same slice database as eco1, the others
+  the base's layout).
+* No whole sign-off run of a revision was made, so DRC, LVS, IR drop,
+  antennas, the bench on the netlists and the level check are unjudged.
+* The slice's misses are the base's own and stand in signoff/pending
+  under the revision's name as well.
+* The shift mode was timed only by sign-off's slack check, which covers
+  the new chain links.
