@@ -176,7 +176,10 @@ Sign-off of the revisions
 -------------------------
 
 Each run was ``signoff run signoff/tl1_LEVEL_ecoN.toml --only
-slack,electrical,frozen,equiv -j 4`` on the databases above.
+slack,electrical,frozen,equiv -j 4`` on the databases above, in the
+sign-off command's own folders build/so-eco-LEVEL-ecoN. tl1_slice_eco2
+reads the same slice database as tl1_slice_eco1 with the eco2 tree's
+constraints and design file.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +193,12 @@ slack,electrical,frozen,equiv -j 4`` on the databases above.
      - fail: setup -6.7 ps on 6 fill-data inputs, hold +3.6 ps, as the base
      - fail: 40 scan-enable pins up to 343.5 ps, ``dw_valid`` without a
        buffer, as the base
-     - pass (after the except list was emptied, see below)
+     - pass (an ``--only frozen`` run after the except list was emptied)
+     - pass
+   * - tl1_slice_eco2
+     - fail: the same figures as tl1_slice_eco1
+     - fail: the same as tl1_slice_eco1
+     - pass
      - pass
    * - tl1_seq_eco2
      - pass: setup +11.7 ps, hold +8.4 ps
@@ -225,11 +233,9 @@ are not counted by any kept item.
 Not run or not met
 ------------------
 
-* The slice's run of ``tl1_slice_eco1`` was made before its except list
-  was emptied; its frozen figure is from a later ``--only frozen`` run.
-  ``tl1_slice_eco2``, ``tl1_seq_eco1`` and ``tl1_top_eco1`` have no run on
-  this layout (the first reads the same slice database as eco1, the others
-  the base's layout).
+* ``tl1_seq_eco1`` and ``tl1_top_eco1`` have no run on this layout. They
+  hold the base's sequencer and top layout to the revision's bench, and
+  this record ran no function check.
 * No whole sign-off run of a revision was made, so DRC, LVS, IR drop,
   antennas, the bench on the netlists and the level check are unjudged.
 * The slice's misses are the base's own and stand in signoff/pending
