@@ -19,6 +19,12 @@ foreach corner $corners {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The global router follows the edits from before the first one, so that
+# every new net gets guides. Started after them, it saw only the destroyed
+# wires, and the detailed router searched the whole die for each new net
+# (the top's override nets, 700 um long, held it for minutes each).
+global_route -start_incremental
+
 set micron [$block getDbUnitsPerMicron]
 set eco_cells {}
 set eco_nets {}
@@ -73,8 +79,12 @@ proc register_output {name} {
   error "eco: register $name drives no net"
 }
 
-proc new_net {name} {
+# A new net, named for the cell that drives it with "_net" added, since a
+# netlist reader refuses a net and a cell of one name. A port's net keeps
+# the port's name (an empty suffix).
+proc new_net {name {suffix _net}} {
   global block eco_nets
+  set name $name$suffix
   if {[$block findNet $name] ne "NULL"} {
     error "eco: net $name exists"
   }
@@ -151,11 +161,10 @@ proc legalize_new_cells {} {
   }
 }
 
-# Global and detailed routing of the touched nets only: their old wires go,
-# the rest of the routing stays as it is.
+# Global and detailed routing of the new and touched nets only: their old
+# wires go, the rest of the routing stays as it is.
 proc route_touched_nets {} {
   global eco_nets signal_layers reports
-  global_route -start_incremental
   foreach net $eco_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -252,4 +261,52 @@ proc port_along {name edge} {
     return [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   }
   return [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
+# Setup slack through the given nets under a margin (ps) is mended by
+# swapping the logic on the worst path to its SLVT twins, a round a path,
+# up to the given count of rounds.
+# The twins have the same footprint and pins, so the routing and the
+# extraction stay as they are. Registers and clock cells keep their flavour.
+proc speed_up_through {nets rounds margin} {
+  global block
+  set swapped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set path_end [lindex [find_timing_paths -through $nets -path_delay max -corner slow -group_path_count 1] 0]
+    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $margin} {
+      break
+    }
+    set changed 0
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [lsearch -exact $swapped $inst] >= 0} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+      if {$clock_cell || $twin eq "NULL" || $twin eq $master} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swapped $inst
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return [lmap inst $swapped {$inst getName}]
 }

@@ -39,17 +39,24 @@ set commit_valid_flop [register u_control.commit_valid]
 
 # Marked quad: set by a fault that replays, cleared at the commit. The
 # event_fault flop's input is that fault under reset, and the commit_valid
-# flop's input is the commit under reset.
+# flop's input is the commit under reset. The fault comes late, so it takes
+# one SLVT AOI21 to the flop, in its complement: the input of the inverter
+# that drives it where there is one.
 set faulted_input [new_net eco2_head_faulted_d]
 set faulted_flop [new_register "u_control.head_faulted\$_SDFF_PP0_" eco2_head_faulted_q $faulted_input $commit_valid_flop]
 set not_faulted [[$faulted_flop findITerm QN] getNet]
-set kept [new_net eco2_faulted_kept]
-new_cell eco2_faulted_kept NOR2x1_ASAP7_75t_L [list A $not_faulted B $not_reset Y $kept] $commit_valid_flop
-set not_marked [new_net eco2_not_marked]
-new_cell eco2_not_marked NOR2x1_ASAP7_75t_L \
-  [list A [[$event_fault_flop findITerm D] getNet] B $kept Y $not_marked] $commit_valid_flop
-new_cell eco2_head_faulted NOR2x1_ASAP7_75t_L \
-  [list A [[$commit_valid_flop findITerm D] getNet] B $not_marked Y $faulted_input] $commit_valid_flop
+set not_kept [new_net eco2_faulted_not_kept]
+new_cell eco2_faulted_not_kept OR2x2_ASAP7_75t_L [list A $not_faulted B $not_reset Y $not_kept] $commit_valid_flop
+set fault_event [[$event_fault_flop findITerm D] getNet]
+set fault_driver [[$fault_event getFirstOutput] getInst]
+if {[regexp {^INVx} [[$fault_driver getMaster] getName]]} {
+  set not_fault_event [[$fault_driver findITerm A] getNet]
+} else {
+  set not_fault_event [new_net eco2_not_fault_event]
+  new_cell eco2_not_fault_event INVx1_ASAP7_75t_L [list A $fault_event Y $not_fault_event] $commit_valid_flop
+}
+new_cell eco2_head_faulted AOI21x1_ASAP7_75t_SL [list A1 $not_fault_event A2 $not_kept \
+  B [[$commit_valid_flop findITerm D] getNet] Y $faulted_input] $commit_valid_flop
 
 # Per port, any slice's fault on that port, and the second fault of a
 # marked hit. A slice faults only on the pass's own lookups, so the pass's
@@ -86,18 +93,24 @@ for {set port 0} {$port < 2} {incr port} {
 # The slices' faults reach the existing logic only where no second fault
 # is taken, so the second fault neither stops issue nor invalidates. The
 # fault inputs start the sequencer's critical path (the kill of a re-check
-# into the queue's read address), so the gate takes the input buffer's
-# loads straight from the port, in SLVT, and the buffer is left to drive
-# the second-fault logic alone.
+# into the queue's read address), so the gate is an SLVT AND2x4 behind the
+# input buffer, which becomes its SLVT twin. Every port must meet a buffer
+# first, so the gate cannot take the port itself.
 set gated_faults {}
+set input_buffers_swapped {}
 for {set bit 0} {$bit < 8} {incr bit} {
+  set input_buffer [lindex $input_buffers $bit]
   set gated [new_net eco2_fault_$bit]
   lappend gated_faults $gated
-  set port_net [[[lindex $input_buffers $bit] findITerm A] getNet]
   new_cell eco2_fault_$bit AND2x4_ASAP7_75t_SL \
-    [list A $port_net B [lindex $fault_gates [expr {$bit % 2}]] Y $gated] [lindex $input_buffers $bit]
+    [list A [lindex $raw_faults $bit] B [lindex $fault_gates [expr {$bit % 2}]] Y $gated] $input_buffer
   foreach iterm [lindex $raw_loads $bit] {
     reconnect [$iterm getInst] [[$iterm getMTerm] getName] $gated
+  }
+  set twin [[ord::get_db] findMaster [regsub {_L$} [[$input_buffer getMaster] getName] _SL]]
+  if {$twin ne "NULL"} {
+    $input_buffer swapMaster $twin
+    lappend input_buffers_swapped [$input_buffer getName]
   }
 }
 
@@ -116,7 +129,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     [list A $not_second B [register_output "$recheck\[[expr {16 + $lane}]\]"] C $not_reset Y $error] $enable_flop
 
   set error_flop [new_register "u_control.commit_lane_err\\\[$lane\\\]\$_SDFF_PP0_" eco2_commit_lane_err_q_$lane $error $enable_flop]
-  set port_net [new_net "commit_lane_err\[$lane\]"]
+  set port_net [new_net "commit_lane_err\[$lane\]" ""]
   set enable_port "commit_lane_en\[$lane\]"
   set enable_buffer [[lindex [[[$block findBTerm $enable_port] getNet] getITerms] 0] getInst]
   new_cell eco2_commit_lane_err_$lane INVx2_ASAP7_75t_L \
@@ -131,6 +144,13 @@ legalize_new_cells
 route_touched_nets
 write_stage 5_eco
 extract_and_time 5_eco
+
+# The fault gate costs the queue's read address about 20 ps, which the
+# path's own logic gives back in SLVT, with 5 ps kept for sign-off's
+# extraction.
+set resized [concat $input_buffers_swapped [speed_up_through $touched 8 5.0]]
+puts "eco2: resized [llength $resized] cells to SLVT: $resized"
+write_stage 5_eco
 
 # Reports
 report_checks -through $touched -path_delay max -corner slow -group_path_count 4 -digits 1 > $reports/eco2_setup_touched.rpt
@@ -148,6 +168,7 @@ puts $summary "nets_touched [llength $eco_nets]"
 puts $summary "base_instances $base_instances"
 puts $summary "router_violations $router_violations"
 puts $summary "cells_moved [moved_cells]"
+puts $summary "cells_resized [llength $resized]"
 puts $summary "touched_setup_ps $base_setup $eco_setup"
 puts $summary "touched_hold_ps $base_hold $eco_hold"
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner slow]]
