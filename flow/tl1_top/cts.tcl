@@ -16,13 +16,6 @@ proc um {value} {
   global micron
   return [expr {double($value) / $micron}]
 }
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # The register clock's gate stays where placement put it, by its phase
 # pin, because the repaired wire to it costs about 0.7 ps a micron against
@@ -56,10 +49,9 @@ set_propagated_clock [all_clocks]
 tool_hook after_clock_tree
 
 # The far leaves and the register file must each stay within
-# far_skew_limit ps of the clk flops that they exchange data with. The
-# branch to the far leaves is longer than the register file's tree, so the
-# tree gets delay buffers at its root until the two differ by no more than
-# the window allows.
+# far_skew_limit ps of the clk flops that they exchange data with: the
+# request register and the request port's reset flops for the far leaves,
+# the fill unit and the register file's clk side for the rest.
 set far_pins [lmap inst $far_leaves {get_pins [$inst getName]/CLK}]
 set near_clk_pins {}
 set east_clk_pins {}
@@ -72,19 +64,47 @@ foreach inst [$block getInsts] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"reg_clk" in $clocks} {
     lappend register_file_pins $pin
-  } elseif {"clk" in $clocks && [regexp $request_reset_units [$inst getName]]} {
+  } elseif {"clk" in $clocks && ([regexp $request_reset_units [$inst getName]] || [regexp $request_units [$inst getName]])} {
     lappend near_clk_pins $pin
   } elseif {"clk" in $clocks && [regexp $east_units [$inst getName]]} {
     lappend east_clk_pins $pin
   }
 }
+# Each group is judged at both corners on its extremes, since the window
+# holds for every pair that exchanges data and not for the means. The
+# slow corner's late arrivals and the fast corner's early ones stand for
+# the two corners. A group's late side is its latest leaf after the
+# earliest clk neighbour, its early side the other way round.
+proc group_sides {pins neighbours property} {
+  set own [lmap pin $pins {get_property $pin $property}]
+  set near [lmap pin $neighbours {get_property $pin $property}]
+  set late [expr {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$near]}]
+  set early [expr {[tcl::mathfunc::max {*}$near] - [tcl::mathfunc::min {*}$own]}]
+  return [list $late $early]
+}
 proc gated_skews {} {
   global far_pins near_clk_pins register_file_pins east_clk_pins
   estimate_parasitics -placement
-  set far [expr {[mean_arrival $far_pins] - [mean_arrival $near_clk_pins]}]
-  set east [expr {[mean_arrival $register_file_pins] - [mean_arrival $east_clk_pins]}]
-  puts [format "top clock tree: gated leaves after the clk flops beside them by %.1f ps (far) and %.1f ps (register file)" $far $east]
-  return [list $far $east]
+  set skews {}
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    lassign [group_sides $far_pins $near_clk_pins $property] far_late far_early
+    lassign [group_sides $register_file_pins $east_clk_pins $property] east_late east_early
+    puts [format "top clock tree, %s: far leaves %.1f ps late and %.1f ps early, register file %.1f ps late and %.1f ps early" \
+      $corner $far_late $far_early $east_late $east_early]
+    dict set skews $corner [list $far_late $far_early $east_late $east_early]
+  }
+  return $skews
+}
+# Worst of one group's sides over both corners, late side positive
+proc worst_side {skews group} {
+  set offset [expr {$group eq "far" ? 0 : 2}]
+  set late {}
+  set early {}
+  dict for {corner values} $skews {
+    lappend late [lindex $values $offset]
+    lappend early [lindex $values [expr {$offset + 1}]]
+  }
+  return [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$early]]
 }
 
 # Far leaves back on the gate's output through a chain of large buffers
@@ -114,62 +134,102 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 detailed_placement
 
-lassign [gated_skews] far_skew east_skew
-set delay_buffers 0
-while {$far_skew - $east_skew > 2 * $far_skew_limit - 10 && $delay_buffers < 8} {
-  incr delay_buffers
-  set buffer [insert_buffer -buffer_cell $tree_delay_cell -load_pins $tree_roots -location [list $gate_x $gate_y] \
-    -buffer_name reg_clk_delay -net_name reg_clk_delay]
-  set tree_roots [get_pins [get_full_name $buffer]/A]
+# Local driver for the gate's clock pin. The tap's wire is long, and its
+# slew of about 114 ps raised the enable's setup to 54 ps. A small buffer
+# beside the gate sharpens the edge, which shortens both the setup and the
+# gate's own delay to the gated leaves.
+set gate_driver [insert_buffer -buffer_cell $gate_clock_cell -load_pins [get_pins [$gate getName]/CLK] \
+  -location [list $gate_x $gate_y] -buffer_name reg_clk_gate_driver -net_name reg_clk_gate_clock]
+detailed_placement
+set gate_clock_pin [[$block findInst [get_full_name $gate_driver]] findITerm A]
+
+# The phase input's own buffer was sized for a slack that the old tap
+# gave. A faster one lets the gate see clk earlier.
+set enable_driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+if {$enable_driver ne "NULL" && [regexp {^(HB|BUF)} [[[$enable_driver getInst] getMaster] getName]]} {
+  replace_cell [$enable_driver getInst] $enable_buffer_cell
   detailed_placement
-  lassign [gated_skews] far_skew east_skew
 }
 
-# The gate's clock pin then moves up the clk tree, one buffer at a time,
+# Slack on the enable needs the port budgets, which follow the tree.
+proc enable_slack {} {
+  global gate
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
+  set slack [get_property $path slack]
+  puts [format "top clock tree: reg_clk_en into the gate %.1f ps" $slack]
+  return $slack
+}
+
+# The gate's driver then moves up the clk tree, one buffer at a time,
 # which brings every gated leaf earlier by that buffer and takes as much
 # from the enable's setup. The tap nets higher up lie farther west, so the
-# gate's own wire grows on the way and a step can also make things later.
-# Of the taps seen, the gate keeps the latest one that has both groups of
-# gated leaves within the window.
+# wire to the driver grows on the way and a step can also make things later.
+# Of the taps whose enable keeps its margin, the driver keeps the one that
+# holds the far leaves best inside the window, less the margin for routing.
 proc move_gate_clock {net} {
-  global gate
-  set pin [$gate findITerm CLK]
-  $pin disconnect
-  $pin connect $net
-  puts "top clock tree: the register clock's gate moves to [$net getName]"
+  global gate_clock_pin
+  $gate_clock_pin disconnect
+  $gate_clock_pin connect $net
+  puts "top clock tree: the register clock's gate is driven from [$net getName]"
 }
-set gate_clock_pin [$gate findITerm CLK]
-set taps [list [list [$gate_clock_pin getNet] $far_skew $east_skew]]
-while {$far_skew > $far_skew_limit && [llength $taps] <= $tap_steps} {
+proc far_excess {skews} {
+  global far_skew_limit skew_routing_margin
+  lassign [worst_side $skews far] late early
+  return [expr {max($late, $early) - ($far_skew_limit - $skew_routing_margin)}]
+}
+set skews [gated_skews]
+set taps [list [list [$gate_clock_pin getNet] [far_excess $skews] [enable_slack]]]
+while {[llength $taps] <= $tap_steps} {
   set driver [[$gate_clock_pin getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
     break
   }
   move_gate_clock [[[$driver getInst] findITerm A] getNet]
-  lassign [gated_skews] far_skew east_skew
-  lappend taps [list [$gate_clock_pin getNet] $far_skew $east_skew]
+  set skews [gated_skews]
+  set slack [enable_slack]
+  lappend taps [list [$gate_clock_pin getNet] [far_excess $skews] $slack]
+  if {$slack < $enable_margin} {
+    break
+  }
 }
 set best ""
 foreach tap $taps {
-  lassign $tap net far east
-  if {abs($far) <= $far_skew_limit && abs($east) <= $far_skew_limit && ($best eq "" || $far > [lindex $best 1])} {
+  lassign $tap net excess slack
+  if {$slack < $enable_margin} {
+    continue
+  }
+  if {$best eq "" || max($excess, 0) < max([lindex $best 1], 0)
+      || (max($excess, 0) == max([lindex $best 1], 0) && $slack > [lindex $best 2])} {
     set best $tap
   }
 }
-# With no tap inside the window the gate keeps the tap of least skew, and
-# the flat run's leaf-skew item reports the miss.
 if {$best eq ""} {
-  foreach tap $taps {
-    lassign $tap net far east
-    set worst [expr {max(abs($far), abs($east))}]
-    if {$best eq "" || $worst < [lindex $best 3]} {
-      set best [list $net $far $east $worst]
-    }
-  }
-  puts [format "top clock tree: no clk tap keeps the gated leaves within %.1f ps of their clk neighbours, least skew %.1f ps" $far_skew_limit [lindex $best 3]]
+  error "top clock tree: no clk tap keeps reg_clk_en within $enable_margin ps of its setup"
 }
 move_gate_clock [lindex $best 0]
-lassign [gated_skews] far_skew east_skew
+set skews [gated_skews]
+if {[lindex $best 1] > 0} {
+  puts [format "top clock tree: the far leaves stay %.1f ps outside the window less its margin" [lindex $best 1]]
+}
+
+# The register file's tree is then centred on its clk neighbours with
+# delay buffers at its root. A buffer goes in only while the register file
+# is earlier by more than a buffer's worth than it is late.
+set delay_buffers 0
+lassign [worst_side $skews east] east_late east_early
+while {$east_early - $east_late > $tree_delay_step && $delay_buffers < 8} {
+  incr delay_buffers
+  set buffer [insert_buffer -buffer_cell $tree_delay_cell -load_pins $tree_roots -location [list $gate_x $gate_y] \
+    -buffer_name reg_clk_delay -net_name reg_clk_delay]
+  set tree_roots [get_pins [get_full_name $buffer]/A]
+  detailed_placement
+  set skews [gated_skews]
+  lassign [worst_side $skews east] east_late east_early
+}
 report_cts -out_file $reports/cts.rpt
 
 # Port budgets follow the tree once it is built, so the constraints are

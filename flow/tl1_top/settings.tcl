@@ -15,6 +15,7 @@ set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
 set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage|fill_seen)}
+set request_units {^u_req_reg\.}
 set request_reset_units {^u_reset\.(u_clk_sync\.|u_req_sync\.|u_req_reg_sync\.|req_stage|req_reg_stage|req_clk_seen|req_reg_seen)}
 set fill_bus_width 160.0
 set response_rows 10.8
@@ -53,6 +54,13 @@ set far_branch_step 130.0
 set far_skew_limit 35.0
 set tap_steps 8
 set tree_delay_cell BUFx4_ASAP7_75t_SL
+set tree_delay_step 22.0
+set gate_clock_cell BUFx4f_ASAP7_75t_SL
+# The tree's window is judged on placement wires. Routed, the far leaves
+# came out 8 ps later at the slow corner on the layout of commit 4d81498.
+set skew_routing_margin 8.0
+set enable_margin 5.0
+set enable_buffer_cell BUFx4f_ASAP7_75t_SL
 # The scan enable reaches every scan flop of the top and each partition's
 # scan_en pin. The functional constraints hold it at 0, so design repair
 # left its nets alone: 61 pins over the slew limit, up to 537 ps (sign-off
