@@ -14,14 +14,16 @@ set base_timing [touched_slack [get_nets [lmap net $base_irq_nets {$net getName}
 
 # Copies of a net through the buffers and inverters that carry it, each as
 # {net positive previous}: its polarity against the signal (the first copy
-# has the one given) and the index of the copy that drives it
+# has the one given) and the index of the copy that drives it. Hold cells
+# are not followed, because their output is the signal delayed on purpose
+# (an HB1xp67 on the run signal cost 327 ps at lane 0's error flop).
 proc copies_of {net positive} {
   set copies [list [list $net $positive -1]]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     lassign [lindex $copies $index] copy positive
     foreach iterm [$copy getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
         continue
       }
       lappend copies [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$positive : $positive}] $index]
@@ -30,19 +32,52 @@ proc copies_of {net positive} {
   return $copies
 }
 
-# Index of the copy whose driving cell stands nearest an instance
+# Latest arrival at a pin at the slow corner, in ps
+proc latest_arrival {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set latest ""
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival]} {
+      error "eco: no arrival at [get_full_name $pin]"
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# The copy that can reach an instance first, as {index cell distance}:
+# each copy's arrival at its driver plus 0.7 ps per um from the cell of its
+# net that stands nearest the instance, the rate of a new wire repeated
+# every 60 um in SLVT on this top. Partition pins are left out as places,
+# since their instance's place is the partition's corner. On the rebuilt
+# top, lane 0's error flop is 280 um from the run signal's nearest copy in
+# the south band, which arrives at 991 ps after a detour east, and 350 um
+# from one in the north band that arrives at 760 ps.
 proc nearest_copy {copies inst} {
+  global micron
   lassign [$inst getLocation] x y
   set best ""
   set index 0
   foreach copy $copies {
-    set driver [[lindex $copy 0] getFirstOutput]
-    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+    set net [lindex $copy 0]
+    set arrival [latest_arrival [$net getFirstOutput]]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] isBlock] || $cell eq $inst} {
+        continue
+      }
+      lassign [$cell getLocation] cell_x cell_y
+      set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+      set reached [expr {$arrival + 0.7 * $distance / $micron}]
+      if {$best eq "" || $reached < $best_reached} {
+        set best [list $index $cell $distance]
+        set best_reached $reached
       }
     }
     incr index
@@ -53,10 +88,19 @@ proc nearest_copy {copies inst} {
   return $best
 }
 
-# The signal, or its complement, near an instance: its nearest copy,
-# through a new inverter where that copy has the other polarity
+# The signal, or its complement, near an instance, from the copy that
+# reaches it first. A copy within the repeater spacing is joined where it
+# passes, through a new inverter where it has the other polarity. A farther
+# one is carried by new SLVT buffers along the way of the base's own
+# fan-out from that copy, so that the base's net takes one more pin and no
+# long wire, and the inverter stands at the far end where needed.
 proc local_copy {copies inst name {positive_wanted 1}} {
-  lassign [lindex $copies [nearest_copy $copies $inst]] net positive
+  global micron repeater_spacing
+  lassign [nearest_copy $copies $inst] index near distance
+  lassign [lindex $copies $index] net positive
+  if {$distance > round($repeater_spacing * $micron)} {
+    set net [repeat_along $net [signal_route $net $inst] $inst ${name}_repeated $repeater_spacing]
+  }
   if {$positive == $positive_wanted} {
     return $net
   }
@@ -139,12 +183,12 @@ proc repeat_along {net route target name spacing} {
 
 # The run signal, the commit enables and the sequencer's fault event cross
 # the strip through chains of buffers and inverters that the base's repair
-# put in. Every new gate takes the local copy of such a signal, and a new
-# net from the sequencer follows the way of its neighbour pin's signal with
-# a buffer at most 60 um on from the last. Taken straight from the pins,
-# the override nets went 450 um on the sequencer's own output inverters
-# (-354 ps at the register file's event flop), and the enable wire that
-# they added at the pin cost the enable path 27 ps.
+# put in. Every new gate takes the copy of such a signal that reaches it
+# first, and a new net from the sequencer follows the way of its neighbour
+# pin's signal with a buffer at most 60 um on from the last. Taken straight
+# from the pins, the override nets went 450 um on the sequencer's own output
+# inverters (-354 ps at the register file's event flop), and the enable
+# wire that they added at the pin cost the enable path 27 ps.
 set repeater_spacing 60
 set run_copies [copies_of $not_clk_run 0]
 
