@@ -15,7 +15,8 @@ All three scripts were run again on the layout of ``5846954``, since the
 databases of the earlier record were made on that of ``7140284``. The
 commands were ``make eco1-slice``, ``make eco2-seq`` and ``make eco2-top``
 (8 threads), then ``make eco-equiv-final-LEVEL`` and ``make eco-limits
-REV=eco2``.
+REV=eco2``. The top's script was then run on the layout of ``3cee485``,
+whose top has a rebuilt clock tree, as its own section below describes.
 
 ECO 1 on the slice
 ------------------
@@ -121,6 +122,96 @@ netlist reader stopped on a cell and a net that shared a name::
 
    ERROR: Cannot add cell `\eco1_race_term_0' because a signal with the same name was already created
 
+The top on its rebuilt clock tree
+---------------------------------
+
+The integrated base then took the top of commit ``3cee485``, whose clock
+tree was rebuilt (see the top register-clock record), with the slices of
+``b66102f``. ``make eco2-top`` routed it with no violation, and the result
+was equal to the eco2 RTL and within the late-change limits, but the
+script's own timing missed at two error flops::
+
+   -94.6   slack (VIOLATED)   u_reset.clk_stages[1] to u_rsp_reg.err_q[0]
+   -24.0   slack (VIOLATED)   u_reset.clk_stages[1] to u_rsp_reg.err_q[1]
+
+   327.0 1086.7 ^ rebuffer31790/Y (HB1xp67_ASAP7_75t_SL)
+   199.7 1286.4 ^ eco2_error_input_0/Y (AO31x2_ASAP7_75t_SL)
+
+The new AO31 of lane 0 stands beside its error flop in the south band at
+x = 249 um. It took the run signal from the copy whose driver stood
+nearest, and on this base that was the output of a hold cell
+(``rebuffer31790``) in the north band at x = 402 um, 350 um away. The hold
+cell was not on the flop's own path. The rebuilt top placed lane 0's error
+logic in the north band, where it takes the run from the hold cell's
+input net and sends its result south through three repeaters, and the hold
+cell feeds three other north-band gates. So no copy of the run passed
+near the flop any more, and the change hung 350 um of wire on an HB1xp67.
+Lane 1 missed only by the AO31's 25 ps on a base path with little slack.
+The SLVT step never reached it, because it stops when a round finds
+nothing to swap, and lane 0's path had no cell left after five swaps.
+
+The script was changed in three ways:
+
+* hold cells are no longer followed as copies of a signal, since their
+  output is the signal delayed on purpose;
+* the copy is chosen by its arrival plus 0.7 ps per um from the nearest
+  cell of its net to the new gate, not by the place of its driver;
+* a copy farther than 60 um is carried by SLVT buffers along the base's
+  own fan-out from it, as the override nets already were, so the base's
+  net gains one pin and no long wire.
+
+The rate of 0.7 ps per um is from a trial that tapped the run's nearest
+copy in the south band (the net that passes lane 1's error logic at
+x = 498 um, where the run arrives at 991 ps after a detour east) and
+buffered the 280 um to lane 0 every 56 um. That took 199 ps and left
+-15.1 ps at the flop. The trial's script was not committed. With the rate in the
+choice, lane 0 now takes the run in the north band at x = 464 um, where it
+arrives at about 700 ps, and four buffers carry it down the channel that
+lane 0's own logic uses at x = 423 um. Its worst path is now the base's
+own error logic through the AO31's other input.
+
+Each run was ``make eco2-top`` (8 threads). The first row is the build's
+run of the script of commit ``865480c``, and the last is the script of
+commit ``936c76a`` (its comments were reworded after the run), followed by
+``make eco-equiv-final-top`` and ``make eco-limits REV=eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Cells added
+     - Moved, resized
+     - Router violations
+     - Touched setup, after
+     - Touched hold, after
+   * - as for ``5846954``
+     - 89
+     - 0, 5
+     - 0
+     - -94.6 (err_q[0]), -24.0 (err_q[1])
+     - +28.4
+   * - nearest copy by its net, tapped and buffered
+     - 94
+     - 0, 11
+     - 0
+     - -15.1 (err_q[0])
+     - +29.5
+   * - first-reaching copy, along the base's way
+     - 127
+     - 0, 13
+     - 0
+     - +46.2 (err_q[0]), +54.0 (err_q[3]), +73.7 (err_q[1]), +87.9
+       (err_q[2])
+     - +28.2
+
+In the last run the 13 resized cells are 11 buffers and inverters of the
+run's chain and lane 1's OA211 and AO32, swapped in place to SLVT. The netlist is equal to the
+eco2 RTL, and ``make eco-limits REV=eco2`` passes with 127 of at most 373
+cells added (0.34%), none moved, and four new clock sinks. The script's
+worst setup on the whole top is -13.5 ps at ``rsp_valid`` and -6.7 ps at
+``req_ready``, which the base's own route stage reads at the same figures.
+The script's hold is +10.6 ps, also on a base path.
+
 Results
 -------
 
@@ -205,19 +296,35 @@ constraints and design file.
      - pass
      - pass
      - pass
-   * - tl1_top_eco2
+   * - tl1_top_eco2, layout of ``5846954``
      - fail: setup -48.7 ps on 50 of 9,811 endpoints (-300.2 ps in all),
        every one a path of the base (``reg_clk_en`` into the register
        clock's gate, the fill bus into slice 0); hold +8.1 ps
      - pass
      - pass
      - pass
+   * - tl1_top_eco2, layout of ``3cee485``
+     - pass once the pending row went: setup +0.8 ps, hold +8.3 ps
+     - pass
+     - pass
+     - pass
 
-At the top the base's own partial run on this layout read -48.7 ps on 53
-of 9,803 endpoints (-318.7 ps in all). No endpoint of the change misses:
-the run's endpoint table has no negative slack at an error flop, the new
-interrupt flops or ``s_axil_rdata[4]``. The sequencer of eco2 meets setup by
-11.7 ps where the base read 12.3 ps, and its electrical check passes.
+At the top the base's own partial run on the layout of ``5846954`` read
+-48.7 ps on 53 of 9,803 endpoints (-318.7 ps in all), and no endpoint of
+the change missed there. On the rebuilt top (the last row, folder
+build/so-eco-top2, from commit ``936c76a``) the worst setup is +0.8 ps at
+``u_slice0/dw_data[24]``, a fill-bus path of the base, and the change's
+own endpoints read +20.6 ps at ``err_q[0]`` and +52.0 ps at ``err_q[3]``.
+Its hold is +8.3 ps on the fill port's inputs. The slack check of that run
+still failed, on the pending row for this configuration alone::
+
+   fail pending/*: nothing fails under the pending row tl1_top_eco2:slack: remove the row
+
+The row was removed, and an ``--only slack`` run with it gone (folder
+build/so-eco-top2-slack) passed all 42 items with the same figures.
+
+The sequencer of eco2 meets setup by 11.7 ps where the base read 12.3 ps,
+and its electrical check passes.
 Earlier runs of the same configurations on the scripts' first versions
 failed as described in the sections above (the sequencer's port buffers,
 the top's slew and the error flops' setup).
@@ -240,5 +347,12 @@ Not run or not met
   antennas, the bench on the netlists and the level check are unjudged.
 * The slice's misses are the base's own and stand in signoff/pending
   under the revision's name as well.
+* On the layout of ``3cee485`` the script's own timing reads -13.5 ps at
+  ``rsp_valid`` and -6.7 ps at ``req_ready``, as the base's route stage
+  does, where sign-off reads every endpoint met. The gap lies in the
+  base's output budgets and was not looked into here.
+* The top's run on ``3cee485`` used the eco1 slice and eco2 sequencer
+  databases of the same build, made on the current slice and sequencer
+  layouts, and this record did not run those scripts again.
 * The shift mode was timed only by sign-off's slack check, which covers
   the new chain links.
