@@ -172,8 +172,10 @@ own error logic through the AO31's other input.
 
 Each run was ``make eco2-top`` (8 threads). The first row is the build's
 run of the script of commit ``865480c``, and the last is the script of
-commit ``936c76a`` (its comments were reworded after the run), followed by
-``make eco-equiv-final-top`` and ``make eco-limits REV=eco2``.
+commit ``936c76a``, followed by ``make eco-equiv-final-top`` and ``make
+eco-limits REV=eco2``. That run was made before the script's comments were
+reworded for the commit, and a second run of the committed script wrote
+the same DEF and netlist, byte for byte.
 
 .. list-table::
    :header-rows: 1
