@@ -339,6 +339,37 @@ failed as names that match no change, so the slice's configurations have
 no list. Added gates and the fill that a script takes out and puts back
 are not counted by any kept item.
 
+The revisions on the integrated base
+------------------------------------
+
+The slice's and the sequencer's scripts were run again unchanged on the
+integrated base of commit ``4e5f348`` (slice layout of ``b66102f``,
+sequencer of ``5846954``), and the same partial runs made of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - slack
+     - electrical
+     - frozen
+     - equiv
+   * - ``tl1_slice_eco1``
+     - open: -4.1 ps on ``dw_valid`` into ``write_valid_q``, the base's own
+       miss
+     - pass
+     - pass
+     - pass
+   * - ``tl1_seq_eco2``
+     - pass: setup +11.7 ps, hold +8.4 ps
+     - pass
+     - pass
+     - pass
+
+``make eco-limits REV=eco1`` and ``REV=eco2`` pass every rule on these
+databases, and ``make handoff REV=eco2`` builds the delivered revision's 29
+files from them and from the top's database above.
+
 Not run or not met
 ------------------
 
@@ -353,8 +384,5 @@ Not run or not met
   ``rsp_valid`` and -6.7 ps at ``req_ready``, as the base's route stage
   does, where sign-off reads every endpoint met. The gap lies in the
   base's output budgets and was not looked into here.
-* The top's run on ``3cee485`` used the eco1 slice and eco2 sequencer
-  databases of the same build, made on the current slice and sequencer
-  layouts, and this record did not run those scripts again.
 * The shift mode was timed only by sign-off's slack check, which covers
   the new chain links.
