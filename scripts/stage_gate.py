@@ -6,7 +6,8 @@ usage: stage_gate.py LEVEL SUMMARY [PENDING]
 
 SUMMARY is a stage's summary (lines 'name value'); every figure whose name
 holds _wns (setup_wns_ps, hold_wns_fast_ps) is a worst slack. A negative one passes only where PENDING has
-a row for LEVEL:slack, and router_violations above zero only where it has one for LEVEL:routing. A missing
+a row for LEVEL:slack, or for route_estimate:LEVEL where sign-off meets the
+level's slack and the stage's own timing does not, and router_violations above zero only where it has one for LEVEL:routing. A missing
 or unreadable file fails.
 """
 
@@ -32,7 +33,7 @@ def main(argv):
         print(f"{summary}: no worst slack in the summary")
         return 1
     keys = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()}
-    listed = f"{level}:slack" in keys
+    listed = f"{level}:slack" in keys or f"route_estimate:{level}" in keys
     failed = False
     for name, value in sorted(slacks.items()):
         if value >= 0:
