@@ -186,7 +186,7 @@ The static IR-drop limit of 3% per rail counts from the bump. Inside the block
 it is divided into 2.4% for the top and 0.6% for each partition, because the
 drops of the two levels add. The chip's drop above the bumps is not part of it.
 
-.. list-table:: Power and drop, whole sign-off runs on the layout of commit 7140284
+.. list-table:: Power and drop, whole sign-off runs of runs/signoff_s6.rst (layouts of commits 3cee485, b66102f and 5846954)
    :header-rows: 1
 
    * - Level
@@ -195,25 +195,27 @@ drops of the two levels add. The chip's drop above the bumps is not part of it.
      - Drop on VSS
      - Limit
    * - Top, with every partition
-     - 630.7 mW
-     - 7.52%
-     - 7.81%
+     - 631.3 mW
+     - 2.63%
+     - 2.85%
      - 2.4%
    * - Slice, each
-     - 134.4 mW
-     - 0.98%
-     - 0.86%
+     - 134.0 mW
+     - 0.90%
+     - 0.85%
      - 0.6%
    * - Sequencer
      - 36.4 mW
-     - at most 0.31%
-     - 0.31%
+     - 0.38%
+     - at most 0.38%
      - 0.6%
 
 These rest on the bench's workload at the typical corner and on fixed macro
 powers (2.5 mW a 64x256, 0.4 mW a 64x21, 0.6 mW a 32x46), so they are
-estimates. The top's drop misses its share by three times, and its grid over
-the partitions is being redesigned (runs/signoff_whole.rst).
+estimates. The measured grids support a split of about 2.9% for the top and
+0.4% for a partition's own drop only if the slice's drop is brought below
+the sequencer's. Neither the top nor the slice meets its share today, and
+the split stays 2.4% and 0.6% (runs/top_ir.rst, runs/slice_closure.rst).
 
 Scan
 ----
@@ -292,13 +294,13 @@ interface of each revision is its own tree's doc/interface.rst, built by
 The statement holds each change to 1% of a partition's instances added or
 moved, with outlines, top-level pins, SRAM placement and the clock tree
 unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
-against the base's. On the layout of commit ``5846954`` it counts 63,647
-instances in a slice, 4,593 in the sequencer and 37,654 in the top, fill,
-decap and taps aside, so 636, 45 and 376 may change. The changes add 10, 39
-and 99 cells and move none, and every rule passes for eco1 and eco2
+against the base's. On the integrated layout (runs/signoff_s6.rst) it counts 63,656
+instances in a slice, 4,593 in the sequencer and 37,379 in the top, fill,
+decap and taps aside, so 636, 45 and 373 may change. The changes add 10, 39
+and 127 cells and move none, and every rule passes for eco1 and eco2
 (runs/eco_scripts.rst).
 
-.. list-table:: Late changes on the layout of commit 5846954
+.. list-table:: Late changes on the integrated layout
    :header-rows: 1
 
    * - Level
@@ -317,8 +319,8 @@ and 99 cells and move none, and every rule passes for eco1 and eco2
      - ``commit_lane_err[3:0]``
      - 5
    * - Top (eco2)
-     - 99
-     - 9 resized to their SLVT twins in place
+     - 127
+     - 13 resized to their SLVT twins in place
      - none
      - 4
 
@@ -356,14 +358,13 @@ that judged the same file. The partitions' Liberty leaves out paths inside
 them, so timing across the levels should be done flat from the netlists and
 SPEF files, as ``make flat-timing`` does.
 
-The base's folder was written from the databases of the layout of commit
-``7140284``. Its GDS files and the partitions' views are the same files, by
-SHA-256, that the whole sign-off runs of that layout judged. The top's LEF and
-Liberty were written afterwards from the same routed top (``make views-top``)
-and no run has judged them.
+The base's folder was written from the databases of the integrated layout
+(runs/signoff_s6.rst). Its partitions' files are those that their whole
+sign-off runs judged. The top's LEF and Liberty were written afterwards from
+the same routed top (``make views-top``) and no run has judged them.
 
-The eco2 folder is written from the late changes' databases on the layout
-of commit ``5846954``, with the top's own views made from its ECO database
+The eco2 folder is written from the late changes' databases on the
+integrated layout, with the top's own views made from its ECO database
 by ``make handoff REV=eco2``. Its manifest names the sign-off runs that
 judged each file, which are partial runs only. The revision's files keep no
 input stamp, so the manifest gives the make target and the time each was
@@ -372,10 +373,9 @@ written.
 What is not signed off
 ----------------------
 
-The block is not signed off. The whole sign-off runs on the layout of commit
-``7140284`` give SIGNOFF PASS for the sequencer and SIGNOFF OPEN for the slice
-and the top, with these items on the pending list (signoff/pending, figures
-from runs/signoff_whole.rst):
+The block is not signed off. The whole sign-off runs of runs/signoff_s6.rst
+give SIGNOFF PASS for the sequencer and SIGNOFF OPEN for the slice and the
+top, with these items on the pending list (signoff/pending):
 
 .. list-table::
    :header-rows: 1
@@ -385,33 +385,24 @@ from runs/signoff_whole.rst):
      - Figure
    * - Slice
      - setup at SS
-     - -20.5 ps on 71 input-port registers, -9.4 ps on the ``rc_fault``
-       output
-   * - Slice
-     - slew
-     - 428 ps on one load buffer's input, limit 320 ps
+     - -4.1 ps on the ``dw_valid`` input register, hold +3.4 ps
    * - Slice
      - static IR drop
-     - 0.98% VDD, 0.86% VSS, limit 0.6%
-   * - Top
-     - setup at SS
-     - -24.5 ps on 12 endpoints of the fill bus into slice 0
-   * - Top
-     - slew
-     - 54 scan-enable pins up to 408 ps, limit 320 ps
+     - 0.90% VDD, 0.85% VSS, limit 0.6%
    * - Top
      - static IR drop
-     - 7.52% VDD, 7.81% VSS, limit 2.4%
+     - 2.63% VDD, 2.85% VSS, limit 2.4%
    * - Top
      - DRC
-     - M4.W.3 markers only on the SRAM macros' supply pins inside the
-       partitions, a fault of the check (``make drc-blackbox`` stands in)
+     - M4.W.3 markers (2,397) only on the SRAM macros' supply pins inside the partitions, a fault of the check (``make drc-blackbox`` stands in)
    * - Top
      - levels
      - open while the slice is open
    * - Flat
-     - setup at SS
-     - -18.1 ps on 41 endpoints (``make flat-timing``), hold met
+     - setup at SS, leaf skew at FF
+     - -35.0 ps on ``rsp_valid`` and ``req_ready`` (``make flat-timing``),
+       leaf skew 46.5 ps against 35 ps between the request port's
+       ``reg_clk`` flops and the fill bus stage; hold met
 
 Every slack rests on the SRAMs' typical-only views with a 10% derate, so it is
 an estimate.
@@ -420,7 +411,7 @@ The revisions have sign-off configurations of their own at every level
 (signoff/tl1_LEVEL_eco1.toml and tl1_LEVEL_eco2.toml) and design files whose
 sources are the revision's patched tree. No revision has a whole sign-off
 run. Partial runs of slack, electrical limits, the frozen items and
-equivalence on the layout of commit ``5846954`` pass for the sequencer of
-eco2, and fail for the slice of eco1 on the base's own slice misses
-(runs/eco_scripts.rst). The base's open items above carry over to both
+equivalence on the integrated base (runs/signoff_s6.rst) pass for the
+sequencer and the top of eco2, and are open for the slice of eco1 on the
+base's own ``dw_valid`` miss (runs/eco_scripts.rst). The base's open items above carry over to both
 revisions, since the late changes do not touch their causes.

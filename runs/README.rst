@@ -531,6 +531,83 @@ it.
      - -
      - -
      - -
+   * - register clock's gate driven locally, second tree, branch commit 64b2671, partitions of 5846954 (top_reg_clk_gate.rst)
+     - tl1_top
+     - GDS, sign-off slack, electrical, clocks; flat
+     - -16.7
+     - -101.7
+     - +0.5 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - whole sign-off, sequencer layout of 5846954, run on 642ad66 (seq_signoff.rst, signoff_s6.rst)
+     - tl1_seq
+     - SIGNOFF PASS
+     - +12.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - whole sign-off, slice layout of b66102f, run on c910628 (signoff_s6.rst)
+     - tl1_slice
+     - SIGNOFF OPEN (slack, ir)
+     - -4.1
+     - -4.1
+     - +3.4
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - top's first tree with the fallback tap, commit b65cae6, slices of b66102f (signoff_s6.rst)
+     - tl1_top
+     - GDS, sign-off slack, electrical; flat
+     - -9.3
+     - -17.7
+     - met
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - whole sign-off, top layout of 3cee485, run on 4e5f348 (signoff_s6.rst)
+     - tl1_top
+     - SIGNOFF OPEN (ir, drc tool row, levels)
+     - +1.0
+     - 0
+     - +8.5
+     - 0
+     - 2,397 (M4.W.3, tool row)
+     - -
+     - -
+     - -
+   * - flat timing, integrated layout of 3cee485 (signoff_s6.rst)
+     - all
+     - flat, SS and FF, both modes
+     - -35.0
+     - -63.5
+     - +5.5 (FF)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top's ECO 2 on the layout of 3cee485, commit 936c76a (eco_scripts.rst)
+     - tl1_top eco2
+     - routed ECO, sign-off slack, electrical, frozen, equiv
+     - +0.8
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -549,7 +626,7 @@ delays and the bank channels' grid trial), top_ir.rst (the top's grid and
 its drop by layer), top_drc_macro_lef.rst (the SRAM macros' LEF named at the
 top), integration_5846954.rst (the changes built together) and
 top_reg_clk_gate.rst (the register clock's gated tree) and
-slice_closure.rst (the slice's own routing stage: a lost port buffer put
+signoff_s6.rst (the whole runs on this integration's layout), reset_first_transfers.rst (the first transfers after a reset), slice_closure.rst (the slice's own routing stage: a lost port buffer put
 back, input hold cells made smaller, the scan enable repaired, and the
 drop's cause). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
