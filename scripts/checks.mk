@@ -27,7 +27,7 @@ endef
 
 CHECKS      := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
-CHECK_VIEWS := $(CELL_MODELS) $(MACRO_VIEWS)
+CHECK_VIEWS := $(CELL_MODELS) $(MACRO_VIEWS) scripts/icg_sl.sv
 MODEL_LIST  := $(subst $(space),$(comma),$(strip $(CHECK_VIEWS)))
 
 .PHONY: xcheck scan-shift slvt-share slvt-share-selftest
@@ -35,7 +35,8 @@ MODEL_LIST  := $(subst $(space),$(comma),$(strip $(CHECK_VIEWS)))
 .PHONY: drc-blackbox drc-blackbox-selftest flat-timing-excerpt
 
 # Cell models from the slow Liberty files. Yosys leaves out the clock gate,
-# which is a statetable in the Liberty, so its view comes from tb/macros.
+# which is a statetable in the Liberty, so its view comes from tb/macros,
+# and that of the top's SLVT gate from scripts/icg_sl.sv.
 $(CELL_MODELS): $(SLOW_LIBS)
 	@mkdir -p $(@D)
 	@echo "cell models from the slow Liberty files in $@"
