@@ -1265,6 +1265,18 @@ failing test, and is listed here with it.
        checks listed 246 such flops in the frozen top's netlist (the request
        register, the register port and the fill beat register) and none after
        the change.
+   * - ``tl1_bank``
+     - Each pair of a data macro and its check macro is clocked through a
+       clock gate (``tl1_icg``) whose enable is the pair's chip enable, so
+       the pair sees a clock edge only in a cycle that reads or writes it.
+       The macros keep their chip enable, and see the same enabled edges as
+       before.
+     - The counted power (section Counted power): the macros' Liberty power
+       is charged on every clock edge whatever the enable, 63.1 mW of a
+       slice's 134.4 mW, while the workload enables them in under 6% of
+       cycles. The slice's and the top's static drop missed their shares
+       (runs/signoff_s6.rst), and the top's drop is set by the partitions'
+       current.
 
 The slices' ``lane_valid`` outputs are read by nothing at the top, because the
 crossbar ORs lanes that a slice drives to zero when it did not serve them, and

@@ -52,6 +52,8 @@ module tl1_bank
     for (genvar macro = 0; macro < BANK_MACROS; macro++) begin : g_macro
 
       logic                       write_here;
+      logic                       macro_ce;
+      logic                       macro_clk;
       logic [BANK_INDEX_BITS-1:0] write_index;
       logic [BANK_INDEX_BITS-1:0] index;
       logic [WORD_BITS-1:0]       data_word;
@@ -70,10 +72,22 @@ module tl1_bank
       end
 
       assign index = write_here ? write_index : read_index[macro];
+      assign macro_ce = write_here | read_valid[macro];
+
+      // The pair's clock passes only in the cycles that read or write it,
+      // since the macros draw their clock power on every edge, enabled or
+      // not (specification, section Counted power). The macros see the
+      // same edges with their enable high as they would ungated.
+      tl1_icg u_clock_gate (
+        .clk     (clk),
+        .en      (macro_ce),
+        .test_en (1'b0),
+        .gclk    (macro_clk)
+      );
 
       tl1_sram_64x256 u_data (
-        .clk   (clk),
-        .ce    (write_here | read_valid[macro]),
+        .clk   (macro_clk),
+        .ce    (macro_ce),
         .we    (write_here),
         .addr  (index),
         .wdata (write_data),
@@ -81,8 +95,8 @@ module tl1_bank
       );
 
       tl1_sram_64x21 u_check (
-        .clk   (clk),
-        .ce    (write_here | read_valid[macro]),
+        .clk   (macro_clk),
+        .ce    (macro_ce),
         .we    (write_here),
         .addr  (index),
         .wdata (write_check),
