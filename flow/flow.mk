@@ -31,6 +31,11 @@ flow_env = LEVEL=tl1_$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SD
            $(if $(filter top,$(1)),BLOCKS="tl1_slice tl1_seq" BLOCK_VIEWS="$(BUILD)/slice/views $(BUILD)/seq/views")
 view_env = VIEW_CORNER=$(2) VIEW_DB=$(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb VIEW_SDC=$(BUILD)/$(1)/views/tl1_$(1).sdc VIEWS=$(BUILD)/$(1)/views
 
+# The slice spreads the macros' write-data drivers after placement.
+PLACE_SCRIPT_slice := flow/tl1_slice/place.tcl
+PLACE_SCRIPT_seq   := flow/place.tcl
+PLACE_SCRIPT_top   := flow/place.tcl
+
 # The top's clock tree builds the register clock's far branch by hand.
 CTS_SCRIPT_slice := flow/cts.tcl
 CTS_SCRIPT_seq   := flow/cts.tcl
@@ -46,7 +51,7 @@ ROUTE_SCRIPT_top   := flow/tl1_top/route.tcl
 # Command line of each stage, for its recipe and its stamp
 stage_command     = $(call flow_env,$(1)) $(2) $(call PNR_RUN,$(3))
 floorplan_command = $(call stage_command,$(1),,flow/tl1_$(1)/floorplan.tcl)
-place_command     = $(call stage_command,$(1),,flow/place.tcl)
+place_command     = $(call stage_command,$(1),,$(PLACE_SCRIPT_$(1)))
 cts_command       = $(call stage_command,$(1),,$(CTS_SCRIPT_$(1)))
 route_command     = $(call stage_command,$(1),,$(ROUTE_SCRIPT_$(1)))
 final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def && $(call gds_command,$(1)) && $(call netlist_command,$(1))
@@ -119,6 +124,8 @@ $(LEVELS:%=$(BUILD)/%/3_cts.odb): $(BUILD)/%/3_cts.odb: $(BUILD)/%/3_cts.hash | 
 $(LEVELS:%=$(BUILD)/%/4_route.hash): $(BUILD)/%/4_route.hash: $(BUILD)/%/3_cts.hash $(FLOW_COMMON) \
     flow/route.tcl flow/tl1_%/settings.tcl FORCE
 	+$(call flow_stamp,$(call route_command,$*))
+
+$(BUILD)/slice/2_place.hash: flow/tl1_slice/place.tcl
 
 $(BUILD)/top/3_cts.hash: flow/tl1_top/cts.tcl
 

@@ -52,8 +52,35 @@ proc hold_chain {pin_name} {
   return $chain
 }
 
+# Takes a hold cell out and returns its load pins and its place
+proc remove_hold_cell {inst} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set box [$inst getBBox]
+  set location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+  set name [$inst getName]
+  if {$name eq ""} {
+    error "hold trim: a hold cell without a name"
+  }
+  remove_buffers [get_cells $name]
+
+  # Repair keeps a buffer that drives a port buffer or is held.
+  if {[$block findInst $name] ne "NULL"} {
+    return {}
+  }
+  return [list $loads $location]
+}
+
 set ports [get_ports -quiet {dw_* tw_* lk_* inv_*}]
 set trimmed {}
+set trim_rewired {}
+set removed 0
 foreach path_end [find_timing_paths -from $ports -path_delay max -slack_max $trim_setup_goal \
     -group_path_count 1000 -endpoint_path_count 1] {
   set end_pin [get_full_name [$path_end pin]]
@@ -73,7 +100,27 @@ foreach path_end [find_timing_paths -from $ports -path_delay max -slack_max $tri
       set master [[$inst getMaster] getName]
       lassign [hold_cell_size $master] size flavour
       if {$size == 0} {
-        continue
+        # The smallest hold cell can only go. It is taken out if the path
+        # keeps its hold floor without it, and put back at its place if not.
+        lassign [remove_hold_cell $inst] loads location
+        if {$loads eq ""} {
+          continue
+        }
+        set new_setup [get_property [get_pins $end_pin] slack_max]
+        set new_hold [get_property [get_pins $end_pin] slack_min]
+        if {$new_hold < $trim_hold_keep || $new_setup <= $setup} {
+          set back [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location $location \
+            -buffer_name hold_trim -net_name hold_trim_net]
+          lappend trimmed [$block findInst [get_full_name $back]]
+          continue
+        }
+        lappend trim_rewired $loads
+        set chain [lsearch -all -inline -not -exact $chain $inst]
+        set setup $new_setup
+        set hold $new_hold
+        incr removed
+        set changed 1
+        break
       }
       set smaller [lindex $trim_sizes [expr {$size - 1}]]_ASAP7_75t_$flavour
       replace_cell [$inst getName] $smaller
@@ -92,5 +139,67 @@ foreach path_end [find_timing_paths -from $ports -path_delay max -slack_max $tri
   }
   puts [format "hold trim: %s setup %.1f hold %.1f, now setup %.1f hold %.1f" $end_pin {*}$start $setup $hold]
 }
+puts "hold trim: [llength [lsort -unique $trimmed]] cells made smaller or put back, $removed taken out"
+
+# Input paths left under the hold floor: their hold cells grow, or one is
+# put in before the register, while setup keeps its margin.
+set grown 0
+set grown_cells 0
+foreach path_end [find_timing_paths -from $ports -path_delay min -slack_max $trim_hold_keep \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set end_pin [get_full_name [$path_end pin]]
+  set setup [get_property [get_pins $end_pin] slack_max]
+  set hold [get_property [get_pins $end_pin] slack_min]
+  set start "$setup $hold"
+  set added {}
+  while {$hold < $trim_hold_keep} {
+    set step 0
+    foreach inst [hold_chain $end_pin] {
+      set master [[$inst getMaster] getName]
+      lassign [hold_cell_size $master] size flavour
+      if {$size >= [llength $trim_sizes] - 1} {
+        continue
+      }
+      replace_cell [$inst getName] [lindex $trim_sizes [expr {$size + 1}]]_ASAP7_75t_$flavour
+      set new_setup [get_property [get_pins $end_pin] slack_max]
+      set new_hold [get_property [get_pins $end_pin] slack_min]
+      if {$new_setup < $trim_setup_goal || $new_hold <= $hold} {
+        replace_cell [$inst getName] $master
+        continue
+      }
+      lappend trimmed $inst
+      set setup $new_setup
+      set hold $new_hold
+      set step 1
+      break
+    }
+    if {!$step && [llength $added] < 2 && $grown_cells < 100} {
+      if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $end_pin] \
+          -buffer_name hold_grow -net_name hold_grow_net} cell]} {
+        puts "hold grow: no cell put in before $end_pin: $cell"
+        break
+      }
+      incr grown_cells
+      set inst [$block findInst [get_full_name $cell]]
+      set new_setup [get_property [get_pins $end_pin] slack_max]
+      set new_hold [get_property [get_pins $end_pin] slack_min]
+      if {$new_setup < $trim_setup_goal || $new_hold <= $hold} {
+        remove_buffers [get_cells [$inst getName]]
+        lappend trim_rewired [list $end_pin]
+        break
+      }
+      lappend added $inst
+      lappend trimmed $inst
+      set setup $new_setup
+      set hold $new_hold
+      set step 1
+    }
+    if {!$step} {
+      break
+    }
+  }
+  incr grown
+  puts [format "hold grow: %s setup %.1f hold %.1f, now setup %.1f hold %.1f" $end_pin {*}$start $setup $hold]
+}
+puts "hold grow: $grown input paths under $trim_hold_keep ps looked at"
 set trimmed [lsort -unique $trimmed]
-puts "hold trim: [llength $trimmed] cells made smaller"

@@ -64,8 +64,18 @@ if {[llength $changed]} {
     }
   }
 }
+# A hold cell taken out joins its two nets, which are routed again.
+foreach pins $trim_rewired {
+  foreach pin $pins {
+    lassign [split $pin /] inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 global_route -end_incremental
-if {[llength $changed]} {
+if {[llength $changed] || [llength $trim_rewired]} {
   detailed_route {*}$route_args
 }
 
