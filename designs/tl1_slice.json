@@ -7,6 +7,7 @@
     "rtl/tl1_slice_pkg.sv",
     "rtl/tl1_bank.sv",
     "rtl/tl1_ecc_dec.sv",
+    "rtl/tl1_icg.sv",
     "rtl/tl1_lane_path.sv",
     "rtl/tl1_slice.sv",
     "rtl/tl1_sram_32x46.sv",
@@ -39,7 +40,6 @@
       "rtl/tl1_ecc_enc.sv",
       "rtl/tl1_fill.sv",
       "rtl/tl1_fill_bus.sv",
-      "rtl/tl1_icg.sv",
       "rtl/tl1_oneshot.sv",
       "rtl/tl1_pass_last.sv",
       "rtl/tl1_pass_split.sv",

@@ -7,6 +7,7 @@
     "build/eco/eco2/tree/rtl/tl1_slice_pkg.sv",
     "build/eco/eco2/tree/rtl/tl1_bank.sv",
     "build/eco/eco2/tree/rtl/tl1_ecc_dec.sv",
+    "build/eco/eco2/tree/rtl/tl1_icg.sv",
     "build/eco/eco2/tree/rtl/tl1_lane_path.sv",
     "build/eco/eco2/tree/rtl/tl1_slice.sv",
     "build/eco/eco2/tree/rtl/tl1_sram_32x46.sv",
@@ -39,7 +40,6 @@
       "build/eco/eco2/tree/rtl/tl1_ecc_enc.sv",
       "build/eco/eco2/tree/rtl/tl1_fill.sv",
       "build/eco/eco2/tree/rtl/tl1_fill_bus.sv",
-      "build/eco/eco2/tree/rtl/tl1_icg.sv",
       "build/eco/eco2/tree/rtl/tl1_oneshot.sv",
       "build/eco/eco2/tree/rtl/tl1_pass_last.sv",
       "build/eco/eco2/tree/rtl/tl1_pass_split.sv",
