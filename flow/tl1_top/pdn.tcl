@@ -28,7 +28,9 @@ proc supply_pin_boxes {master net} {
 }
 
 # M8 straps, as wide and dense as the deck allows (1 um between straps
-# longer than 1 um, at most 2 um wide), at half the slices' pin pitch. Each
+# longer than 1 um, at most 2 um wide), at the slices' pin pitch halved while
+# it stays above 5 um, so 5.664 um whether a slice has a pin pair every
+# 11.3 um or every 5.7 um. Each
 # VDD strap starts just above a slice VDD pin, and the VSS strap below it
 # ends 1 um lower, so that both pins of a pair reach an M8 strap within
 # about 0.3 um of M7.
@@ -36,7 +38,10 @@ set slice_pins [lsort -real [lmap box [supply_pin_boxes tl1_slice VDD] {
   expr {([lindex $box 1] + [lindex $box 3]) / 2}
 }]]
 set slice_pin_y [lindex $slice_pins 0]
-set m8_pitch [expr {([lindex $slice_pins 1] - $slice_pin_y) / 2}]
+set m8_pitch [expr {[lindex $slice_pins 1] - $slice_pin_y}]
+while {$m8_pitch / 2 >= 5.0} {
+  set m8_pitch [expr {$m8_pitch / 2}]
+}
 set m8_spacing 1.0
 set m8_width [expr {$m8_pitch / 2 - $m8_spacing}]
 set m8_above_pin 0.3
