@@ -219,6 +219,17 @@ The top's own ports have the budgets of the Glasgow-TL1 specification,
 section Timing. In ``shift`` every port of every level has 4 ns outside in each
 direction of the 10 ns period.
 
+The top's layout flow builds the response outputs and ``req_ready`` against
+320 ps outside instead of 285, while sign-off and flat timing keep 285. A port
+budget counts from the register whose clock arrival is nearest the mean. In
+the top's own timing that is one of the top's registers, which shares most
+of the tree with the flops that launch these outputs, whereas flat timing
+picks a register inside a slice whose clock path leaves theirs at level 4.
+The derates credited back on the shared part then fall by up to 35 ps
+(58.2 against 23.2 ps on the layout of commit ``4d81498``, flat timing
+missing by 35.0 ps at ``rsp_valid`` on that of ``3cee485``), so the flow
+takes those 35 ps as a margin (``quad_output_margin`` in the top's settings).
+
 The wire share rests on an estimate of repeated wires at SS and is checked
 once the top's first placement gives real routes. Paths between the top's
 logic and a partition take the same shares, with the top's flop on one side.
