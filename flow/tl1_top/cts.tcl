@@ -49,10 +49,29 @@ set_propagated_clock [all_clocks]
 tool_hook after_clock_tree
 
 # The far leaves and the register file must each stay within
-# far_skew_limit ps of the clk flops that they exchange data with: the
-# request register and the request port's reset flops for the far leaves,
-# the fill unit and the register file's clk side for the rest.
+# far_skew_limit ps of the clk flops that they exchange data with. For the
+# far leaves these are traced through the netlist both ways, scan chains
+# included, because a chain can join them to a fill-bus flop that is
+# earlier than the request register. The register file is held against
+# the fill unit and the register file's clk side.
 set far_pins [lmap inst $far_leaves {get_pins [$inst getName]/CLK}]
+set far_names [lmap inst $far_leaves {$inst getName}]
+set exchange_cells {}
+foreach name $far_names {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    lappend exchange_cells {*}[get_fanout -from $pin -endpoints_only -only_cells]
+  }
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    lappend exchange_cells {*}[get_fanin -to $pin -startpoints_only -only_cells]
+  }
+}
+set near_names {}
+foreach cell $exchange_cells {
+  set name [get_full_name $cell]
+  if {$name ne "" && $name ni $far_names && $name ni $near_names} {
+    lappend near_names $name
+  }
+}
 set near_clk_pins {}
 set east_clk_pins {}
 set register_file_pins {}
@@ -64,12 +83,26 @@ foreach inst [$block getInsts] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"reg_clk" in $clocks} {
     lappend register_file_pins $pin
-  } elseif {"clk" in $clocks && ([regexp $request_reset_units [$inst getName]] || [regexp $request_units [$inst getName]])} {
+  } elseif {"clk" in $clocks && [$inst getName] in $near_names} {
     lappend near_clk_pins $pin
   } elseif {"clk" in $clocks && [regexp $east_units [$inst getName]]} {
     lappend east_clk_pins $pin
   }
 }
+if {[llength $near_clk_pins] == 0} {
+  error "top clock tree: no clk flop exchanges data with the register clock's far flops"
+}
+puts "top clock tree: [llength $near_clk_pins] clk flops exchange data with the far flops"
+# The window and the enable are judged on the wire values of M6, where the
+# router puts the clock's long nets. On those of M5 the far flops came out
+# about 20 ps later than routed at FF (layout of commit 3cee485), and the
+# enable about 5 ps earlier.
+proc estimate_clock_wires {} {
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
+  set_wire_rc -clock -layer M5
+}
+
 # Each group is judged at both corners on its extremes, since the window
 # holds for every pair that exchanges data and not for the means. The
 # slow corner's late arrivals and the fast corner's early ones stand for
@@ -84,7 +117,7 @@ proc group_sides {pins neighbours property} {
 }
 proc gated_skews {} {
   global far_pins near_clk_pins register_file_pins east_clk_pins
-  estimate_parasitics -placement
+  estimate_clock_wires
   set skews {}
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     lassign [group_sides $far_pins $near_clk_pins $property] far_late far_early
@@ -134,22 +167,61 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 detailed_placement
 
-# Local driver for the gate's clock pin. The tap's wire is long, and its
-# slew of about 114 ps raised the enable's setup to 54 ps. A small buffer
-# beside the gate sharpens the edge, which shortens both the setup and the
-# gate's own delay to the gated leaves.
-set gate_driver [insert_buffer -buffer_cell $gate_clock_cell -load_pins [get_pins [$gate getName]/CLK] \
-  -location [list $gate_x $gate_y] -buffer_name reg_clk_gate_driver -net_name reg_clk_gate_clock]
-detailed_placement
-set gate_clock_pin [[$block findInst [get_full_name $gate_driver]] findITerm A]
-
-# The phase input's own buffer was sized for a slack that the old tap
-# gave. A faster one lets the gate see clk earlier.
-set enable_driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+# The phase input goes from its pin straight to the gate beside it. Its
+# port buffer took about 18 ps of the enable's setup at SS.
+set enable_pin [$gate findITerm ENA]
+set enable_driver [[$enable_pin getNet] getFirstOutput]
 if {$enable_driver ne "NULL" && [regexp {^(HB|BUF)} [[[$enable_driver getInst] getMaster] getName]]} {
-  replace_cell [$enable_driver getInst] $enable_buffer_cell
-  detailed_placement
+  set buffer [$enable_driver getInst]
+  set port_net [[$buffer findITerm A] getNet]
+  set buffered_net [$enable_pin getNet]
+  set loads [lmap iterm [$buffered_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm connect $port_net
+  }
+  odb::dbNet_destroy $buffered_net
 }
+
+# The gate's clock pin is driven from a clk tap net through a run of
+# buffers, one every far_branch_step um from the tap's driver, and a small
+# buffer beside the gate for a sharp edge (about 15 ps against the bare
+# tap wire's 114 ps). The tap nets above the gate's own lie farther west,
+# and a single buffer at the gate's end of that wire made every step up
+# the tree later.
+set gate_clock_run {}
+proc move_gate_clock {net} {
+  global block gate gate_clock_run gate_x gate_y far_branch_step far_branch_cell gate_clock_cell
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  foreach name $gate_clock_run {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  $clock_pin connect $net
+  set driver [[$net getFirstOutput] getInst]
+  set tap_x [um [[$driver getBBox] xMin]]
+  set tap_y [um [[$driver getBBox] yMin]]
+  set stages [expr {max(1, int(ceil(abs($gate_x - $tap_x) / $far_branch_step)))}]
+  set gate_clock_run {}
+  set loads [get_pins [$gate getName]/CLK]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set x [expr {$gate_x + ($tap_x - $gate_x) * $share}]
+    set y [expr {$gate_y + ($tap_y - $gate_y) * $share}]
+    set cell [expr {$stage == 0 ? $gate_clock_cell : $far_branch_cell}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name reg_clk_gate_driver -net_name reg_clk_gate_clock]
+    lappend gate_clock_run [get_full_name $buffer]
+    set loads [get_pins [get_full_name $buffer]/A]
+  }
+  detailed_placement
+  puts "top clock tree: the register clock's gate is driven from [$net getName] through $stages buffers"
+}
+set tap_net [[$gate findITerm CLK] getNet]
+move_gate_clock $tap_net
 
 # Slack on the enable needs the port budgets, which follow the tree.
 proc enable_slack {} {
@@ -157,7 +229,7 @@ proc enable_slack {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_clock_wires
   set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
   set slack [get_property $path slack]
   puts [format "top clock tree: reg_clk_en into the gate %.1f ps" $slack]
@@ -170,28 +242,23 @@ proc enable_slack {} {
 # wire to the driver grows on the way and a step can also make things later.
 # Of the taps whose enable keeps its margin, the driver keeps the one that
 # holds the far leaves best inside the window, less the margin for routing.
-proc move_gate_clock {net} {
-  global gate_clock_pin
-  $gate_clock_pin disconnect
-  $gate_clock_pin connect $net
-  puts "top clock tree: the register clock's gate is driven from [$net getName]"
-}
 proc far_excess {skews} {
   global far_skew_limit skew_routing_margin
   lassign [worst_side $skews far] late early
   return [expr {max($late, $early) - ($far_skew_limit - $skew_routing_margin)}]
 }
 set skews [gated_skews]
-set taps [list [list [$gate_clock_pin getNet] [far_excess $skews] [enable_slack]]]
+set taps [list [list $tap_net [far_excess $skews] [enable_slack]]]
 while {[llength $taps] <= $tap_steps} {
-  set driver [[$gate_clock_pin getNet] getFirstOutput]
+  set driver [$tap_net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
     break
   }
-  move_gate_clock [[[$driver getInst] findITerm A] getNet]
+  set tap_net [[[$driver getInst] findITerm A] getNet]
+  move_gate_clock $tap_net
   set skews [gated_skews]
   set slack [enable_slack]
-  lappend taps [list [$gate_clock_pin getNet] [far_excess $skews] $slack]
+  lappend taps [list $tap_net [far_excess $skews] $slack]
   if {$slack < $enable_margin} {
     break
   }

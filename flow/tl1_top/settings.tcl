@@ -64,8 +64,9 @@ set gate_clock_cell BUFx4f_ASAP7_75t_SL
 # The tree's window is judged on placement wires. Routed, the far leaves
 # came out 8 ps later at the slow corner on the layout of commit 4d81498.
 set skew_routing_margin 8.0
-set enable_margin 5.0
-set enable_buffer_cell BUFx4f_ASAP7_75t_SL
+# The enable's estimate came out 5 ps above its routed slack on the layout
+# of commit 3cee485, so the walk keeps twice that.
+set enable_margin 10.0
 # The scan enable reaches every scan flop of the top and each partition's
 # scan_en pin. The functional constraints hold it at 0, so design repair
 # left its nets alone: 61 pins over the slew limit, up to 537 ps (sign-off
