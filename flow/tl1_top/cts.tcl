@@ -37,23 +37,15 @@ foreach iterm [$gated_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [regexp $request_reset_units [$inst getName]]} {
     lappend far_leaves $inst
-    $iterm disconnect
   }
 }
 if {[llength $far_leaves] == 0} {
   error "top clock tree: no register-clock flops in the request port's region"
 }
 
-clock_tree_synthesis -max_skew $clock_skew_limit -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers
-set_propagated_clock [all_clocks]
-tool_hook after_clock_tree
-
-# The far leaves and the register file must each stay within
-# far_skew_limit ps of the clk flops that they exchange data with. For the
-# far leaves these are traced through the netlist both ways, scan chains
-# included, because a chain can join them to a fill-bus flop that is
-# earlier than the request register. The register file is held against
-# the fill unit and the register file's clk side.
+# Clk flops that exchange data with the far leaves, traced through the
+# netlist both ways. Scan chains count, because a chain can join a far
+# leaf to a fill-bus flop that is earlier than the request register.
 set far_pins [lmap inst $far_leaves {get_pins [$inst getName]/CLK}]
 set far_names [lmap inst $far_leaves {$inst getName}]
 set exchange_cells {}
@@ -65,14 +57,34 @@ foreach name $far_names {
     lappend exchange_cells {*}[get_fanin -to $pin -startpoints_only -only_cells]
   }
 }
-set near_names {}
+set exchange_clock_pins [dict create]
 foreach cell $exchange_cells {
-  set name [get_full_name $cell]
-  if {$name ne "" && $name ni $far_names && $name ni $near_names} {
-    lappend near_names $name
+  if {[get_full_name $cell] eq [$gate getName]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+    dict set exchange_clock_pins [get_full_name $pin] $pin
   }
 }
+
+foreach inst $far_leaves {
+  [$inst findITerm CLK] disconnect
+}
+
+clock_tree_synthesis -max_skew $clock_skew_limit -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+tool_hook after_clock_tree
+
+# The far leaves and the register file must each stay within
+# far_skew_limit ps of the clk flops that they exchange data with. The
+# register file is held against the fill unit and the register file's clk
+# side.
 set near_clk_pins {}
+dict for {name pin} $exchange_clock_pins {
+  if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend near_clk_pins $pin
+  }
+}
 set east_clk_pins {}
 set register_file_pins {}
 foreach inst [$block getInsts] {
@@ -83,8 +95,6 @@ foreach inst [$block getInsts] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"reg_clk" in $clocks} {
     lappend register_file_pins $pin
-  } elseif {"clk" in $clocks && [$inst getName] in $near_names} {
-    lappend near_clk_pins $pin
   } elseif {"clk" in $clocks && [regexp $east_units [$inst getName]]} {
     lappend east_clk_pins $pin
   }
@@ -190,8 +200,8 @@ if {$enable_driver ne "NULL" && [regexp {^(HB|BUF)} [[[$enable_driver getInst] g
 # and a single buffer at the gate's end of that wire made every step up
 # the tree later.
 set gate_clock_run {}
-proc move_gate_clock {net} {
-  global block gate gate_clock_run gate_x gate_y far_branch_step far_branch_cell gate_clock_cell
+proc move_gate_clock {net delays} {
+  global block gate gate_clock_run gate_x gate_y far_branch_step far_branch_cell gate_clock_cell tree_delay_cell
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
   foreach name $gate_clock_run {
@@ -216,12 +226,18 @@ proc move_gate_clock {net} {
       -buffer_name reg_clk_gate_driver -net_name reg_clk_gate_clock]
     lappend gate_clock_run [get_full_name $buffer]
     set loads [get_pins [get_full_name $buffer]/A]
+    for {set delay 0} {$stage == 0 && $delay < $delays} {incr delay} {
+      set buffer [insert_buffer -buffer_cell $tree_delay_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name reg_clk_gate_delay -net_name reg_clk_gate_clock]
+      lappend gate_clock_run [get_full_name $buffer]
+      set loads [get_pins [get_full_name $buffer]/A]
+    }
   }
   detailed_placement
-  puts "top clock tree: the register clock's gate is driven from [$net getName] through $stages buffers"
+  puts "top clock tree: the register clock's gate is driven from [$net getName] through $stages buffers and $delays delay buffers"
 }
 set tap_net [[$gate findITerm CLK] getNet]
-move_gate_clock $tap_net
+move_gate_clock $tap_net 0
 
 # Slack on the enable needs the port budgets, which follow the tree.
 proc enable_slack {} {
@@ -236,51 +252,67 @@ proc enable_slack {} {
   return $slack
 }
 
-# The gate's driver then moves up the clk tree, one buffer at a time,
-# which brings every gated leaf earlier by that buffer and takes as much
-# from the enable's setup. The tap nets higher up lie farther west, so the
-# wire to the driver grows on the way and a step can also make things later.
-# Of the taps whose enable keeps its margin, the driver keeps the one that
-# holds the far leaves best inside the window, less the margin for routing.
+# The gate's clock then moves up the clk tree, one tap at a time, which
+# brings every gated leaf earlier and takes as much from the enable's
+# setup. Where a tap leaves the enable short of its margin, delay buffers
+# by the gate give it back in steps finer than a level of the tree. Of the
+# taps whose enable keeps its margin, the gate keeps the one that holds the
+# far leaves best inside the window, less the margin for routing.
 proc far_excess {skews} {
   global far_skew_limit skew_routing_margin
   lassign [worst_side $skews far] late early
   return [expr {max($late, $early) - ($far_skew_limit - $skew_routing_margin)}]
 }
-set skews [gated_skews]
-set taps [list [list $tap_net [far_excess $skews] [enable_slack]]]
+proc try_tap {net delays} {
+  move_gate_clock $net $delays
+  set skews [gated_skews]
+  return [list $net $delays [far_excess $skews] [enable_slack]]
+}
+set taps {}
 while {[llength $taps] <= $tap_steps} {
+  set tap [try_tap $tap_net 0]
+  if {[lindex $tap 3] < $enable_margin} {
+    set first [try_tap $tap_net 1]
+    set step [expr {[lindex $first 3] - [lindex $tap 3]}]
+    set tap $first
+    if {$step > 1.0} {
+      set delays [expr {min($gate_delay_limit, 1 + int(ceil(($enable_margin - [lindex $tap 3]) / $step)))}]
+      if {$delays > 1} {
+        set tap [try_tap $tap_net $delays]
+      }
+      while {[lindex $tap 3] < $enable_margin && [lindex $tap 1] < $gate_delay_limit} {
+        set tap [try_tap $tap_net [expr {[lindex $tap 1] + 1}]]
+      }
+    }
+  }
+  lappend taps $tap
   set driver [$tap_net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
     break
   }
   set tap_net [[[$driver getInst] findITerm A] getNet]
-  move_gate_clock $tap_net
-  set skews [gated_skews]
-  set slack [enable_slack]
-  lappend taps [list $tap_net [far_excess $skews] $slack]
-  if {$slack < $enable_margin} {
+  if {[$tap_net getFirstOutput] eq "NULL"} {
     break
   }
 }
 set best ""
 foreach tap $taps {
-  lassign $tap net excess slack
+  lassign $tap net delays excess slack
   if {$slack < $enable_margin} {
     continue
   }
-  if {$best eq "" || max($excess, 0) < max([lindex $best 1], 0)
-      || (max($excess, 0) == max([lindex $best 1], 0) && $slack > [lindex $best 2])} {
+  if {$best eq "" || max($excess, 0) < max([lindex $best 2], 0)
+      || (max($excess, 0) == max([lindex $best 2], 0) && $slack > [lindex $best 3])} {
     set best $tap
   }
 }
 if {$best eq ""} {
   error "top clock tree: no clk tap keeps reg_clk_en within $enable_margin ps of its setup"
 }
-move_gate_clock [lindex $best 0]
+move_gate_clock [lindex $best 0] [lindex $best 1]
 set skews [gated_skews]
-if {[lindex $best 1] > 0} {
-  puts [format "top clock tree: the far leaves stay %.1f ps outside the window less its margin" [lindex $best 1]]
+if {[lindex $best 2] > 0} {
+  puts [format "top clock tree: the far leaves stay %.1f ps outside the window less its margin" [lindex $best 2]]
 }
 
 # The register file's tree is then centred on its clk neighbours with

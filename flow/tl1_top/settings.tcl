@@ -57,7 +57,8 @@ set reg_clk_gate_cell ICGx4_ASAP7_75t_SL
 set far_branch_cell BUFx16f_ASAP7_75t_SL
 set far_branch_step 130.0
 set far_skew_limit 35.0
-set tap_steps 8
+set tap_steps 12
+set gate_delay_limit 8
 set tree_delay_cell BUFx4_ASAP7_75t_SL
 set tree_delay_step 22.0
 set gate_clock_cell BUFx4f_ASAP7_75t_SL
