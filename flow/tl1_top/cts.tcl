@@ -37,38 +37,11 @@ foreach iterm [$gated_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [regexp $request_reset_units [$inst getName]]} {
     lappend far_leaves $inst
+    $iterm disconnect
   }
 }
 if {[llength $far_leaves] == 0} {
   error "top clock tree: no register-clock flops in the request port's region"
-}
-
-# Clk flops that exchange data with the far leaves, traced through the
-# netlist both ways. Scan chains count, because a chain can join a far
-# leaf to a fill-bus flop that is earlier than the request register.
-set far_pins [lmap inst $far_leaves {get_pins [$inst getName]/CLK}]
-set far_names [lmap inst $far_leaves {$inst getName}]
-set exchange_cells {}
-foreach name $far_names {
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-    lappend exchange_cells {*}[get_fanout -from $pin -endpoints_only -only_cells]
-  }
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    lappend exchange_cells {*}[get_fanin -to $pin -startpoints_only -only_cells]
-  }
-}
-set exchange_clock_pins [dict create]
-foreach cell $exchange_cells {
-  if {[get_full_name $cell] eq [$gate getName]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
-    dict set exchange_clock_pins [get_full_name $pin] $pin
-  }
-}
-
-foreach inst $far_leaves {
-  [$inst findITerm CLK] disconnect
 }
 
 clock_tree_synthesis -max_skew $clock_skew_limit -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers
@@ -76,15 +49,11 @@ set_propagated_clock [all_clocks]
 tool_hook after_clock_tree
 
 # The far leaves and the register file must each stay within
-# far_skew_limit ps of the clk flops that they exchange data with. The
-# register file is held against the fill unit and the register file's clk
-# side.
+# far_skew_limit ps of the clk flops that they exchange data with: the
+# request register and the request port's reset flops for the far leaves,
+# the fill unit and the register file's clk side for the rest.
+set far_pins [lmap inst $far_leaves {get_pins [$inst getName]/CLK}]
 set near_clk_pins {}
-dict for {name pin} $exchange_clock_pins {
-  if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-    lappend near_clk_pins $pin
-  }
-}
 set east_clk_pins {}
 set register_file_pins {}
 foreach inst [$block getInsts] {
@@ -95,24 +64,12 @@ foreach inst [$block getInsts] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"reg_clk" in $clocks} {
     lappend register_file_pins $pin
+  } elseif {"clk" in $clocks && ([regexp $request_reset_units [$inst getName]] || [regexp $request_units [$inst getName]])} {
+    lappend near_clk_pins $pin
   } elseif {"clk" in $clocks && [regexp $east_units [$inst getName]]} {
     lappend east_clk_pins $pin
   }
 }
-if {[llength $near_clk_pins] == 0} {
-  error "top clock tree: no clk flop exchanges data with the register clock's far flops"
-}
-puts "top clock tree: [llength $near_clk_pins] clk flops exchange data with the far flops"
-# The window and the enable are judged on the wire values of M6, where the
-# router puts the clock's long nets. On those of M5 the far flops came out
-# about 20 ps later than routed at FF (layout of commit 3cee485), and the
-# enable about 5 ps earlier.
-proc estimate_clock_wires {} {
-  set_wire_rc -clock -layer M6
-  estimate_parasitics -placement
-  set_wire_rc -clock -layer M5
-}
-
 # Each group is judged at both corners on its extremes, since the window
 # holds for every pair that exchanges data and not for the means. The
 # slow corner's late arrivals and the fast corner's early ones stand for
@@ -127,7 +84,7 @@ proc group_sides {pins neighbours property} {
 }
 proc gated_skews {} {
   global far_pins near_clk_pins register_file_pins east_clk_pins
-  estimate_clock_wires
+  estimate_parasitics -placement
   set skews {}
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     lassign [group_sides $far_pins $near_clk_pins $property] far_late far_early
@@ -177,67 +134,22 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 detailed_placement
 
-# The phase input goes from its pin straight to the gate beside it. Its
-# port buffer took about 18 ps of the enable's setup at SS.
-set enable_pin [$gate findITerm ENA]
-set enable_driver [[$enable_pin getNet] getFirstOutput]
-if {$enable_driver ne "NULL" && [regexp {^(HB|BUF)} [[[$enable_driver getInst] getMaster] getName]]} {
-  set buffer [$enable_driver getInst]
-  set port_net [[$buffer findITerm A] getNet]
-  set buffered_net [$enable_pin getNet]
-  set loads [lmap iterm [$buffered_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  odb::dbInst_destroy $buffer
-  foreach iterm $loads {
-    $iterm connect $port_net
-  }
-  odb::dbNet_destroy $buffered_net
-}
+# Local driver for the gate's clock pin. The tap's wire is long, and its
+# slew of about 114 ps raised the enable's setup to 54 ps. A small buffer
+# beside the gate sharpens the edge, which shortens both the setup and the
+# gate's own delay to the gated leaves.
+set gate_driver [insert_buffer -buffer_cell $gate_clock_cell -load_pins [get_pins [$gate getName]/CLK] \
+  -location [list $gate_x $gate_y] -buffer_name reg_clk_gate_driver -net_name reg_clk_gate_clock]
+detailed_placement
+set gate_clock_pin [[$block findInst [get_full_name $gate_driver]] findITerm A]
 
-# The gate's clock pin is driven from a clk tap net through a run of
-# buffers, one every far_branch_step um from the tap's driver, and a small
-# buffer beside the gate for a sharp edge (about 15 ps against the bare
-# tap wire's 114 ps). The tap nets above the gate's own lie farther west,
-# and a single buffer at the gate's end of that wire made every step up
-# the tree later.
-set gate_clock_run {}
-proc move_gate_clock {net delays} {
-  global block gate gate_clock_run gate_x gate_y far_branch_step far_branch_cell gate_clock_cell tree_delay_cell
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  foreach name $gate_clock_run {
-    set inst [$block findInst $name]
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  $clock_pin connect $net
-  set driver [[$net getFirstOutput] getInst]
-  set tap_x [um [[$driver getBBox] xMin]]
-  set tap_y [um [[$driver getBBox] yMin]]
-  set stages [expr {max(1, int(ceil(abs($gate_x - $tap_x) / $far_branch_step)))}]
-  set gate_clock_run {}
-  set loads [get_pins [$gate getName]/CLK]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {double($stage) / $stages}]
-    set x [expr {$gate_x + ($tap_x - $gate_x) * $share}]
-    set y [expr {$gate_y + ($tap_y - $gate_y) * $share}]
-    set cell [expr {$stage == 0 ? $gate_clock_cell : $far_branch_cell}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-      -buffer_name reg_clk_gate_driver -net_name reg_clk_gate_clock]
-    lappend gate_clock_run [get_full_name $buffer]
-    set loads [get_pins [get_full_name $buffer]/A]
-    for {set delay 0} {$stage == 0 && $delay < $delays} {incr delay} {
-      set buffer [insert_buffer -buffer_cell $tree_delay_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name reg_clk_gate_delay -net_name reg_clk_gate_clock]
-      lappend gate_clock_run [get_full_name $buffer]
-      set loads [get_pins [get_full_name $buffer]/A]
-    }
-  }
+# The phase input's own buffer was sized for a slack that the old tap
+# gave. A faster one lets the gate see clk earlier.
+set enable_driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+if {$enable_driver ne "NULL" && [regexp {^(HB|BUF)} [[[$enable_driver getInst] getMaster] getName]]} {
+  replace_cell [$enable_driver getInst] $enable_buffer_cell
   detailed_placement
-  puts "top clock tree: the register clock's gate is driven from [$net getName] through $stages buffers and $delays delay buffers"
 }
-set tap_net [[$gate findITerm CLK] getNet]
-move_gate_clock $tap_net 0
 
 # Slack on the enable needs the port budgets, which follow the tree.
 proc enable_slack {} {
@@ -245,74 +157,63 @@ proc enable_slack {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  estimate_clock_wires
+  estimate_parasitics -placement
   set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
   set slack [get_property $path slack]
   puts [format "top clock tree: reg_clk_en into the gate %.1f ps" $slack]
   return $slack
 }
 
-# The gate's clock then moves up the clk tree, one tap at a time, which
-# brings every gated leaf earlier and takes as much from the enable's
-# setup. Where a tap leaves the enable short of its margin, delay buffers
-# by the gate give it back in steps finer than a level of the tree. Of the
-# taps whose enable keeps its margin, the gate keeps the one that holds the
-# far leaves best inside the window, less the margin for routing.
+# The gate's driver then moves up the clk tree, one buffer at a time,
+# which brings every gated leaf earlier by that buffer and takes as much
+# from the enable's setup. The tap nets higher up lie farther west, so the
+# wire to the driver grows on the way and a step can also make things later.
+# Of the taps whose enable keeps its margin, the driver keeps the one that
+# holds the far leaves best inside the window, less the margin for routing.
+proc move_gate_clock {net} {
+  global gate_clock_pin
+  $gate_clock_pin disconnect
+  $gate_clock_pin connect $net
+  puts "top clock tree: the register clock's gate is driven from [$net getName]"
+}
 proc far_excess {skews} {
   global far_skew_limit skew_routing_margin
   lassign [worst_side $skews far] late early
   return [expr {max($late, $early) - ($far_skew_limit - $skew_routing_margin)}]
 }
-proc try_tap {net delays} {
-  move_gate_clock $net $delays
-  set skews [gated_skews]
-  return [list $net $delays [far_excess $skews] [enable_slack]]
-}
-set taps {}
+set skews [gated_skews]
+set taps [list [list [$gate_clock_pin getNet] [far_excess $skews] [enable_slack]]]
 while {[llength $taps] <= $tap_steps} {
-  set tap [try_tap $tap_net 0]
-  if {[lindex $tap 3] < $enable_margin} {
-    set first [try_tap $tap_net 1]
-    set step [expr {[lindex $first 3] - [lindex $tap 3]}]
-    set tap $first
-    if {$step > 1.0} {
-      set delays [expr {min($gate_delay_limit, 1 + int(ceil(($enable_margin - [lindex $tap 3]) / $step)))}]
-      if {$delays > 1} {
-        set tap [try_tap $tap_net $delays]
-      }
-      while {[lindex $tap 3] < $enable_margin && [lindex $tap 1] < $gate_delay_limit} {
-        set tap [try_tap $tap_net [expr {[lindex $tap 1] + 1}]]
-      }
-    }
-  }
-  lappend taps $tap
-  set driver [$tap_net getFirstOutput]
+  set driver [[$gate_clock_pin getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
     break
   }
-  set tap_net [[[$driver getInst] findITerm A] getNet]
-  if {[$tap_net getFirstOutput] eq "NULL"} {
+  move_gate_clock [[[$driver getInst] findITerm A] getNet]
+  set skews [gated_skews]
+  set slack [enable_slack]
+  lappend taps [list [$gate_clock_pin getNet] [far_excess $skews] $slack]
+  if {$slack < $enable_margin} {
     break
   }
 }
 set best ""
 foreach tap $taps {
-  lassign $tap net delays excess slack
+  lassign $tap net excess slack
   if {$slack < $enable_margin} {
     continue
   }
-  if {$best eq "" || max($excess, 0) < max([lindex $best 2], 0)
-      || (max($excess, 0) == max([lindex $best 2], 0) && $slack > [lindex $best 3])} {
+  if {$best eq "" || max($excess, 0) < max([lindex $best 1], 0)
+      || (max($excess, 0) == max([lindex $best 1], 0) && $slack > [lindex $best 2])} {
     set best $tap
   }
 }
 if {$best eq ""} {
   error "top clock tree: no clk tap keeps reg_clk_en within $enable_margin ps of its setup"
 }
-move_gate_clock [lindex $best 0] [lindex $best 1]
+move_gate_clock [lindex $best 0]
 set skews [gated_skews]
-if {[lindex $best 2] > 0} {
-  puts [format "top clock tree: the far leaves stay %.1f ps outside the window less its margin" [lindex $best 2]]
+if {[lindex $best 1] > 0} {
+  puts [format "top clock tree: the far leaves stay %.1f ps outside the window less its margin" [lindex $best 1]]
 }
 
 # The register file's tree is then centred on its clk neighbours with

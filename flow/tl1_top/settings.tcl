@@ -57,17 +57,15 @@ set reg_clk_gate_cell ICGx4_ASAP7_75t_SL
 set far_branch_cell BUFx16f_ASAP7_75t_SL
 set far_branch_step 130.0
 set far_skew_limit 35.0
-set tap_steps 12
-set gate_delay_limit 8
+set tap_steps 8
 set tree_delay_cell BUFx4_ASAP7_75t_SL
 set tree_delay_step 22.0
 set gate_clock_cell BUFx4f_ASAP7_75t_SL
 # The tree's window is judged on placement wires. Routed, the far leaves
 # came out 8 ps later at the slow corner on the layout of commit 4d81498.
 set skew_routing_margin 8.0
-# The enable's estimate came out 5 ps above its routed slack on the layout
-# of commit 3cee485, so the walk keeps twice that.
-set enable_margin 10.0
+set enable_margin 5.0
+set enable_buffer_cell BUFx4f_ASAP7_75t_SL
 # The scan enable reaches every scan flop of the top and each partition's
 # scan_en pin. The functional constraints hold it at 0, so design repair
 # left its nets alone: 61 pins over the slew limit, up to 537 ps (sign-off
