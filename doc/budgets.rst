@@ -224,8 +224,8 @@ The top's layout flow builds the response outputs and ``req_ready`` against
 budget counts from the register whose clock arrival is nearest the mean. In
 the top's own timing that is one of the top's registers, which shares most
 of the tree with the flops that launch these outputs, whereas flat timing
-picks a register inside a slice whose clock path leaves theirs at level 4,
-so fewer of the derates come back. On the layout of commit ``3cee485`` flat
+picks a register inside a slice, which shares only the first levels of the
+tree with them, so fewer of the derates come back. On the layout of commit ``3cee485`` flat
 timing read ``rsp_valid`` 21.5 ps and ``req_ready`` 21.7 ps below the route
 stage's own timing of the same paths, so the flow takes 22 ps as a margin
 (``quad_output_margin`` in the top's settings). It applies from the

@@ -263,3 +263,191 @@ Open
 * The three far flops' place is the deeper cause of the trade between the
   far flops and ``reg_clk_en``. Moving them is an RTL or floorplan change
   of the reset unit and was not tried.
+
+Third round: the flat run's port budgets and leaf window
+--------------------------------------------------------
+
+On the integrated layout of commit ``3cee485`` the top's whole sign-off met
+setup and hold, but flat timing missed on two items. Setup at SS failed on
+``rsp_valid`` (-35.0 ps) and ``req_ready`` (-28.4 ps), and the ``clk`` to
+``reg_clk`` window failed at FF (46.5 ps on ``u_reset.req_reg_stage``
+against ``u_fill_bus.dw_data[184]``).
+
+The two output ports
+~~~~~~~~~~~~~~~~~~~~
+
+Neither launching flop was late in the flat run. The miss is in the output
+budget's reference register. Flat timing picks one inside a slice
+(``u_slice3/u_primary.tag[96]``), which shares only the first levels of the
+tree with the launching flop, so only 24.3 ps of the derates come back::
+
+    574.2  clock network delay       u_reset.u_rsp_sync.rst_out_n, late
+    376.2  flop, OR3, inverters      wire to the south pin (about 310 um)
+    488.0  reference register        u_slice3/u_primary.tag[96], early
+     24.3  clock reconvergence pessimism
+    -35.0  slack (VIOLATED)
+
+The top's flow now times ``rsp_*`` and ``req_ready`` with a margin on top
+of 285 ps outside (``quad_output_margin`` in the top's settings, read by the
+functional constraints from the clock-tree stage on). Sign-off and flat
+timing do not define it and keep 285 ps. Its size is derived with the
+partition budgets (section Ports).
+
+The first build took 35 ps, the difference in derates on the layout of
+``4d81498``, and applied it at placement as well. Placement then came out
+different, the clock tree grew from 18 to 20 levels, and the top's registers
+ended 31 ps after the slices' mean, so flat timing failed the fill port by
+60.7 ps (``m_axi_rready``, 83 endpoints) and hold by 19.2 ps at FF (270
+endpoints). With ideal clocks the two references do not differ, so the
+margin now applies from the clock-tree stage on, and placement and the tree
+are those of ``3cee485``. At 35 ps from the tree on, the repair met
+``rsp_valid`` and left ``req_ready`` at -9.0 ps against 320 ps, which flat
+timing met (+1.4 ps). But the request register's input paths ended 13.2 ps
+short in sign-off (``req_addr[76]`` into ``same_line_q[7]``, 10 endpoints,
+with a 24.5 ps hold buffer in the path), and flat setup failed by 6.3 ps
+inside the request register (``rq_addr[94]`` into ``rq_pending[3]``). That
+build's sign-off run is therefore not the final one.
+
+The margin is now 22 ps, the difference that flat timing showed on both
+ports of ``3cee485`` (21.5 and 21.7 ps). The repair does not quite reach it,
+ending at -8.9 ps (``rsp_valid``) and -10.3 ps (``req_ready``) against
+307 ps in the route stage. On ``rsp_valid`` it replaced the two weak
+inverters over the slice (an INVx3, then an INVx1 at 104 ps slew) with an
+INVx8 and a BUFx4f, which brings the flat arrival from 950.4 to 927.7 ps.
+The port's own buffer is now an HB1xp67 (82.6 ps at 79.6 ps slew), the
+slowest stage left on that path. On ``req_ready`` it rebuilt the three
+AO331 after ``same_line_q`` as smaller gates (929.4 against 943.7 ps). In
+flat timing the two ports now meet with +3.8 and +2.1 ps, because the gap
+between flat timing and the route stage on ``req_ready`` fell from 21.7 to
+9.6 ps on the new layout. They keep no margin there.
+
+The leaf window
+~~~~~~~~~~~~~~~
+
+The worst pair of ``3cee485`` is a scan link. The chain goes from
+``u_reset.req_reg_stage`` to a fill-bus flop, 90 um east of the far flops,
+whose clock arrives 4.7 ps before the request register's earliest at FF.
+The clock-tree stage judged the far flops against the request register and
+the request port's reset flops alone, found by name, so it never saw that
+flop. The far flops themselves came out about 8 ps later against the request
+register than on ``64b2671`` (41.8 against 33.7 ps). Their clock at FF on the
+route stage's database of ``3cee485``::
+
+    200.6  clkbuf_7_4_0_clk          tap, x 801 um
+     41.4  BUFx4f at the gate        196 um of tap wire before it
+     11.0  ICGx4_ASAP7_75t_SL        x 997 um
+    132.8  six BUFx16f               550 um west to x 426 um
+    385.8  u_reset.req_reg_stage     early at FF
+
+The tree's taps above ``clknet_7_4_0_clk`` lie farther west, so the wire
+back to the gate takes what a level gains, and the stage's walk found no
+earlier arrival at the gate. On the placement estimate the far flops read
+62.8 ps late at FF against 41.8 once routed, so the estimate's M5 wire
+values also made the stage see the window worse than it was.
+
+We tried three changes to the stage, none of which is kept:
+
+* The far flops' neighbours were traced through the netlist (fan-out and
+  fan-in, scan links included), which gives 198 ``clk`` flops in place of
+  the named groups. The first version compared the timer's names with the
+  database's, which escape brackets, and kept only 3 of them.
+* The gate's clock came through a run of BUFx16f from a tap up to the
+  trunk, with delay buffers beside the gate to give ``reg_clk_en`` back its
+  margin in steps of about 20 ps. The walk chose ``clknet_2_0_0_clk`` with
+  seven delay buffers. Flat timing then held the window at 15.0 ps (SS) and
+  21.4 ps (FF), and setup at +4.1 ps. But the run's first buffer, 125 um from
+  the trunk buffer, loaded it with 20 fF (47.4 against 37.5 ps at SS), every
+  leaf below it came 10 ps later, and sign-off failed setup by 12.5 ps (fill
+  bus into slice 0, 5 endpoints) and hold by 2.7 ps (``m_axi_rdata`` into
+  ``beat_data``, 10 endpoints).
+* The phase input drove the gate without its port buffer, for 18 ps more
+  enable slack. Sign-off's electrical check fails on this
+  (``port_buffers``: ``reg_clk_en`` meets logic with no buffer).
+
+With the run's last buffer beside the trunk buffer instead, the route
+stage's repair at global routing started from -182.6 ps (the fill bus into
+slice 0) and padded the input paths for hold by up to 300 ps, ending at
+-99.3 ps. We did not find why. The clock-tree stage of ``3cee485`` is
+therefore unchanged, and the window stays open. On the new layout it reads
+52.2 ps at FF and 32.2 ps at SS, both on ``u_fill_bus.dw_data[0]`` against
+``u_reset.req_reg_stage``. The tree and the gate's tap are the same as on
+``3cee485``, so we put the 5.7 ps more at FF down to the routes of the
+repaired design, which we did not check.
+
+Results
+~~~~~~~
+
+Layout of the top built by this branch (the clock-tree stage of
+``3cee485``, the margin from the clock-tree stage on) against that of
+``3cee485``, both on the slice of ``b66102f`` and the sequencer of
+``5846954``. Flat figures come from ``make flat-timing``, the route stage's
+from its summary, sign-off's from ``signoff run signoff/tl1_top.toml --only
+slack,electrical,clocks -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``3cee485``
+     - This branch (commit ``e5f0bb1``)
+   * - Flat setup, SS
+     - -35.0 ps, 2 endpoints (``rsp_valid``, ``req_ready`` -28.4 ps)
+     - +2.1 ps (``req_ready``), ``rsp_valid`` +3.8 ps
+   * - Flat hold, FF
+     - +5.5 ps
+     - +7.8 ps
+   * - Flat leaf window, SS (limit 35 ps)
+     - 26.1 ps
+     - 32.2 ps
+   * - Flat leaf window, FF
+     - 46.5 ps, fails
+     - 52.2 ps, fails
+   * - Route stage setup (the flow's own budgets)
+     - -13.5 ps (``rsp_valid``), -6.7 ps (``req_ready``)
+     - -10.3 ps (``req_ready``), -8.9 ps (``rsp_valid``), both against
+       307 ps
+   * - Route stage hold at FF, router violations
+     - not recorded, 0
+     - +12.8 ps, 0
+   * - ``reg_clk_en`` into the gate (route stage's database, extracted, SS)
+     - +26.3 ps
+     - +28.7 ps
+   * - Sign-off setup at SS
+     - +1.0 ps (whole run)
+     - -21.0 ps, 4 of 9,803 endpoints, -46.2 ps in all (slice 3's lane 0
+       into ``u_xbar.lane_data``)
+   * - Sign-off hold at FF
+     - +8.5 ps (whole run)
+     - +10.2 ps (``m_axi_rdata[201]`` into ``beat_data``)
+   * - Sign-off electrical
+     - passes
+     - passes
+
+The new layout misses sign-off's setup on four crossbar endpoints from
+slice 3, which neither the margin nor its repair touches. The route stage's
+own timing did not report them. Flat timing, which times the same wires
+with the slice's netlist, meets them. The earlier record saw such misses
+move between the partitions' wires to the top from one repair to the next,
+and we did not look further into this one.
+
+Open
+~~~~
+
+* Sign-off setup misses by 21.0 ps on 4 crossbar endpoints on this
+  layout, so the top's sign-off does not pass here. The top is rebuilt on
+  new slice views next, where the repair takes another course.
+* The leaf window at FF (52.2 ps) is open. The far flops hang 550 um of
+  buffered wire from the gate by ``reg_clk_en``, and no tap of the tree
+  reaches the gate early enough. The trunk tap with delay buffers closes it
+  but needs a run from the trunk that does not load it, and the cause of
+  the second variant's failure at global routing is not known. Moving the
+  three far flops, or giving them a gate of their own by the request port,
+  is an RTL or floorplan change and was not tried.
+* The clock-tree stage's own verdict on the window still judges the far
+  flops against named groups, which miss the fill-bus flops on the scan
+  chain.
+* The flat margin on the two ports is small (+2.1 and +3.8 ps), and the
+  gap it covers moved from 21.7 to 9.6 ps between two layouts of the same
+  tree. On the new slice views it has to be measured again.
+* Sign-off's clocks check was still running when this record was
+  written, so it is not part of these results.
