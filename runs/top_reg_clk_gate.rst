@@ -419,9 +419,9 @@ slack,electrical,clocks -j 4``.
    * - Sign-off hold at FF
      - +8.5 ps (whole run)
      - +10.2 ps (``m_axi_rdata[201]`` into ``beat_data``)
-   * - Sign-off electrical
-     - passes
-     - passes
+   * - Sign-off electrical, clocks
+     - both pass
+     - both pass
 
 The new layout misses sign-off's setup on four crossbar endpoints from
 slice 3, which neither the margin nor its repair touches. The route stage's
@@ -449,5 +449,3 @@ Open
 * The flat margin on the two ports is small (+2.1 and +3.8 ps), and the
   gap it covers moved from 21.7 to 9.6 ps between two layouts of the same
   tree. On the new slice views it has to be measured again.
-* Sign-off's clocks check was still running when this record was
-  written, so it is not part of these results.
