@@ -93,11 +93,9 @@ foreach pair $filled {
 }
 
 # M6 pins, one pair astride the middle of each check macro, which is where
-# the drop analysis draws the macro's current, and one pair midway between
-# them. At the check macros' own pitch (about 11.3 um) the drop peaked at
-# 0.80% midway between two pins, nearly all of it along M5, and on the
-# strip north of the last VDD pin (whole run on the layout of commit
-# b6ba454). Half that pitch takes about 7% more of M6's tracks.
+# the drop analysis draws the macro's current. The pitch is that of the
+# stacked check macros, about 11.3 um, so M6 keeps as many tracks over the
+# data macros as before.
 set check_bottoms {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x21"} {
@@ -107,7 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 set check_bottoms [lsort -unique -real $check_bottoms]
-set pin_strap_pitch [expr {([lindex $check_bottoms 1] - [lindex $check_bottoms 0]) / 2}]
+set pin_strap_pitch [expr {[lindex $check_bottoms 1] - [lindex $check_bottoms 0]}]
 set pin_strap_width 0.288
 set pin_strap_spacing 0.096
 set check_middle [expr {[lindex $check_bottoms 0] + $check_height / 2}]

@@ -90,10 +90,8 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. tl1_top scan_enable.tcl]
 
 # The scan enable's step repairs every net, and the route after it can
-# lengthen another one past its limit (a half-select net of lane 0 at 335 ps
-# on the layout of commit b6ba454). The step runs again while the final
-# extraction finds any slew over its limit.
-for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] > 0} {incr round} {
-  puts "route: [sta::max_slew_violation_count] pins over their slew limit, repair round $round"
-  source [file join [file dirname [info script]] .. tl1_top scan_enable.tcl]
-}
+# lengthen another one past its limit (a half-select net of lane 0 at 323 ps
+# in sign-off on the layout of commit b6ba454). Running that repair again
+# put slow buffers on a lane path (-29.7 ps), so each such net gets one
+# buffer halfway along instead.
+source [file join [file dirname [info script]] slew_fix.tcl]
