@@ -1032,10 +1032,15 @@ queue reads its head entry in every cycle in which it holds one, so that a
 replay can issue in the cycle after the event. Gating ``ren`` further would
 change no counted figure, because the Liberty views charge the clock pins and
 not the enables, and it would cost the replay a cycle, so we left it.
-The counted waste is in the clocks. Gating each macro's clock with its
-enable would save about 3.6 mW a macro in the slices (about 57 mW a slice)
-and about 1.4 mW a register file on its write clock, by the same views. That
-is a change of the clock structure at every level and has not been made.
+The counted waste was in the clocks. Each data and check macro pair of a
+slice is now clocked through a clock gate enabled by the pair's chip enable
+(RTL freeze list). In the slice's whole sign-off run on the layout of commit
+``b6ba454`` the macros' Liberty power fell from 63.1 mW to 5.8 mW, and the
+slice from 134.4 mW to 75.9 mW (46.9 mW of standard cells, 5.8 mW of
+Liberty macro power and the 23.2 mW of fixed figures). The sequencer's
+register files would save about 1.4 mW each on their write clock by the
+same views. The sequencer meets its share of the drop, so it was left as
+it is.
 
 
 Timing
