@@ -39,16 +39,8 @@ proc top_outputs {clock ports delay} {
 
 # quad request and response: both neighbours abut
 top_inputs $clk_outside [get_ports {req_valid req_lane_valid* req_addr*}] 285
-# The top's layout flow sets quad_output_margin, which tightens the response
-# and request-ready outputs for its repair once the clock tree is built.
-# Flat timing counts them from a reference register inside a slice, with
-# less of the tree in common, a difference that ideal clocks do not have.
-set quad_output_delay 285
-if {[info exists ::quad_output_margin] && [info exists ::clock_tree_built] && $::clock_tree_built} {
-  set quad_output_delay [expr {285 + $::quad_output_margin}]
-}
-top_outputs $clk_outside [get_ports req_ready] $quad_output_delay
-top_outputs $clk_outside [get_ports {rsp_*}] $quad_output_delay
+top_outputs $clk_outside [get_ports req_ready] 285
+top_outputs $clk_outside [get_ports {rsp_*}] 285
 
 # fill port: the L2 fabric is across the GPU
 top_inputs $clk_outside [get_ports {m_axi_*} -filter "direction == input"] 390

@@ -219,19 +219,6 @@ The top's own ports have the budgets of the Glasgow-TL1 specification,
 section Timing. In ``shift`` every port of every level has 4 ns outside in each
 direction of the 10 ns period.
 
-The top's layout flow builds the response outputs and ``req_ready`` against
-307 ps outside instead of 285, while sign-off and flat timing keep 285. A port
-budget counts from the register whose clock arrival is nearest the mean. In
-the top's own timing that is one of the top's registers, which shares most
-of the tree with the flops that launch these outputs, whereas flat timing
-picks a register inside a slice, which shares only the first levels of the
-tree with them, so fewer of the derates come back. On the layout of commit ``3cee485`` flat
-timing read ``rsp_valid`` 21.5 ps and ``req_ready`` 21.7 ps below the route
-stage's own timing of the same paths, so the flow takes 22 ps as a margin
-(``quad_output_margin`` in the top's settings). It applies from the
-clock-tree stage on, because placement runs on ideal clocks, where the two
-references do not differ.
-
 The wire share rests on an estimate of repeated wires at SS and is checked
 once the top's first placement gives real routes. Paths between the top's
 logic and a partition take the same shares, with the top's flop on one side.

@@ -46,11 +46,6 @@ set clock_skew_limit 25
 set clock_cluster_size 32
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set hold_margin 10
-# Extra outside delay on the response and request-ready outputs, read by
-# the functional constraints once the tree is built. Flat timing's budget
-# reference on these ports lies inside a slice and gives back less of the
-# derates than the top's own (the partition budgets, section Ports).
-set quad_output_margin 22.0
 # Register clock's gate and its branches. The window is the specification's
 # limit on skew between clk and reg_clk leaves that exchange data.
 set reg_clk_gate_cell ICGx4_ASAP7_75t_SL
