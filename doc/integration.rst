@@ -186,7 +186,7 @@ The static IR-drop limit of 3% per rail counts from the bump. Inside the block
 it is divided into 2.4% for the top and 0.6% for each partition, because the
 drops of the two levels add. The chip's drop above the bumps is not part of it.
 
-.. list-table:: Power and drop, whole sign-off runs of runs/signoff_s6.rst (layouts of commits 3cee485, b66102f and 5846954)
+.. list-table:: Power and drop, sign-off runs of runs/signoff_s7.rst (slice layout of commit d53f2de, top of 946129d, sequencer of 5846954)
    :header-rows: 1
 
    * - Level
@@ -195,14 +195,14 @@ drops of the two levels add. The chip's drop above the bumps is not part of it.
      - Drop on VSS
      - Limit
    * - Top, with every partition
-     - 631.3 mW
-     - 2.63%
-     - 2.85%
+     - 397.2 mW
+     - 1.49%
+     - 1.62%
      - 2.4%
    * - Slice, each
-     - 134.0 mW
-     - 0.90%
-     - 0.85%
+     - 75.9 mW
+     - 0.80%
+     - 0.69%
      - 0.6%
    * - Sequencer
      - 36.4 mW
@@ -212,10 +212,11 @@ drops of the two levels add. The chip's drop above the bumps is not part of it.
 
 These rest on the bench's workload at the typical corner and on fixed macro
 powers (2.5 mW a 64x256, 0.4 mW a 64x21, 0.6 mW a 32x46), so they are
-estimates. The measured grids support a split of about 2.9% for the top and
-0.4% for a partition's own drop only if the slice's drop is brought below
-the sequencer's. Neither the top nor the slice meets its share today, and
-the split stays 2.4% and 0.6% (runs/top_ir.rst, runs/slice_closure.rst).
+estimates. Since the slices' macro pairs are clocked only in the cycles that
+read or write them, the top meets its share with 0.8% to spare, while the
+slice still misses its own by 0.2%. The measured grids would support a split
+of about 2.0% for the top and 1.0% for a partition. The split stays 2.4% and
+0.6% until the limits change (runs/signoff_s7.rst, runs/top_ir.rst).
 
 Scan
 ----
@@ -294,13 +295,13 @@ interface of each revision is its own tree's doc/interface.rst, built by
 The statement holds each change to 1% of a partition's instances added or
 moved, with outlines, top-level pins, SRAM placement and the clock tree
 unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
-against the base's. On the integrated layout (runs/signoff_s6.rst) it counts 63,656
-instances in a slice, 4,593 in the sequencer and 37,379 in the top, fill,
-decap and taps aside, so 636, 45 and 373 may change. The changes add 10, 39
-and 127 cells and move none, and every rule passes for eco1 and eco2
-(runs/eco_scripts.rst).
+against the base's. On the bases of runs/signoff_s7.rst (slice of commit
+``d53f2de``, top of ``946129d``) it counts 63,655 instances in a slice,
+4,593 in the sequencer and 36,840 in the top, fill, decap and taps aside, so
+636, 45 and 368 may change. The changes add 10, 39 and 135 cells and move
+none, and every rule passes for eco2 (runs/eco_scripts.rst for the scripts).
 
-.. list-table:: Late changes on the integrated layout
+.. list-table:: Late changes on the bases of runs/signoff_s7.rst
    :header-rows: 1
 
    * - Level
@@ -319,8 +320,8 @@ and 127 cells and move none, and every rule passes for eco1 and eco2
      - ``commit_lane_err[3:0]``
      - 5
    * - Top (eco2)
-     - 127
-     - 13 resized to their SLVT twins in place
+     - 135
+     - none
      - none
      - 4
 
@@ -373,9 +374,10 @@ written.
 What is not signed off
 ----------------------
 
-The block is not signed off. The whole sign-off runs of runs/signoff_s6.rst
-give SIGNOFF PASS for the sequencer and SIGNOFF OPEN for the slice and the
-top, with these items on the pending list (signoff/pending):
+The block is not signed off. The sequencer's whole run of runs/signoff_s6.rst
+gives SIGNOFF PASS, the slice's whole run of runs/signoff_s7.rst SIGNOFF
+OPEN, and the top has a partial run only, with these items on the pending
+list (signoff/pending):
 
 .. list-table::
    :header-rows: 1
@@ -384,25 +386,24 @@ top, with these items on the pending list (signoff/pending):
      - Item
      - Figure
    * - Slice
-     - setup at SS
-     - -4.1 ps on the ``dw_valid`` input register, hold +3.4 ps
-   * - Slice
      - static IR drop
-     - 0.90% VDD, 0.85% VSS, limit 0.6%
+     - 0.80% VDD, 0.69% VSS, limit 0.6%
    * - Top
-     - static IR drop
-     - 2.63% VDD, 2.85% VSS, limit 2.4%
+     - setup at SS
+     - -21.4 ps on 10 endpoints (``u_seq`` into the response register)
+   * - Top
+     - port skew
+     - 50.9 ps on the response register's port registers, limit 35.5 ps
    * - Top
      - DRC
-     - M4.W.3 markers (2,397) only on the SRAM macros' supply pins inside the partitions, a fault of the check (``make drc-blackbox`` stands in)
+     - M4.W.3 markers (2,397 on the layout of 3cee485) only on the SRAM macros' supply pins inside the partitions, a fault of the check (``make drc-blackbox`` stands in); not run on the new layout
    * - Top
      - levels
      - open while the slice is open
    * - Flat
-     - setup at SS, leaf skew at FF
-     - -35.0 ps on ``rsp_valid`` and ``req_ready`` (``make flat-timing``),
-       leaf skew 46.5 ps against 35 ps between the request port's
-       ``reg_clk`` flops and the fill bus stage; hold met
+     - setup at SS, hold at FF, leaf skew
+     - -18.2 ps on 4 output ports, -1.3 ps on 7 fill inputs, leaf skew
+       53.1 ps against 35 ps (``make flat-timing``)
 
 Every slack rests on the SRAMs' typical-only views with a 10% derate, so it is
 an estimate.
@@ -411,7 +412,9 @@ The revisions have sign-off configurations of their own at every level
 (signoff/tl1_LEVEL_eco1.toml and tl1_LEVEL_eco2.toml) and design files whose
 sources are the revision's patched tree. No revision has a whole sign-off
 run. Partial runs of slack, electrical limits, the frozen items and
-equivalence on the integrated base (runs/signoff_s6.rst) pass for the
-sequencer and the top of eco2, and are open for the slice of eco1 on the
-base's own ``dw_valid`` miss (runs/eco_scripts.rst). The base's open items above carry over to both
-revisions, since the late changes do not touch their causes.
+equivalence on the earlier base (runs/signoff_s6.rst) passed for the
+sequencer and the top of eco2. On the bases of runs/signoff_s7.rst the
+revision databases were rebuilt, are equal to their patched RTL and meet
+the late-change limits, and have no sign-off run. The base's open items
+above carry over to both revisions, since the late changes do not touch
+their causes.

@@ -608,7 +608,61 @@ it.
      - -
      - -
      - -
-
+   * - whole sign-off, slice layout of b6ba454 with the macro clocks gated (signoff_s7.rst)
+     - tl1_slice
+     - SIGNOFF FAIL (electrical, 1 slew pin; a stale slack row), ir open
+     - +4.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - slice with M6 pins at half pitch, commit b35c0cc, route stage (signoff_s7.rst)
+     - tl1_slice
+     - routed, not signed off
+     - -29.5
+     - -405.4
+     - +4.7
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - -
+   * - whole sign-off, slice layout of d53f2de, run on e6bd07c (signoff_s7.rst)
+     - tl1_slice
+     - SIGNOFF OPEN (ir)
+     - +4.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - top with the 22 ps output margin on the gated slices, whole run stopped, commit cb6c6ac (signoff_s7.rst)
+     - tl1_top
+     - slack open, electrical and clocks fail
+     - -42.5
+     - -2,505
+     - -
+     - 0
+     - not run
+     - -
+     - -
+     - -
+   * - top without the margin, layout of 946129d, partial run (signoff_s7.rst)
+     - tl1_top
+     - slack open, clocks fail, electrical pass
+     - -21.4
+     - -57.4
+     - -
+     - 0
+     - not run
+     - -
+     - -
+     - -
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
 checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
@@ -628,8 +682,10 @@ top), integration_5846954.rst (the changes built together) and
 top_reg_clk_gate.rst (the register clock's gated tree) and
 signoff_s6.rst (the whole runs on this integration's layout), reset_first_transfers.rst (the first transfers after a reset), slice_closure.rst (the slice's own routing stage: a lost port buffer put
 back, input hold cells made smaller, the scan enable repaired, and the
-drop's cause). The layout
+drop's cause), signoff_s7.rst (the macro clock gates, the slice's drop
+and grid trial, and the top on the gated slices). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
-and tl1_seq_route.png, tl1_slice_route.png and tl1_top_route.png from the
-layout of commit 7140284, but tl1_seq_place.png, which ``make pictures-seq``
+tl1_seq_route.png from the layout of commit 7140284, tl1_slice_route.png
+from that of d53f2de and tl1_top_route.png from that of 946129d, but
+tl1_seq_place.png, which ``make pictures-seq``
 drew from the wider sequencer of commit 836d46a.

@@ -101,8 +101,84 @@ That trial was not signed off and was taken back (commit ``d53f2de``).
 The layout of ``d53f2de`` is that of ``b6ba454`` with one BUFx4f halfway
 along each net left over its slew limit on the final wires.
 
+The top on the gated slices
+---------------------------
+
+The top was built twice on the slice's views of the layout of commit
+``d53f2de``, with the same synthesized netlist as before. Its timing-driven
+placement came out 53 ps worse than on the earlier views (-41.6 ps against
++11.9 ps, on paths inside the top such as ``rq_addr`` into
+``rq_pending``), and the cause was not found.
+
+The first build kept the layout flow's 22 ps margin on the quad outputs,
+which had met flat timing on the earlier views. Its whole run (``signoff
+run signoff/tl1_top.toml -j 10 --record`` on commit ``cb6c6ac``) was
+stopped once slack, electrical and clocks had failed, before its drop and
+DRC checks::
+
+    FAIL  electrical   12 of 13 items passed, 440 s
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: req_addr[101], ...
+    OPEN  slack        41 of 42 items passed, 442 s
+            fail setup/func/SS: -0.042487 ns (at least 0), u_fill_bus.dw_check[4]$_DFF_P_/QN to u_slice0/dw_check[4]; 175 of 9803 endpoints miss
+    FAIL  clocks       13 of 16 items passed, 1018 s
+            fail port_skew/func/SS/clk: 0.053147 ns (at most 0.03545), u_rsp_reg.data_q[925]$_DFFE_PP_/CLK at 0.6094, mean 0.5563
+
+Without the margin (commit ``946129d``, the flow of ``3f61912`` for the top)
+the route stage ended at -7.5 ps (-13.9 ps in all) against -33.2 ps
+(-1,621 ps), so the margin was taken out. A partial run of that layout
+(``--only slack,electrical,clocks,power,ir,levels,grid -j 10``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - With the margin (``cb6c6ac``)
+     - Without (``946129d``)
+   * - Route stage's own setup
+     - -33.2 ps, 14 register groups
+     - -7.5 ps
+   * - Sign-off setup at SS
+     - -42.5 ps, 175 endpoints
+     - -21.4 ps, 10 endpoints (``u_seq/commit_lane_en[2]`` into
+       ``u_rsp_reg.written_poison[2]``)
+   * - Electrical
+     - 5 request-address ports without a buffer
+     - pass
+   * - Port skew of the response register (at most 35.5 ps)
+     - 53.1 ps
+     - 50.9 ps
+   * - Static drop, VDD and VSS (at most 2.4%)
+     - not reached
+     - 1.49% VDD (10.4 mV), 1.62% VSS (11.3 mV), pass, at 397.2 mW in
+       all (631.3 mW on the layout of ``3cee485``)
+   * - Flat timing
+     - setup -34.5 ps on 153 endpoints, hold -0.1 ps at FF, leaf skew
+       51.7 ps
+     - setup -18.2 ps on 4 endpoints (``req_ready``, ``m_axi_rready``,
+       ``m_axi_arvalid``), hold -1.3 ps on 7 fill inputs at FF, leaf skew
+       53.1 ps at SS and 48.9 ps at FF
+
+The flat figures come from ``make flat-timing`` on each build. The leaf
+skew pair is now the register file's event counters against its read
+port, both on ``reg_clk`` and ``clk`` leaves about 50 ps apart.
+
 Open
 ----
 
 * The slice's drop, 0.80% VDD and 0.69% VSS against 0.6%.
 * The drop of the slice with half-pitch M6 pins was not measured.
+* The top on the gated slice's views: setup -21.4 ps on 10 endpoints and
+  the response register's port skew at 50.9 ps. The top's tree allows for
+  the latency that the partitions' views give, and the gated slice's
+  registers sit about 13 ps later on their own tree (mean 207.2 ps against
+  194.4 ps, ``make clock-report-slice``); whether that moved the response
+  register was not checked.
+* No whole run of the top on this layout, so its DRC was not run again.
+* The late-change databases were rebuilt on the new bases (``make
+  eco1-slice`` and ``make eco2-top`` on the top of ``946129d``). Their
+  final netlists are equal to the patched RTL (``make
+  eco-equiv-final-slice``, ``make eco-equiv-final-top``), and ``make
+  eco-limits REV=eco2`` passes (slice 10 of 63,655 instances added, top 135
+  of 36,840, none moved). No revision was signed off again.
+* The sequencer's whole run of ``642ad66`` no longer counts at the top,
+  since its bench files include ``rtl/tl1_bank.sv``, which changed. SEQSTATE
