@@ -374,7 +374,7 @@ written.
 What is not signed off
 ----------------------
 
-The block is not signed off. The sequencer's whole run of runs/signoff_s6.rst
+The block is not signed off. The sequencer's whole run on commit ``946129d``
 gives SIGNOFF PASS, the slice's whole run of runs/signoff_s7.rst SIGNOFF
 OPEN, and the top has a partial run only, with these items on the pending
 list (signoff/pending):

@@ -181,4 +181,6 @@ Open
   eco-limits REV=eco2`` passes (slice 10 of 63,655 instances added, top 135
   of 36,840, none moved). No revision was signed off again.
 * The sequencer's whole run of ``642ad66`` no longer counts at the top,
-  since its bench files include ``rtl/tl1_bank.sv``, which changed. SEQSTATE
+  since its bench files include ``rtl/tl1_bank.sv``, which changed. Its whole run again on commit ``946129d`` (``signoff run
+  signoff/tl1_seq.toml -j 5 --record``, same layout) gives SIGNOFF PASS
+  (setup +12.3 ps, hold +7.7 ps, drop 0.38%, 36.4 mW).
