@@ -5,6 +5,11 @@
 # mean arrival.
 if {[info exists routed_repair_rounds]} {
   set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  # By default the repair prices only the nets near the worst slack
+  # exactly; a level's settings may ask for every net.
+  if {[info exists routed_repair_exact] && $routed_repair_exact} {
+    lappend extract_args -exact
+  }
   # A route that did not close cannot be extracted; the repair below then
   # works on it as it can, and the level's gate reports the violations.
   if {[catch {extract_parasitics {*}$extract_args} message]} {
