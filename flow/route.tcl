@@ -28,7 +28,10 @@ repair_design {*}$repair_design_args
 # extracts the wires afresh.
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# A level whose settings say so repairs hold only on the extracted wires.
+if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 

@@ -95,3 +95,6 @@ source [file join [file dirname [info script]] .. tl1_top scan_enable.tcl]
 # put slow buffers on a lane path (-29.7 ps), so each such net gets one
 # buffer halfway along instead.
 source [file join [file dirname [info script]] slew_fix.tcl]
+
+# The last setup misses on sign-off's extraction (timing_eco.tcl)
+source [file join [file dirname [info script]] .. timing_eco.tcl]

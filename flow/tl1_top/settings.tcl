@@ -61,13 +61,48 @@ set gate_clock_cell BUFx4f_ASAP7_75t_SL
 set skew_routing_margin 8.0
 set enable_margin 5.0
 set enable_buffer_cell BUFx4f_ASAP7_75t_SL
+# Port registers' clocks: on the routed database, a hop of a late port
+# register's branch whose wire takes this much (ps) more than its distance
+# needs gets a buffer of its own (port_clocks.tcl, from timing_eco.tcl).
+# The limit is 5% of the period, 35.45 ps. The tree stage's placement
+# wires had the port registers within 25.4 ps and the global routes'
+# estimate within 83 ps, where the routed wires gave 70 (layout of commit
+# 946129d), so neither is judged.
+set port_clock_tolerance 10.0
+set port_clock_detour 15.0
+set port_clock_rounds 3
 # The scan enable reaches every scan flop of the top and each partition's
 # scan_en pin. The functional constraints hold it at 0, so design repair
 # left its nets alone: 61 pins over the slew limit, up to 537 ps (sign-off
 # run of commit 08e09d8).
 set case_port_repair 1
-# Repair on extracted wires after detailed routing, as in the slice
+# Repair on extracted wires after detailed routing, as in the slice. Its
+# own reading priced only the nets near the worst slack exactly and read
+# the top at -23.4 ps where the whole extraction after it read -46.2 ps
+# (trial on the gated slice's views): every net is priced exactly.
 set routed_repair_rounds 3
+set routed_repair_exact 1
+# Hold is repaired at the tree stage and on the extracted wires, not at
+# global routing: the global routes' estimate of the clock put the port
+# registers 83 ps apart where the routed tree had them within 20 ps, and
+# with the 2,427 hold buffers that its hold repair added the route stage
+# ended at -89.1 ps, without them at -46.2 ps (trials on the gated
+# slice's views, before the timing ECO).
+set global_route_hold_repair 0
+# Then the paths that miss setup by less than this margin (ps) on
+# sign-off's extraction get SLVT cells, a path a round (timing_eco.tcl)
+set timing_eco_margin 3.0
+set timing_eco_rounds 60
+# Then, while a miss remains, up to this many rounds of setup and hold
+# repair on sign-off's extraction, each routed and extracted again and
+# followed by swaps. After the swaps alone the top built on the gated
+# slice's views still missed by 18.8 ps on output and fill-bus paths whose
+# cells were all SLVT already.
+set timing_eco_repair_rounds 2
+# A cell through which hold has less slack than this (ps, at any corner)
+# keeps its flavour. Without it the swaps on the sequencer's path into the
+# response register took the fast corner's hold from 8.4 to 2.8 ps.
+set timing_eco_hold_guard 12.0
 
 # No limit asks for buffers against coupling. Over the partitions' edges
 # the repair on global routes put in about 24,000 of them, which overfilled
