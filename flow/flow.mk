@@ -13,8 +13,8 @@
 FLOW_COMMON := flow/common.tcl $(wildcard $(TOOL_HOOKS)/*.tcl)
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECK_RUN   ?= openroad -no_splash -exit
-# Sign-off's extractor, for the last setup repair of the slice and the top
-# (flow/extract.tcl, flow/timing_eco.tcl)
+# Sign-off's extractor, for the last setup repair of every level's route
+# stage (flow/extract.tcl, flow/timing_eco.tcl)
 EXTRACT_RUN ?= openroad -no_splash -exit
 
 # Views of a partition for the top come from this stage, the routed one
@@ -48,7 +48,7 @@ CTS_SCRIPT_top   := flow/tl1_top/cts.tcl
 # once more at their end, and the slice makes its input hold cells smaller
 # where the extracted wires leave them too much hold slack.
 ROUTE_SCRIPT_slice := flow/tl1_slice/route.tcl
-ROUTE_SCRIPT_seq   := flow/route.tcl
+ROUTE_SCRIPT_seq   := flow/tl1_seq/route.tcl
 ROUTE_SCRIPT_top   := flow/tl1_top/route.tcl
 
 # Command line of each stage, for its recipe and its stamp
@@ -56,7 +56,7 @@ stage_command     = $(call flow_env,$(1)) $(2) $(call PNR_RUN,$(3))
 floorplan_command = $(call stage_command,$(1),,flow/tl1_$(1)/floorplan.tcl)
 place_command     = $(call stage_command,$(1),,$(PLACE_SCRIPT_$(1)))
 cts_command       = $(call stage_command,$(1),,$(CTS_SCRIPT_$(1)))
-route_command     = $(call stage_command,$(1),$(if $(filter-out seq,$(1)),EXTRACT_RUN="$(EXTRACT_RUN)" EXTRACT_LEFS="$(call gds_lefs,$(1))"),$(ROUTE_SCRIPT_$(1)))
+route_command     = $(call stage_command,$(1),EXTRACT_RUN="$(EXTRACT_RUN)" EXTRACT_LEFS="$(call gds_lefs,$(1))",$(ROUTE_SCRIPT_$(1)))
 final_command     = cp $(BUILD)/$(1)/4_route.def $(BUILD)/$(1)/final.def && $(call gds_command,$(1)) && $(call netlist_command,$(1))
 netlist_command   = DEF=$(BUILD)/$(1)/final.def NETLIST_OUT=$(BUILD)/$(1)/final.v LEFS="$(call gds_lefs,$(1))" \
                     $(call PNR_RUN,flow/netlist.tcl) > $(BUILD)/$(1)/final_netlist.log 2>&1 \
@@ -134,6 +134,7 @@ $(BUILD)/top/3_cts.hash: flow/tl1_top/cts.tcl
 
 $(BUILD)/top/4_route.hash: flow/tl1_top/route.tcl flow/tl1_top/scan_enable.tcl flow/timing_eco.tcl flow/extract.tcl \
     flow/tl1_top/port_clocks.tcl
+$(BUILD)/seq/4_route.hash: flow/tl1_seq/route.tcl flow/timing_eco.tcl flow/extract.tcl
 $(BUILD)/slice/4_route.hash: flow/tl1_slice/route.tcl flow/tl1_slice/hold_trim.tcl flow/tl1_slice/slew_fix.tcl flow/tl1_top/scan_enable.tcl \
     flow/timing_eco.tcl flow/extract.tcl
 

@@ -94,7 +94,7 @@ proc swap_pass {} {
         continue
       }
       set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
+      if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
         continue
       }
       set clock_cell 0
@@ -213,6 +213,13 @@ foreach name $swapped {
 }
 close $eco_list
 write_stage 4_route
+
+# The stage's own extraction of the final wires, which the views and the
+# flat timing read, since the repair rounds add cells and nets
+if {[info exists timing_eco_repair_rounds]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/4_route.spef
+}
 
 # The route stage's reports from the second extraction, and its summary's
 # timing figures replaced by those of this extraction

@@ -187,7 +187,10 @@ slvt-share-selftest:
 FLAT_MODES       := func shift
 FLAT_CORNERS     := slow fast
 FLAT_PARTITIONS  := $(BUILD)/slice/final.v $(BUILD)/seq/final.v
-FLAT_SPEFS       := tl1_slice $(BUILD)/slice/4_route.spef tl1_seq $(BUILD)/seq/4_route.spef
+# Every level's routed wires as sign-off's extractor gives them
+# (4_route.rcx.spef, written at the end of each route stage); the
+# self-tests read the route stages' own.
+FLAT_SPEFS       := tl1_slice $(BUILD)/slice/4_route.rcx.spef tl1_seq $(BUILD)/seq/4_route.rcx.spef
 FLAT_ESTIMATE    := $(CHECKS)/flat_estimate/top
 FLAT_TOP_NETLIST := $(FLAT_ESTIMATE)/tl1_top.v
 FLAT_TOP_SPEF    := $(FLAT_ESTIMATE)/tl1_top.spef
@@ -225,7 +228,7 @@ define flat_run
 endef
 
 flat-timing:
-	$(call flat_run,$(CHECKS)/flat,$(CHECKS)/flat_timing.txt,$(BUILD)/top/final.v,$(BUILD)/top/4_route.spef,routed)
+	$(call flat_run,$(CHECKS)/flat,$(CHECKS)/flat_timing.txt,$(BUILD)/top/final.v,$(BUILD)/top/4_route.rcx.spef,routed)
 
 # The top's netlist and estimated wires from its newest unrouted database
 define flat_estimate_top

@@ -41,3 +41,11 @@ set hold_margin 10
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# The route stage's last setup repair on sign-off's extraction
+# (timing_eco.tcl): paths under this margin (ps) get SLVT cells, a path a
+# round, and a cell through which hold has less slack than the guard (ps)
+# keeps its flavour
+set timing_eco_margin 3.0
+set timing_eco_rounds 40
+set timing_eco_hold_guard 10.0
