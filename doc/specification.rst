@@ -878,7 +878,18 @@ Power grid and IR drop
 
 The supply nets are VDD and VSS. Each partition has M1 and M2 rails under its
 cells and M5 and M6 straps over them, and its supply pins are its M6 straps.
-The macros' M4 supply stripes are joined from the M5 straps. The top has the
+The macros' M4 supply stripes are joined from the M5 straps.
+
+In the slice, the M6 pins of each net are 11.33 um apart, one pair over the
+middle of each check macro, and vertical M5 pairs carry the current from the
+rails up to them. In the channels between the macro columns the M5 pairs
+stand at most 3.6 um apart, and over the macro columns at most 2.7 um. At
+5.4 um in the channels the slice's drop peaked at 0.80% (VDD) midway between
+two pairs and two pins in the west bank channel. About 40% of it accrued on
+the M1 and M2 rails to the pair and 30% on M5 to the pin. With pairs every
+3.6 um a partial sign-off run read 0.57% on VDD and 0.54% on VSS. The worst
+VDD cell is now in the strip north of the last VDD pin, where M5 carries
+most of the drop (runs/signoff_s8.rst). The top has the
 same rails and straps in its bands and east region, and adds M7, M8 and M9 over
 the whole die. Its M7 straps reach the partitions' M6 pins.
 
