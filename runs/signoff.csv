@@ -21,18 +21,18 @@ tl1_slice,bench_hit_latency_cycles,10
 tl1_slice,bench_hit_quads_per_kcycle,1000
 tl1_slice,bench_hit_stream_end_ns,8105
 tl1_slice,bench_hit_stream_start_ns,1738
-tl1_slice,cell_area_um2,9865.03
+tl1_slice,cell_area_um2,9827.44
 tl1_slice,core_area_um2,30001.8
 tl1_slice,die_area_um2,30764.1
 tl1_slice,excepted_endpoints,0
 tl1_slice,exceptions,2
-tl1_slice,hold_slack_ns,0.007208
+tl1_slice,hold_slack_ns,0.006222
 tl1_slice,period_ns,0.709
-tl1_slice,power_mw,75.8683
-tl1_slice,setup_slack_ns,0.004793
+tl1_slice,power_mw,75.553
+tl1_slice,setup_slack_ns,0.005172
 tl1_slice,synth_cells,53820
 tl1_slice,timed_endpoints,58136
-tl1_slice,wire_length_um,747473
+tl1_slice,wire_length_um,757354
 tl1_top,bench_cycles,11550
 tl1_top,bench_hit_latency_cycles,10
 tl1_top,bench_hit_quads_per_kcycle,1000
