@@ -252,6 +252,8 @@ gate-selftest:
 	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_violations.txt tests/cases/pending_empty
 	python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_negative.txt tests/cases/pending_route_estimate
 	! python3 scripts/stage_gate.py tl1_seq tests/cases/stage_summary_negative.txt tests/cases/pending_route_estimate
+	python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_step_negative.txt tests/cases/pending_empty
+	! python3 scripts/stage_gate.py tl1_slice tests/cases/stage_summary_hold_negative.txt tests/cases/pending_empty
 CI_EQUIV_FINAL = $(foreach level,$(LEVELS),$(if $(filter final,$(CI_STAGE_$(level))),equiv-final-$(level))) \
                  equiv-final-selftest
 

@@ -4,8 +4,11 @@ violations, unless signoff/pending lists it.
 
 usage: stage_gate.py LEVEL SUMMARY [PENDING]
 
-SUMMARY is a stage's summary (lines 'name value'); every figure whose name
-holds _wns (setup_wns_ps, hold_wns_fast_ps) is a worst slack. A negative one passes only where PENDING has
+SUMMARY is a stage's summary (lines 'name value'); its worst slacks are
+setup_wns_ps, hold_wns_slow_ps and hold_wns_fast_ps, of the stage's end
+(setup_wns_ps must be there). Other figures whose name holds _wns are those
+of a step inside the stage that a later step changed, and are shown but not
+judged. A negative worst slack passes only where PENDING has
 a row for LEVEL:slack, or for route_estimate:LEVEL where sign-off meets the
 level's slack and the stage's own timing does not, and router_violations above zero only where it has one for LEVEL:routing. A missing
 or unreadable file fails.
@@ -28,10 +31,14 @@ def main(argv):
             print(f"{summary}:{number}: unread line: {line!r}")
             return 1
         figures[words[0]] = float(words[1])
-    slacks = {name: value for name, value in figures.items() if "_wns" in name}
-    if not slacks:
-        print(f"{summary}: no worst slack in the summary")
+    final_names = ("setup_wns_ps", "hold_wns_slow_ps", "hold_wns_fast_ps")
+    if "setup_wns_ps" not in figures:
+        print(f"{summary}: no setup_wns_ps in the summary")
         return 1
+    slacks = {name: value for name, value in figures.items() if name in final_names}
+    for name, value in sorted(figures.items()):
+        if "_wns" in name and name not in final_names:
+            print(f"{level} {name} {value:.1f} ps: a step's figure, not judged")
     keys = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()}
     listed = f"{level}:slack" in keys or f"route_estimate:{level}" in keys
     failed = False
