@@ -186,7 +186,7 @@ The static IR-drop limit of 3% per rail counts from the bump. Inside the block
 it is divided into 2.4% for the top and 0.6% for each partition, because the
 drops of the two levels add. The chip's drop above the bumps is not part of it.
 
-.. list-table:: Power and drop, sign-off runs of runs/signoff_s7.rst (slice layout of commit d53f2de, top of 946129d, sequencer of 5846954)
+.. list-table:: Power and drop, whole sign-off runs of runs/signoff_s8.rst (slice layout of commit c99399d, top of 3b12ebe, sequencer of 5846954)
    :header-rows: 1
 
    * - Level
@@ -195,14 +195,14 @@ drops of the two levels add. The chip's drop above the bumps is not part of it.
      - Drop on VSS
      - Limit
    * - Top, with every partition
-     - 397.2 mW
+     - 396 mW
      - 1.49%
-     - 1.62%
+     - 1.61%
      - 2.4%
    * - Slice, each
-     - 75.9 mW
-     - 0.80%
-     - 0.69%
+     - 75.6 mW
+     - 0.57%
+     - 0.54%
      - 0.6%
    * - Sequencer
      - 36.4 mW
@@ -212,11 +212,10 @@ drops of the two levels add. The chip's drop above the bumps is not part of it.
 
 These rest on the bench's workload at the typical corner and on fixed macro
 powers (2.5 mW a 64x256, 0.4 mW a 64x21, 0.6 mW a 32x46), so they are
-estimates. Since the slices' macro pairs are clocked only in the cycles that
-read or write them, the top meets its share with 0.8% to spare, while the
-slice still misses its own by 0.2%. The measured grids would support a split
-of about 2.0% for the top and 1.0% for a partition. The split stays 2.4% and
-0.6% until the limits change (runs/signoff_s7.rst, runs/top_ir.rst).
+estimates. Every level now meets its share: the slice with M5 pairs every
+3.6 um in its channels (0.80% and 0.69% at 5.4 um), the top with 0.8% to
+spare. The split stays 2.4% and 0.6% (runs/signoff_s8.rst,
+runs/top_ir.rst).
 
 Scan
 ----
@@ -295,13 +294,14 @@ interface of each revision is its own tree's doc/interface.rst, built by
 The statement holds each change to 1% of a partition's instances added or
 moved, with outlines, top-level pins, SRAM placement and the clock tree
 unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
-against the base's. On the bases of runs/signoff_s7.rst (slice of commit
-``d53f2de``, top of ``946129d``) it counts 63,655 instances in a slice,
-4,593 in the sequencer and 36,840 in the top, fill, decap and taps aside, so
-636, 45 and 368 may change. The changes add 10, 39 and 135 cells and move
-none, and every rule passes for eco2 (runs/eco_scripts.rst for the scripts).
+against the base's. On the bases of runs/signoff_s8.rst (slice and top of
+commit ``c99399d``, sequencer of ``5846954``, byte-identical since) it counts
+63,421 instances in a slice, 4,593 in the sequencer and 39,548 in the top,
+fill, decap and taps aside, so 634, 45 and 395 may change. The changes add
+10, 39 and 138 cells and move none, and every rule passes for eco2
+(runs/eco_scripts.rst for the scripts).
 
-.. list-table:: Late changes on the bases of runs/signoff_s7.rst
+.. list-table:: Late changes on the bases of runs/signoff_s8.rst
    :header-rows: 1
 
    * - Level
@@ -320,8 +320,8 @@ none, and every rule passes for eco2 (runs/eco_scripts.rst for the scripts).
      - ``commit_lane_err[3:0]``
      - 5
    * - Top (eco2)
-     - 135
-     - none
+     - 138
+     - 22 resized to their SLVT twins in place
      - none
      - 4
 
@@ -375,8 +375,8 @@ What is not signed off
 ----------------------
 
 The block is not signed off. The sequencer's whole run on commit ``946129d``
-gives SIGNOFF PASS, the slice's whole run of runs/signoff_s7.rst SIGNOFF
-OPEN, and the top has a partial run only, with these items on the pending
+and the slice's on its layout of ``c99399d`` give SIGNOFF PASS. The top's
+whole run on its layout of ``3b12ebe`` leaves these items on the pending
 list (signoff/pending):
 
 .. list-table::
@@ -385,25 +385,26 @@ list (signoff/pending):
    * - Level
      - Item
      - Figure
-   * - Slice
-     - static IR drop
-     - 0.80% VDD, 0.69% VSS, limit 0.6%
    * - Top
      - setup at SS
-     - -21.4 ps on 10 endpoints (``u_seq`` into the response register)
+     - -1.0 ps on 13 endpoints (fill-port inputs into ``u_fill.beat_data``)
+   * - Top
+     - hold at FF
+     - -12.5 ps on 234 endpoints (fill-port inputs)
    * - Top
      - port skew
-     - 50.9 ps on the response register's port registers, limit 35.5 ps
+     - 48.2 ps at SS, 41.5 at TT, 37.4 at FF, limit 35.45 ps (the fill
+       unit's and the response register's south-east port registers)
    * - Top
      - DRC
-     - M4.W.3 markers (2,397 on the layout of 3cee485) only on the SRAM macros' supply pins inside the partitions, a fault of the check (``make drc-blackbox`` stands in); not run on the new layout
-   * - Top
-     - levels
-     - open while the slice is open
+     - M4.W.3 markers only on the SRAM macros' supply pins inside the
+       partitions, a fault of the check (``make drc-blackbox`` stands in;
+       whole run of runs/signoff_s6.rst)
    * - Flat
      - setup at SS, hold at FF, leaf skew
-     - -18.2 ps on 4 output ports, -1.3 ps on 7 fill inputs, leaf skew
-       53.1 ps against 35 ps (``make flat-timing``)
+     - -32.4 ps on 37 endpoints, -31.6 ps on 260 fill-port inputs, leaf
+       skew 58.4 ps (SS) and 66.6 ps (FF) against 35 ps (``make
+       flat-timing``, every level's wires from sign-off's extractor)
 
 Every slack rests on the SRAMs' typical-only views with a 10% derate, so it is
 an estimate.
@@ -413,7 +414,7 @@ The revisions have sign-off configurations of their own at every level
 sources are the revision's patched tree. No revision has a whole sign-off
 run. Partial runs of slack, electrical limits, the frozen items and
 equivalence on the earlier base (runs/signoff_s6.rst) passed for the
-sequencer and the top of eco2. On the bases of runs/signoff_s7.rst the
+sequencer and the top of eco2. On the bases of runs/signoff_s8.rst the
 revision databases were rebuilt, are equal to their patched RTL and meet
 the late-change limits, and have no sign-off run. The base's open items
 above carry over to both revisions, since the late changes do not touch

@@ -663,6 +663,73 @@ it.
      - -
      - -
      - -
+   * - slice with M5 pairs every 3.6 um, partial run before the timing ECO (signoff_s8.rst)
+     - tl1_slice
+     - ir, power, clocks, electrical pass; slack fail
+     - -4.2
+     - -4.2
+     - +6.2
+     - 0
+     - not run
+     - -
+     - -
+     - -
+   * - whole sign-off, slice layout of c99399d (signoff_s8.rst)
+     - tl1_slice
+     - SIGNOFF PASS
+     - +5.2
+     - 0
+     - +6.2
+     - 0
+     - clean
+     - 9,827
+     - 53,820
+     - -
+   * - top, no hold repair at global routing, exact pricing, timing ECO with two repair rounds, trial (signoff_s8.rst)
+     - tl1_top
+     - routed, sign-off's extraction
+     - +3.0
+     - 0
+     - +9.4
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - top on the slice of c99399d, partial run (signoff_s8.rst)
+     - tl1_top
+     - slack and clocks open, electrical pass
+     - -1.0
+     - -4.8
+     - -12.5
+     - 0
+     - not run
+     - -
+     - -
+     - -
+   * - top's port clock ECO, trial, branch s8-port-clock-eco (signoff_s8.rst)
+     - tl1_top
+     - routed, sign-off's extraction
+     - -14.7
+     - -
+     - +0.6
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - flat timing, layout of c99399d, sign-off's extraction (signoff_s8.rst)
+     - all
+     - flat
+     - -32.4
+     - -345.2
+     - -31.6
+     - -
+     - -
+     - -
+     - -
+     - -
+
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
 checks.rst (the four-state and scan-shift checks), slice_scan_ends.rst,
@@ -683,9 +750,11 @@ top_reg_clk_gate.rst (the register clock's gated tree) and
 signoff_s6.rst (the whole runs on this integration's layout), reset_first_transfers.rst (the first transfers after a reset), slice_closure.rst (the slice's own routing stage: a lost port buffer put
 back, input hold cells made smaller, the scan enable repaired, and the
 drop's cause), signoff_s7.rst (the macro clock gates, the slice's drop
-and grid trial, and the top on the gated slices). The layout
+and grid trial, and the top on the gated slices), signoff_s8.rst (the
+slice's drop closed, extraction as sign-off reads it, the timing ECO, the
+top rebuilt and its port clocks). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
 tl1_seq_route.png from the layout of commit 7140284, tl1_slice_route.png
-from that of d53f2de and tl1_top_route.png from that of 946129d, but
+and tl1_top_route.png from that of c99399d, but
 tl1_seq_place.png, which ``make pictures-seq``
 drew from the wider sequencer of commit 836d46a.
