@@ -398,8 +398,8 @@ list (signoff/pending):
    * - Top
      - DRC
      - M4.W.3 markers only on the SRAM macros' supply pins inside the
-       partitions, a fault of the check (``make drc-blackbox`` stands in;
-       whole run of runs/signoff_s6.rst)
+       partitions (3,007), a fault of the check (``make drc-blackbox``
+       stands in)
    * - Flat
      - setup at SS, hold at FF, leaf skew
      - -32.4 ps on 37 endpoints, -31.6 ps on 260 fill-port inputs, leaf

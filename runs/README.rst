@@ -707,6 +707,17 @@ it.
      - -
      - -
      - -
+   * - whole sign-off, top layout of 3b12ebe (signoff_s8.rst)
+     - tl1_top
+     - SIGNOFF OPEN (drc 'tool:', slack, clocks)
+     - -1.0
+     - -4.8
+     - -12.5
+     - 0
+     - M4.W.3 only (3,007, on SRAM pins)
+     - 4,657
+     - 14,876
+     - -
    * - top's port clock ECO, trial, branch s8-port-clock-eco (signoff_s8.rst)
      - tl1_top
      - routed, sign-off's extraction

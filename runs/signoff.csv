@@ -38,16 +38,16 @@ tl1_top,bench_hit_latency_cycles,10
 tl1_top,bench_hit_quads_per_kcycle,1000
 tl1_top,bench_hit_stream_end_ns,8105
 tl1_top,bench_hit_stream_start_ns,1738
-tl1_top,cell_area_um2,4692.94
+tl1_top,cell_area_um2,4657.01
 tl1_top,core_area_um2,236028
 tl1_top,die_area_um2,238699
 tl1_top,excepted_endpoints,112
 tl1_top,exceptions,8
-tl1_top,hold_slack_ns,0.008473
+tl1_top,hold_slack_ns,-0.012461
 tl1_top,max_delays_ns,10.709
 tl1_top,period_ns,0.709
-tl1_top,power_mw,631.289
-tl1_top,setup_slack_ns,0.000989
+tl1_top,power_mw,395.581
+tl1_top,setup_slack_ns,-0.000985
 tl1_top,synth_cells,14876
 tl1_top,timed_endpoints,21914
-tl1_top,wire_length_um,1.90194e+06
+tl1_top,wire_length_um,1.87687e+06

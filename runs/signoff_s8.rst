@@ -171,13 +171,16 @@ The top's whole run
 
 ``signoff run signoff/tl1_top.toml --record`` on the top's layout of commit
 ``3b12ebe`` (rebuilt by make from the committed files of ``c99399d``
-byte-identical in GDS and DEF), after the slice's whole run. Its checks other than DRC ended as follows (the
-verdict is added below once DRC ends).
+byte-identical in GDS and DEF), after the slice's whole run: **SIGNOFF OPEN** (26 checks passed; open: drc,
+slack, clocks; levels and goals pass).
 Setup -1.0 ps on 13 endpoints and hold -12.5 ps at FF on 234 endpoints (the
 fill-port inputs), port skew 48.2 ps at SS, 41.5 at TT and 37.4 at FF
 against 35.45 ps; static drop 1.49% VDD (10.4 mV) and 1.61% VSS (11.3 mV)
 against 2.4% at 396 mW; electrical, LVS, routing, equivalence, gate-level
-runs, coverage, mutants and the rest pass.
+runs, coverage, mutants and the rest pass. DRC (97 minutes) marks only rule
+M4.W.3, 3,007 times; ``make drc-blackbox`` on the run finds every marker on
+an M4 supply pin of an SRAM macro inside a partition, so the 'tool:' row
+stands, tried again as the sign-off command's notes asked.
 
 Flat timing
 -----------
@@ -212,3 +215,26 @@ What was read and what was not
   the one-corner reading (50.7 ps, sign-off 48.2 ps) was seen on one layout;
   its cause inside the place-and-route tool was not found. The flow's clock
   tree stage and route stage judge clocks in two-corner sessions.
+
+Sign-off verdicts, as printed
+-----------------------------
+
+The last lines of the whole runs of this record (figures shortened):
+
+::
+
+   SIGNOFF PASS tl1_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  slack        39 of 42 items passed, 399 s
+   OPEN  clocks       13 of 16 items passed, 994 s
+   OPEN  drc          3 of 4 items passed, 5841 s
+   SIGNOFF OPEN tl1_top (not signed off): 26 passed; open: drc, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+           fail setup/func/SS: -0.000985 ns (at least 0), m_axi_rdata[239] to u_fill.beat_data[239]$_DFF_P_/D; 13 of 9803 endpoints miss, by 0.004827 ns in all
+           fail hold/func/FF: -0.012461 ns (at least 0), m_axi_rvalid to u_fill.beat_valid$_DFF_P_/D; 234 of 9831 endpoints miss, by 1.062 ns in all
+           fail hold/shift/FF: -0.012461 ns (at least 0), m_axi_rvalid to u_fill.beat_valid$_DFF_P_/D; 234 of 9831 endpoints miss, by 1.062 ns in all
+           fail port_skew/func/SS/clk: 0.048203 ns (at most 0.03545), u_rsp_reg.data_q[784]$_DFFE_PP_/CLK at 0.6347, mean 0.5865; 561 of 1536 port registers over
+           fail port_skew/func/TT/clk: 0.041466 ns (at most 0.03545), u_rsp_reg.data_q[784]$_DFFE_PP_/CLK at 0.5197, mean 0.4782; 336 of 1536 port registers over
+           fail port_skew/func/FF/clk: 0.037399 ns (at most 0.03545), u_rsp_reg.data_q[784]$_DFFE_PP_/CLK at 0.4584, mean 0.421; 47 of 1536 port registers over
+           fail rule/M4.W.3: 3007 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (8.22, 124.30) in tl1_top, (8.11, 124.30) in t
+
+The top's run read signoff/pending as it stood when the run began, with the
+rows of runs/signoff_s7.rst; the rows were brought to these figures after it.
