@@ -216,6 +216,14 @@ What was read and what was not
   its cause inside the place-and-route tool was not found. The flow's clock
   tree stage and route stage judge clocks in two-corner sessions.
 
+CI
+--
+
+A fresh clone of commit ``626dae0`` (the last that changes code) with an
+empty HOME ran ``.ci/run``: 42 of 42 steps passed in 5,968 s, beside the
+top's whole run on the same machine. Its GDS of every level is
+byte-identical to the development build's.
+
 Sign-off verdicts, as printed
 -----------------------------
 
