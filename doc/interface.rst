@@ -525,10 +525,46 @@ Resets
      - The AXI4-Lite port, IRQ_MASK, INJ_DATA and INJ_TAG, and any armed
        injection.
 
-Both resets are asynchronous: the outputs named below go low within the cycle in
-which the reset pin falls, without a clock edge. They leave reset on clock
-edges a few cycles after the pin rises. ``reg_clk_en`` must keep toggling while
-``reg_rst_n`` is low.
+Both resets are asynchronous and leave reset on clock edges a few cycles after
+the pin rises. ``reg_clk_en`` must keep toggling while either pin is low. At
+power-up both pins must be low together, so that every valid and ready output
+is low from the start.
+
+Each reset is shared with the neighbours of some ports. ``rst_n`` must also
+reset the texture address unit, the texture filter and the L2 fabric's port
+(it is ARESETn of the fill port), because the quads and fills in flight are
+lost. ``reg_rst_n`` is ARESETn of the AXI4-Lite port and resets its master. On
+a port whose neighbour shares the reset, the valid and ready outputs go low
+within the cycle in which the pin falls, without a clock edge. Under the other
+reset the neighbour runs on, so the port closes on a ``reg_clk`` edge instead,
+and every transfer that it took up to that edge is completed. That closing
+edge is the second ``reg_clk`` edge after the pin falls, or the third when the
+pin falls within a setup time of the first.
+
+.. list-table:: Outputs when a reset pin falls
+   :header-rows: 1
+
+   * - Outputs
+     - ``rst_n`` falls
+     - ``reg_rst_n`` falls
+   * - ``req_ready``
+     - low at once
+     - low from the closing edge; every quad taken up to it is answered
+   * - ``rsp_valid``, ``m_axi_arvalid``, ``m_axi_rready``
+     - low at once
+     - unaffected
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - low from the closing edge; every address and data word taken up to it
+       is answered
+     - low at once
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - unaffected
+     - low at once
+   * - ``irq``
+     - low from the second ``reg_clk`` edge after the closing edge, once
+       IRQ_STATUS is cleared
+     - low from the third ``reg_clk`` edge after the pin falls, when
+       IRQ_MASK is cleared
 
 The first transfers after a reset are taken at fixed edges. Edge n is the
 first ``clk`` edge after the pin rises, and edge m is the first ``clk`` edge
@@ -564,19 +600,26 @@ longer, as section Passes states.
 
 While ``rst_n`` is low or its domain has not yet left reset, ``req_ready``,
 ``rsp_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are low, and so are the
-AXI4-Lite ready outputs ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready``, because the register file's event and control logic is on
-``clk``. A write or read response that the port had already committed to
-(``s_axil_bvalid`` or ``s_axil_rvalid`` high) stays valid until the master takes
-it, as AXI requires of a master that is not itself in reset. A quad or fill in
-flight is lost, and the L2 fabric, which shares ARESETn, is reset with it.
+AXI4-Lite ready outputs from the closing edge on, because the register file's
+event and control logic is on ``clk``. That logic (counters, IRQ_STATUS and
+armed injections) is cleared at the ``reg_clk`` edge after the closing edge,
+so it is still running when the port takes its last address or data word. A
+write taken up to the closing edge gets OKAY and its ``reg_clk`` fields take
+the written value. What it does to counters, IRQ_STATUS or an injection is
+then cleared with them. A read taken up to the closing edge returns the
+counters and IRQ_STATUS as they stood before the reset. A write or read
+response that the port had already committed to (``s_axil_bvalid`` or
+``s_axil_rvalid`` high) stays valid until the master takes it, as AXI
+requires of a master that is not itself in reset. Every quad and fill in
+flight is lost, with the neighbours that are reset with it.
 
 While ``reg_rst_n`` alone is low, the AXI4-Lite outputs are low and the register
-fields that it clears return to their reset values. ``req_ready`` is low as
-well, from the fall of the pin until edge m+6 after its rise, so that no new
-quad enters while the registers that report its errors are being reset.
-Quads already accepted, fills and responses carry on, counters keep counting
-and IRQ_STATUS keeps its bits. ``irq`` is low while IRQ_MASK is zero.
-
-A transfer on any port completes only if neither reset that it depends on is
-asserted in that cycle.
+fields that it clears return to their reset values. ``req_ready`` is low from
+the closing edge until edge m+6 after the pin rises, so that no new quad
+enters while the registers that report its errors are being reset. Every quad
+taken up to the closing edge is answered. Quads already accepted, fills and
+responses carry on, counters keep counting and IRQ_STATUS keeps its bits.
+``irq`` is low while IRQ_MASK is zero. An AXI4-Lite transfer in flight is lost
+with the master. An address or data word that the master still drove as the
+pin fell can be taken in the first two ``reg_clk`` cycles of the reset, and a
+write taken so can still be carried out, but it is never answered.

@@ -406,7 +406,9 @@ with asynchronous clear, off the scan chains), whose output asserts at once and
 releases on a clock edge. The top then retimes the clk reset by two ordinary
 flops for its own logic, and passes the synchroniser's output to every
 partition, which retimes it by the same two flops. So every clk flop of the
-design leaves reset on the same edge. Port valid and ready outputs are gated
-with both the synchroniser's output (for an assertion at once) and the
-retimed reset (so that they rise only once the logic behind them is out of
-reset). The AXI4-Lite outputs are gated with both domains' resets.
+design leaves reset on the same edge. Ports take transfers under
+take enables built from the retimed resets, so they rise only once the logic
+behind them is out of reset. Under the reset that its neighbour shares, a
+port's valid and ready outputs are also gated with the synchroniser's output,
+so they fall at once. Under the other reset the port closes on a clock edge
+and completes what it took. The AXI4-Lite port waits for both domains.

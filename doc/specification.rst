@@ -340,28 +340,38 @@ Used directly as synchronous reset data, it could go metastable in a flop, or
 reach two flops on different edges. The retimed reset changes only on clock
 edges in both directions.
 
-The valid and ready outputs of the ports are gated with both the synchroniser's
-output and the retimed reset. The first makes the output fall at once when the
-pin falls. The second keeps it low until the logic behind it has left reset.
-Inside, a port takes a transfer only under the retimed reset and a second flop
-on each synchroniser's output, which both change on clock edges. The
-synchroniser's output itself reaches no flop but these retiming stages, because
-a flop that took it as data could see it fall inside its setup window. So a
-quad or a register address or data word can be taken at the edge just after a
-pin fell, while the port showed ready low. The request register and the
-register port drop such a transfer in the next cycle, when the second flop is
-low, and the source offers it again once the reset is over. The fill port
-keeps such a beat, because ``rst_n`` clears the fill unit two edges later.
-The AXI4-Lite outputs are gated with the resets of both domains, because the
-register file's event and control logic is on ``clk``. For that gate ``rst_n``
-has a second synchroniser on ``reg_clk``, and the ``clk`` domain's retimed
-reset is taken into a ``reg_clk`` flop, so that the register port's enable
-changes only on ``reg_clk`` edges and leaves the port its whole 709 ps budget.
+Each port takes transfers under a take enable built from retimed resets only,
+so it changes on clock edges. A synchroniser's output, which falls with its
+pin, reaches no flop but a first retiming stage, because a flop that took it
+as data could see it fall inside its setup window.
 
-The request port is gated with the register domain's reset as well, so that
-no new quad enters while the registers that report its errors are being
-reset. Its take enable has its own ``reg_clk`` copy of the register domain's
-last retiming stage, placed at the north pins like the ``clk`` copy.
+A port's valid and ready outputs are gated differently by the reset that its
+neighbour shares and by the other one. ``rst_n`` is shared with the texture
+address unit, the filter and the L2 fabric, and ``reg_rst_n`` with the
+AXI4-Lite master. Under the shared reset the outputs are gated with the
+synchroniser's output as well as the take enable, so they fall at once with
+the pin, as AXI requires. A transfer that the port still takes inside is then
+lost together with the neighbour's own state. Under the other reset the
+neighbour runs on, and at the next edge it decides on the ready that it saw
+through an input path that can take most of a cycle. An output falling at
+once would leave the two sides to decide on paths of different lengths, which
+no constraint can make agree. So under that reset the outputs follow the take
+enable alone and the port closes on a clock edge, and every transfer taken up
+to that edge is completed.
+
+The request port closes under ``reg_rst_n`` with its own ``reg_clk`` copy of
+the register domain's last retiming stage, placed at the north pins like the
+``clk`` copy. It falls on the same edge as the register domain's retimed
+reset, so no new quad enters while the registers that report its errors are
+being reset. The register port closes under ``rst_n`` with a ``reg_clk`` flop
+of the ``clk`` domain's retimed reset, so its enable changes only on
+``reg_clk`` edges and leaves the port its whole 709 ps budget. The register
+file's ``clk`` logic takes its reset from a ``clk`` flop behind that one
+(``regfile_run``). It is therefore still running at the ``reg_clk`` edge after
+the port closed, and carries out every write taken before. The rest of the
+``clk`` domain is in reset by then, which does not matter to a register
+transfer: a write reaches only the register file, and the partitions' events
+are idle in reset.
 
 We count the release in ``clk`` edges. Edge n is the first ``clk`` edge after
 the pin rises, and edge m is the first ``reg_clk`` edge after it, which is n
@@ -414,9 +424,9 @@ first address or data at the next ``reg_clk`` edge, m+8.
 
 After ``rst_n`` the register port waits for the ``clk`` domain. The
 ``reg_clk`` flop that takes the ``clk`` domain's retimed reset rises at the
-first ``reg_clk`` edge after n+3, which is m+4, and the second flop on
-``rst_n``'s own ``reg_clk`` synchroniser rises at m+4 too. So the port opens
-at m+4 and takes its first address or data at m+6.
+first ``reg_clk`` edge after n+3, which is m+4. So the port opens at m+4 and
+takes its first address or data at m+6. The register file's ``clk`` logic
+leaves reset at m+5 and acts from m+6.
 
 When both pins were low, each port takes its first transfer at the later of
 the two edges, each counted from its own pin. For example, if ``reg_rst_n``
@@ -424,13 +434,16 @@ rises between edges 99 and 100 and ``rst_n`` four cycles later, the first
 quad is taken at edge 109 by the ``rst_n`` rule, and not at 107 or 108 by the
 ``reg_rst_n`` rule.
 
-On assertion the outputs fall at once. The retimed reset falls at edge 2 after
-the pin falls, or edge 3 when the first retiming stage resolves late, and the
-logic flops hold their reset values after the next edge. The minimum low times
-of 8 ``clk`` and 8 ``reg_clk`` cycles are twice those four edges. The margin
-covers a first stage that resolves late and the peers that take the same pin as
-their ARESETn. ``reg_clk_en`` must keep toggling while ``reg_rst_n`` is low, or
-the register domain sees no edges.
+On assertion the outputs of a port whose neighbour shares the reset fall at
+once, and the other ports close at the closing edge of the Glasgow-TL1
+interface, section Resets. The retimed reset falls at edge 2 after the pin
+falls, or edge 3 when the first retiming stage resolves late, and the logic
+flops hold their reset values after the next edge. The minimum low times of 8
+``clk`` and 8 ``reg_clk`` cycles are twice those four edges. The margin covers
+a first stage that resolves late, the register file's ``clk`` logic, which
+under ``rst_n`` holds its reset values from ``clk`` edge 7 at the latest, and
+the peers that take the same pin as their ARESETn. ``reg_clk_en`` must keep
+toggling while either pin is low, or the register domain sees no edges.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -442,16 +455,18 @@ the register domain sees no edges.
      - cleared, all lines invalid
      - kept, traffic goes on
    * - Quad request port
-     - ``req_ready`` low, quads in flight lost
-     - ``req_ready`` low until m+6, quads already taken go on
+     - ``req_ready`` low at once, quads in flight lost
+     - ``req_ready`` low from the closing edge until m+6, every quad taken
+       up to the closing edge answered
    * - Response and fill ports
      - outputs low, responses and fills in flight lost
      - unaffected
    * - AXI4-Lite outputs
-     - ready outputs low, a response already valid stays valid
-     - low
+     - ready outputs low from the closing edge, every transfer taken up to it
+       answered, a response already valid stays valid
+     - low at once
    * - Counters and IRQ_STATUS
-     - cleared
+     - cleared at the ``reg_clk`` edge after the closing edge
      - kept, still counting
    * - IRQ_MASK, INJ_DATA, INJ_TAG
      - kept
@@ -1272,15 +1287,28 @@ failing test, and is listed here with it.
      - Reason
    * - ``tl1_reset``, ``tl1_req_reg``, ``tl1_fill``, ``tl1_axil_port``,
        ``tl1_regfile``, ``tl1_top``
-     - The ports take transfers under enables built from one extra flop per
-       synchroniser output, so no flop but a retiming stage takes a
-       synchroniser's output as data. A quad, address or data taken at the
-       edge after a reset pin fell is dropped in the next cycle. The valid
-       and ready outputs still fall with the pin.
+     - The ports take transfers under enables built from clocked flops, so no
+       flop but a retiming stage takes a synchroniser's output as data.
      - Review finding S3, which was still open. The check of section Project
        checks listed 246 such flops in the frozen top's netlist (the request
        register, the register port and the fill beat register) and none after
        the change.
+   * - ``tl1_reset``, ``tl1_req_reg``, ``tl1_axil_port``, ``tl1_regfile``,
+       ``tl1_top``
+     - Under the reset that a port's neighbour does not share (``reg_rst_n``
+       at the request port, ``rst_n`` at the register port) the port closes on
+       a clock edge, from a retimed reset, and completes every transfer taken
+       up to that edge. The one-flop copies of the synchroniser outputs, the
+       step that dropped a transfer taken at the edge after a pin fell, and
+       the two synchronisers that fed only those are gone. The register
+       file's ``clk`` logic leaves and enters ``rst_n``'s reset one ``clk``
+       flop behind the register port.
+     - A neighbour that is not reset decides on the ready that it saw through
+       its input path. So a quad or register transfer taken at the edge after
+       the pin fell was counted as taken by the neighbour and dropped by the
+       block, and the neighbour waited for ever (runs/reset_neighbour.rst).
+       The one-flop copies also fed logic in the same cycle from an
+       asynchronous fall, the hazard of review finding S3.
    * - ``tl1_bank``
      - Each pair of a data macro and its check macro is clocked through a
        clock gate (``tl1_icg``) whose enable is the pair's chip enable, so

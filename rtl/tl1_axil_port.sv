@@ -9,7 +9,6 @@ module tl1_axil_port (
   input  logic        response_en,
   input  logic        take_en,
   input  logic        response_take_en,
-  input  logic        seen,
 
   // AXI4-Lite slave
   input  logic        s_axil_awvalid,
@@ -48,12 +47,6 @@ module tl1_axil_port (
   logic ar_take;
   logic r_take;
   logic read_load;
-  logic aw_took;
-  logic w_took;
-  logic ar_took;
-  logic aw_drop;
-  logic w_drop;
-  logic ar_drop;
 
   assign s_axil_awready = aw_ready_q & port_en;
   assign s_axil_wready = w_ready_q & port_en;
@@ -67,27 +60,8 @@ module tl1_axil_port (
   assign ar_take = s_axil_arvalid & ar_ready_q & take_en;
   assign r_take = r_valid_q & response_take_en & s_axil_rready;
 
-  // A reset of clk alone leaves this logic running. An address or data taken
-  // at the edge after rst_n fell was refused at the port, so the channel is
-  // opened again in the next cycle and the master offers it once more.
-  always_ff @(posedge reg_clk) begin
-    if (!run) begin
-      aw_took <= 1'b0;
-      w_took <= 1'b0;
-      ar_took <= 1'b0;
-    end else begin
-      aw_took <= aw_take;
-      w_took <= w_take;
-      ar_took <= ar_take;
-    end
-  end
-
-  assign aw_drop = aw_took & ~seen;
-  assign w_drop = w_took & ~seen;
-  assign ar_drop = ar_took & ~seen;
-
   // write
-  assign write_en = ~aw_ready_q & ~w_ready_q & ~b_valid_q & ~aw_drop & ~w_drop;
+  assign write_en = ~aw_ready_q & ~w_ready_q & ~b_valid_q;
 
   always_ff @(posedge reg_clk) begin
     if (!run) begin
@@ -100,12 +74,6 @@ module tl1_axil_port (
       end
       if (w_take) begin
         w_ready_q <= 1'b0;
-      end
-      if (aw_drop) begin
-        aw_ready_q <= 1'b1;
-      end
-      if (w_drop) begin
-        w_ready_q <= 1'b1;
       end
       if (write_en) begin
         b_valid_q <= 1'b1;
@@ -129,7 +97,7 @@ module tl1_axil_port (
   end
 
   // read
-  assign read_load = ~ar_ready_q & ~r_valid_q & ~ar_drop;
+  assign read_load = ~ar_ready_q & ~r_valid_q;
 
   always_ff @(posedge reg_clk) begin
     if (!run) begin
@@ -138,9 +106,6 @@ module tl1_axil_port (
     end else begin
       if (ar_take) begin
         ar_ready_q <= 1'b0;
-      end
-      if (ar_drop) begin
-        ar_ready_q <= 1'b1;
       end
       if (read_load) begin
         r_valid_q <= 1'b1;

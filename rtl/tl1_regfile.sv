@@ -16,7 +16,6 @@ module tl1_regfile
   input  logic                   response_en,
   input  logic                   take_en,
   input  logic                   response_take_en,
-  input  logic                   seen,
 
   // AXI4-Lite slave
   input  logic                   s_axil_awvalid,
@@ -125,7 +124,6 @@ module tl1_regfile
     .response_en    (response_en),
     .take_en        (take_en),
     .response_take_en (response_take_en),
-    .seen           (seen),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

@@ -6,7 +6,6 @@ module tl1_req_reg
   input  logic         run,
   input  logic         port_en,
   input  logic         take_en,
-  input  logic         seen,
 
   // quad request port
   input  logic         req_valid,
@@ -37,8 +36,6 @@ module tl1_req_reg
   logic                 started;
   logic                 ready;
   logic                 load;
-  logic                 loaded;
-  logic                 dropped;
   logic                 valid_q;
 
   // the sequencer's split, for the lanes that leave with each pass
@@ -76,12 +73,7 @@ module tl1_req_reg
     .last       (last)
   );
 
-  // A quad loaded at the edge after a reset pin fell was refused at the
-  // port, so it is dropped in the next cycle, before it can issue. A reset of
-  // reg_clk alone leaves this logic running, and the source offers the quad
-  // again later.
-  assign dropped = loaded & ~seen;
-  assign rq_valid = valid_q & ~dropped;
+  assign rq_valid = valid_q;
   assign issue = rq_valid & ~issue_stop;
   assign free = ~rq_valid | (issue & last);
   assign started = (rq_pending != rq_lane_valid);
@@ -89,14 +81,6 @@ module tl1_req_reg
   assign ready = ~issue_stop & free;
   assign req_ready = port_en & ready;
   assign load = take_en & ready;
-
-  always_ff @(posedge clk) begin
-    if (!run) begin
-      loaded <= 1'b0;
-    end else begin
-      loaded <= load & req_valid;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!run) begin

@@ -10,6 +10,7 @@ module tl1_reset
   output logic clk_run,
   output logic reg_run,
   output logic reg_run_clk,
+  output logic regfile_run,
   output logic fill_port_en,
   output logic rsp_port_en,
   output logic req_port_en,
@@ -17,14 +18,11 @@ module tl1_reset
   output logic reg_response_en,
   output logic fill_take_en,
   output logic req_take_en,
-  output logic req_seen,
   output logic reg_take_en,
-  output logic reg_seen,
   output logic reg_response_take_en
 );
 
   logic                    reg_sync_n;
-  logic                    clk_on_reg_sync_n;
   logic [RESET_STAGES-1:0] clk_stages;
   logic [RESET_STAGES-1:0] reg_stages;
   logic                    clk_run_reg;
@@ -35,12 +33,6 @@ module tl1_reset
   logic                    fill_sync_n;
   logic                    rsp_sync_n;
   logic                    req_sync_n;
-  logic                    req_reg_sync_n;
-  logic                    fill_seen;
-  logic                    req_clk_seen;
-  logic                    req_reg_seen;
-  logic                    reg_own_seen;
-  logic                    reg_clk_seen;
 
   // synchronisers
   tl1_rst_sync u_clk_sync (
@@ -53,15 +45,6 @@ module tl1_reset
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
     .rst_out_n (reg_sync_n)
-  );
-
-  // rst_n also gets a synchroniser on reg_clk. The register port's enable must
-  // launch on reg_clk edges only, because a clk flop at an odd clk edge would
-  // leave the 709 ps output budget of that port no time at all.
-  tl1_rst_sync u_clk_on_reg_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (clk_on_reg_sync_n)
   );
 
   // retiming, the same count as inside every partition
@@ -91,7 +74,15 @@ module tl1_reset
     clk_run_reg <= clk_run;
   end
 
-  // Each group of ports has its own synchronisers and its own copy of the
+  // The register file's clk logic leaves rst_n's reset one clk edge after
+  // the register port closes and stays out of it until then, so that every
+  // address or data word that the port took before it closed is carried out
+  // and answered.
+  always_ff @(posedge clk) begin
+    regfile_run <= clk_run_reg;
+  end
+
+  // Each group of ports has its own synchroniser and its own copy of the
   // last retiming stage, placed at its pins, because one set of flops cannot
   // be at the north, south and east edges at once. A port's synchroniser may
   // release a cycle later than the main one, but its enable still rises with
@@ -114,12 +105,6 @@ module tl1_reset
     .rst_out_n (req_sync_n)
   );
 
-  tl1_rst_sync u_req_reg_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (reg_rst_n),
-    .rst_out_n (req_reg_sync_n)
-  );
-
   always_ff @(posedge clk) begin
     fill_stage <= clk_stages[RESET_STAGES-2];
     rsp_stage <= clk_stages[RESET_STAGES-2];
@@ -130,36 +115,22 @@ module tl1_reset
     req_reg_stage <= reg_stages[RESET_STAGES-2];
   end
 
-  // synchroniser outputs sampled once more, one flop each
-  always_ff @(posedge clk) begin
-    fill_seen <= fill_sync_n;
-    req_clk_seen <= req_sync_n;
-    req_reg_seen <= req_reg_sync_n;
-  end
+  // Ports take transfers under these enables, which change on clock edges
+  // only. A synchroniser's output, which falls with its pin, reaches no flop
+  // but a first retiming stage.
+  assign fill_take_en = fill_stage;
+  assign req_take_en = req_stage & req_reg_stage;
+  assign reg_take_en = reg_run & clk_run_reg;
+  assign reg_response_take_en = reg_run;
 
-  always_ff @(posedge reg_clk) begin
-    reg_own_seen <= reg_sync_n;
-    reg_clk_seen <= clk_on_reg_sync_n;
-  end
-
-  // The ports take transfers under these enables, which change only on clock
-  // edges, and never under the port enables below, which fall with the pin
-  // and would reach many flops inside their setup window. A transfer taken at
-  // the edge after a pin fell is one that the other side did not see, so the
-  // request and register ports drop it in the next cycle, when the seen flops
-  // are low. The fill port needs no such step because rst_n clears it.
-  assign req_seen = req_clk_seen & req_reg_seen;
-  assign reg_seen = reg_own_seen & reg_clk_seen;
-  assign fill_take_en = fill_seen & fill_stage;
-  assign req_take_en = req_seen & req_stage & req_reg_stage;
-  assign reg_take_en = reg_seen & reg_run & clk_run_reg;
-  assign reg_response_take_en = reg_own_seen & reg_run;
-
-  // port enables, which fall with the pin and rise with the take enables
+  // A port's outputs fall with the pin of a reset that also resets its
+  // neighbour. Under the other domain's reset the port closes on a clock
+  // edge, when its take enable falls, because the neighbour runs on and
+  // counts a transfer as taken by the ready that it saw at that edge.
   assign fill_port_en = fill_sync_n & fill_take_en;
   assign rsp_port_en = rsp_sync_n & rsp_stage;
-  assign req_port_en = req_sync_n & req_reg_sync_n & req_take_en;
-  assign reg_port_en = reg_sync_n & clk_on_reg_sync_n & reg_take_en;
+  assign req_port_en = req_sync_n & req_take_en;
+  assign reg_port_en = reg_sync_n & reg_take_en;
 
   // A committed register response stays valid through a reset of clk alone,
   // because the AXI4-Lite master is not reset with it.

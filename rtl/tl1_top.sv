@@ -67,6 +67,7 @@ module tl1_top
   logic                                   clk_run;
   logic                                   reg_run;
   logic                                   reg_run_clk;
+  logic                                   regfile_run;
   logic                                   fill_port_en;
   logic                                   rsp_port_en;
   logic                                   req_port_en;
@@ -74,9 +75,7 @@ module tl1_top
   logic                                   reg_response_en;
   logic                                   fill_take_en;
   logic                                   req_take_en;
-  logic                                   req_seen;
   logic                                   reg_take_en;
-  logic                                   reg_seen;
   logic                                   reg_response_take_en;
 
   // request register and issue control
@@ -185,6 +184,7 @@ module tl1_top
     .clk_run     (clk_run),
     .reg_run     (reg_run),
     .reg_run_clk (reg_run_clk),
+    .regfile_run (regfile_run),
     .fill_port_en (fill_port_en),
     .rsp_port_en (rsp_port_en),
     .req_port_en (req_port_en),
@@ -192,9 +192,7 @@ module tl1_top
     .reg_response_en (reg_response_en),
     .fill_take_en (fill_take_en),
     .req_take_en (req_take_en),
-    .req_seen    (req_seen),
     .reg_take_en (reg_take_en),
-    .reg_seen    (reg_seen),
     .reg_response_take_en (reg_response_take_en)
   );
 
@@ -204,7 +202,6 @@ module tl1_top
     .run            (clk_run),
     .port_en        (req_port_en),
     .take_en        (req_take_en),
-    .seen           (req_seen),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_lane_valid (req_lane_valid),
@@ -501,14 +498,13 @@ module tl1_top
   tl1_regfile u_regfile (
     .clk              (clk),
     .reg_clk          (reg_clk),
-    .clk_run          (clk_run),
+    .clk_run          (regfile_run),
     .reg_run          (reg_run),
     .reg_run_clk      (reg_run_clk),
     .port_en          (reg_port_en),
     .response_en      (reg_response_en),
     .take_en          (reg_take_en),
     .response_take_en (reg_response_take_en),
-    .seen             (reg_seen),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
     .s_axil_awaddr    (s_axil_awaddr),

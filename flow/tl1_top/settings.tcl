@@ -14,9 +14,9 @@ set request_centre 443.2
 set partition_gap 5.0
 set west_margin_least 5.0
 set east_region_least 20.0
-set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage|fill_seen)}
+set east_units {^u_(fill|regfile)\.|^u_reset\.(u_fill_sync\.|fill_stage|regfile_run)}
 set request_units {^u_req_reg\.}
-set request_reset_units {^u_reset\.(u_clk_sync\.|u_req_sync\.|u_req_reg_sync\.|req_stage|req_reg_stage|req_clk_seen|req_reg_seen)}
+set request_reset_units {^u_reset\.(u_clk_sync\.|u_req_sync\.|req_stage|req_reg_stage)}
 set fill_bus_width 160.0
 set response_rows 10.8
 set crossbar_window 120.0
