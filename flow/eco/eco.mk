@@ -43,7 +43,7 @@ $(LEVELS:%=eco-equiv-%): eco-equiv-%: eco-synth-%
 
 # ECO scripts on the routed database of the base
 eco_base = $(if $(filter top,$(2)),$(ECO_BUILD)/$(1)/top/4_base.odb,$(BUILD)/$(2)/4_route.odb)
-eco_env  = LEVEL=tl1_$(2) RESULTS=$(ECO_BUILD)/$(1)/$(2) BASE_DB=$(call eco_base,$(1),$(2)) SDC=$(call SDC_func,$(2)) \
+eco_env  = LEVEL=tl1_$(2) RESULTS=$(ECO_BUILD)/$(1)/$(2) BASE_DB=$(call eco_base,$(1),$(2)) SDC=$(call eco_tree,$(1))/$(call SDC_func,$(2)) \
           $(if $(filter top,$(2)),BLOCKS="tl1_slice tl1_seq" \
           BLOCK_VIEWS="$(ECO_BUILD)/eco1/slice/views $(ECO_BUILD)/eco2/seq/views")
 
@@ -71,9 +71,9 @@ endef
 
 define eco_views
 	@mkdir -p $(ECO_BUILD)/$(1)/$(2)/views
-	grep -v set_driving_cell $(call SDC_func,$(2)) > $(ECO_BUILD)/$(1)/$(2)/views/tl1_$(2).sdc
+	grep -v set_driving_cell $(call eco_tree,$(1))/$(call SDC_func,$(2)) > $(ECO_BUILD)/$(1)/$(2)/views/tl1_$(2).sdc
 	for corner in slow typical fast; do \
-	  LEVEL=tl1_$(2) RESULTS=$(ECO_BUILD)/$(1)/$(2) SDC=$(call SDC_func,$(2)) VIEW_CORNER=$$corner \
+	  LEVEL=tl1_$(2) RESULTS=$(ECO_BUILD)/$(1)/$(2) SDC=$(call eco_tree,$(1))/$(call SDC_func,$(2)) VIEW_CORNER=$$corner \
 	    VIEW_DB=$(ECO_BUILD)/$(1)/$(2)/5_eco.odb VIEW_SDC=$(ECO_BUILD)/$(1)/$(2)/views/tl1_$(2).sdc \
 	    VIEWS=$(ECO_BUILD)/$(1)/$(2)/views $(call PNR_RUN,flow/views.tcl) \
 	    > $(ECO_BUILD)/$(1)/$(2)/views_$$corner.log 2>&1 \
