@@ -224,8 +224,20 @@ $(LEVELS:%=signoff-%): signoff-%: final-%
 # the partitions first: the top's level check reads their runs
 signoff-top: signoff-slice signoff-seq
 
+# The late changes' revisions on their own databases, partitions first.
+# eco1 is built first, because eco2's top takes eco1's slice.
+.PHONY: signoff-revisions
+REVISION_SIGNOFFS := slice_eco1 slice_eco2 seq_eco1 seq_eco2 top_eco1 top_eco2
+
+signoff-revisions: signoff-top
+	$(MAKE) --no-print-directory eco-synth-slice REV=eco1
+	$(MAKE) --no-print-directory eco1-slice eco1-top-gds
+	$(MAKE) --no-print-directory eco-synth-seq eco-synth-top REV=eco2
+	$(MAKE) --no-print-directory eco2-seq eco2-top
+	$(foreach name,$(REVISION_SIGNOFFS),signoff run signoff/tl1_$(name).toml && ) true
+
 # then our own checks of the whole design
-signoff: signoff-top
+signoff: signoff-revisions
 	$(MAKE) -k --no-print-directory flat-timing slvt-share
 
 # continuous integration: every step in order, with a count at the end;
