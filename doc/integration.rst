@@ -167,7 +167,7 @@ BUFx2_ASAP7_75t_L driver and a 4 fF load at each signal port.
      - 355 ps
    * - ``scan_in``, ``scan_out`` in the functional mode
      - ``clk``
-     - 70 ps (3 ns in shift)
+     - 70 ps (4 ns in shift)
 
 The quad response has no ready, so the filter must take a response in every
 cycle in which ``rsp_valid`` is high.
@@ -281,7 +281,7 @@ What eco2 changes at the ports and registers:
      - enables SECOND_FAULT onto ``irq``, reset 0
    * - CNT_FAULT
      - failed re-checks that caused a replay
-     - every pass that failed its re-check, second faults included
+     - failed re-checks that caused a replay. Second faults are not counted.
    * - Sequencer partition
      -
      - gains the output ``commit_lane_err[3:0]`` to the top's response register

@@ -237,8 +237,8 @@ that the L2 fabric returned for that word address when the line was filled.
 The cache is read-only: it has no coherence with writes elsewhere, and a line
 stays until it is replaced or invalidated after a fault.
 
-A quad with no valid lane is accepted like any other and answered in order
-with ``rsp_lane_valid`` equal to 0.
+A quad with no valid lane is accepted like any other, takes one pass and is
+answered in order with ``rsp_lane_valid`` equal to 0.
 
 Lanes can name any addresses. Lanes that name the same word are served by one
 read and return the same data. Lanes that name the same line are looked up
@@ -283,7 +283,8 @@ Latency
 ~~~~~~~
 
 A quad that hits in every lane is answered 9 cycles after it was captured in
-the request register if it takes one pass, and 10 cycles after if it takes two.
+the request register if it takes one pass, and 8 + n cycles after if it takes
+n passes.
 Captured here means the ``clk`` edge at which ``req_valid`` and ``req_ready``
 were both high; answered means the edge after which ``rsp_valid`` is high. A
 quad captured at edge 0 that takes one pass therefore has ``rsp_valid`` high in
@@ -295,8 +296,8 @@ Misses and fills
 
 When a lookup misses, the cache stops issue, waits until the missing lookup and
 every older lookup have passed their re-check, and then requests the line on
-the fill port. It has at most one fill outstanding. The line is placed in an
-invalid way of its set if there is one, and otherwise in the way named by the
+the fill port. It has at most one fill outstanding. The line is placed in the
+lowest-numbered invalid way of its set if there is one, and otherwise in the way named by the
 set's round-robin pointer. The pointer advances by one on every fill of its
 set, whichever way the fill took, and is zero after reset. After the fill the cache
 replays, in order, the lanes not yet served of the quad that missed and then
@@ -331,9 +332,14 @@ Ordering where requests meet
    * - A re-check fault and an older miss
      - The older event is handled first. The miss's fill is requested only
        if the missing lookup and every older lookup passed their re-check.
+   * - A fill race and a fault in one pass
+     - The fault's set is invalidated and the raced lanes are replayed with
+       it. CNT_RACE does not count that race.
+   * - A race on port 0 and a miss on port 1
+     - The pass is replayed, and the line is filled when it misses again.
    * - A register write and traffic
      - Independent. A control written on the register port takes effect on the
-       ``clk`` side within four ``clk`` cycles of the write response.
+       ``clk`` side within four ``clk`` cycles after ``s_axil_bvalid`` rises.
    * - An error injection armed while a fill is in flight
      - Applied to the next fill that writes its first beat after the arming
        is seen on the ``clk`` side. Which fill that is between two that
@@ -404,13 +410,14 @@ fills and responses.
 The late change to this rule (a race only when the fill replaces the hit's own
 way) is not part of this revision.
 
+A raced hit that also fails its re-check is a fault, not a race.
 Invalidations are not fills and race nothing.
 
 Registers
 ---------
 
 The registers are 32 bits wide at word addresses of the AXI4-Lite port.
-Unlisted addresses read as zero and ignore writes. Reserved bits read as zero.
+Address bits 1:0 are ignored. Unlisted addresses read as zero and ignore writes. Reserved bits read as zero.
 Writes honour ``s_axil_wstrb`` byte by byte. Every access is answered with
 OKAY. The port takes one write (address and data, in either order or together)
 and one read at a time, and answers a read in the second ``reg_clk`` cycle
@@ -434,13 +441,14 @@ after its address is taken at the earliest.
    * - 0x008
      - STATUS
      - RO
-     - Bit 0 FILL_BUSY: a fill is outstanding. Bit 1 STOPPED: issue is stopped.
+     - Bit 0 FILL_BUSY: a fill is outstanding, from ``m_axi_arvalid`` rising
+       until the fill's last word is written. Bit 1 STOPPED: issue is stopped.
    * - 0x010
      - IRQ_STATUS
      - RW1C
      - Sticky event bits, each cleared by writing 1. Bit 0 UNCORRECTABLE: a
        lane was returned with a double error. Bit 1 POISON: a lane was returned
-       poisoned. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
+       poisoned without a double error. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
        had SLVERR or DECERR. Bit 4 is reserved for the second-fault change.
    * - 0x014
      - IRQ_MASK
@@ -496,8 +504,16 @@ after its address is taken at the earliest.
 
 Counters are 32 bits, wrap at 2^32 and count in the ``clk`` domain, so no event
 is lost whatever the phase of ``reg_clk``. Up to eight corrected halves can be
-counted in one cycle. Each armed injection acts exactly once, whichever phase
-of ``reg_clk`` the write came in.
+counted in one cycle. A lane is counted, and sets IRQ_STATUS bits 0 and 1,
+when it is written into the response register. For a quad of several passes,
+or one that waits for a fill, that is before the quad is answered.
+
+Each armed injection acts exactly once, whichever phase of ``reg_clk`` the
+write came in. A fill uses the fields as they stand at its first beat.
+Writing 0 to ARM changes nothing, and writing 1 while armed leaves one
+injection armed. With DOUBLE and BIT_B equal to BIT_A the bit is flipped once.
+A BIT_A or BIT_B above 276, or a BIT above 32, flips nothing, and the
+injection is still used up.
 
 Interrupt
 ~~~~~~~~~
@@ -563,8 +579,8 @@ pin falls within a setup time of the first.
    * - ``irq``
      - low from the second ``reg_clk`` edge after the closing edge, once
        IRQ_STATUS is cleared
-     - low from the third ``reg_clk`` edge after the pin falls, when
-       IRQ_MASK is cleared
+     - low from the ``reg_clk`` edge after the closing edge, when IRQ_MASK
+       is cleared
 
 The first transfers after a reset are taken at fixed edges. Edge n is the
 first ``clk`` edge after the pin rises, and edge m is the first ``clk`` edge
@@ -603,8 +619,9 @@ While ``rst_n`` is low or its domain has not yet left reset, ``req_ready``,
 AXI4-Lite ready outputs from the closing edge on, because the register file's
 event and control logic is on ``clk``. That logic (counters, IRQ_STATUS and
 armed injections) is cleared at the ``reg_clk`` edge after the closing edge,
-so it is still running when the port takes its last address or data word. A
-write taken up to the closing edge gets OKAY and its ``reg_clk`` fields take
+so it is still running when the port takes its last address or data word.
+Every transfer that the register port took before ``rst_n`` fell, or up to
+the closing edge, is answered. A write taken so gets OKAY and its ``reg_clk`` fields take
 the written value. What it does to counters, IRQ_STATUS or an injection is
 then cleared with them. A read taken up to the closing edge returns the
 counters and IRQ_STATUS as they stood before the reset. A write or read
@@ -613,13 +630,15 @@ response that the port had already committed to (``s_axil_bvalid`` or
 requires of a master that is not itself in reset. Every quad and fill in
 flight is lost, with the neighbours that are reset with it.
 
-While ``reg_rst_n`` alone is low, the AXI4-Lite outputs are low and the register
-fields that it clears return to their reset values. ``req_ready`` is low from
+While ``reg_rst_n`` alone is low, the AXI4-Lite port's valid and ready outputs
+are low and the register fields that it clears return to their reset values. ``req_ready`` is low from
 the closing edge until edge m+6 after the pin rises, so that no new quad
 enters while the registers that report its errors are being reset. Every quad
 taken up to the closing edge is answered. Quads already accepted, fills and
 responses carry on, counters keep counting and IRQ_STATUS keeps its bits.
-``irq`` is low while IRQ_MASK is zero. An AXI4-Lite transfer in flight is lost
+``irq`` does not fall with the AXI4-Lite outputs. It falls at the ``reg_clk``
+edge after the closing edge, when IRQ_MASK is cleared, and stays low while
+IRQ_MASK is zero. An AXI4-Lite transfer in flight is lost
 with the master. An address or data word that the master still drove as the
 pin fell can be taken in the first two ``reg_clk`` cycles of the reset, and a
 write taken so can still be carried out, but it is never answered.

@@ -148,9 +148,9 @@ bank holds the words of its slice that share A[1:0], 16 sets x WAYS of them.
      - 96 + 4 = 100
 
 At 8 and 4 ways a data word and its 21-bit check word lie at the same index in
-the two macros of a pair. At 2 ways the six macros hold 276 bits, which are the
-256 data bits and check-word bits 19:0. Check-word bit 20 is always zero and is
-not stored. The four extra macros in the last column are the retry queue.
+the two macros of a pair. At 2 ways the six macros hold 276 bits. They store
+the 256 data bits and check-word bits 18:0, and the sixth macro's top bit is
+spare. Check-word bits 20:19 are always zero and are not stored. The four extra macros in the last column are the retry queue.
 
 Each macro has one port. Fill writes reach the macros only while issue is
 stopped and no live pass is still reading them, and the slice gives a write
@@ -505,7 +505,8 @@ Modes and scan
 Both SDCs name the clocks ``clk`` and ``reg_clk``. ``scan_en`` is constant in
 each mode.
 
-All logic flops are scan flops except the six flops of the three synchronisers.
+All logic flops are scan flops except the ten flops of the top's five reset
+synchronisers.
 The design has 28 chains, six in each slice, two in the sequencer and two in
 the top. The chain lengths below come from flop counts that synthesis has not
 measured yet.
@@ -1135,7 +1136,7 @@ Each budget applies in both directions where a port group has inputs and
 outputs, and counts from the mean clock arrival at the registers. The inside
 figure still loses the uncertainty and the register's setup or clock to output.
 Drivers are taken as BUFx2_ASAP7_75t_L and loads as 4 fF at each signal port.
-In ``shift``, every port on ``clk`` has 3 ns outside in each direction of the
+In ``shift``, every port on ``clk`` has 4 ns outside in each direction of the
 10 ns period, and the register port keeps ``reg_clk``. ``scan_en`` is constant
 in each mode. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only the
 synchronisers.
@@ -1300,7 +1301,7 @@ failing test, and is listed here with it.
        a clock edge, from a retimed reset, and completes every transfer taken
        up to that edge. The one-flop copies of the synchroniser outputs, the
        step that dropped a transfer taken at the edge after a pin fell, and
-       the two synchronisers that fed only those are gone. The register
+       the two synchronisers that closed these ports at once are gone. The register
        file's ``clk`` logic leaves and enters ``rst_n``'s reset one ``clk``
        flop behind the register port.
      - A neighbour that is not reset decides on the ready that it saw through

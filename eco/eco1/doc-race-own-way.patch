@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -326,8 +326,9 @@
+@@ -327,8 +327,9 @@
     * - Two missing lines in one pass
       - The line of the lower lane is filled first. The other is filled when
         its replay misses again.
@@ -12,7 +12,7 @@
     * - A re-check fault and an older miss
       - The older event is handled first. The miss's fill is requested only
         if the missing lookup and every older lookup passed their re-check.
-@@ -388,21 +389,23 @@
+@@ -394,21 +395,23 @@
  
  Let a hit's lookup read the primary tags in cycle t, so that its re-check
  reads the shadow tags in cycle t+4. A fill whose shadow write takes effect in
@@ -43,11 +43,11 @@
 +differ in CNT_RACE and CNT_REPLAY and in the order of fills and responses,
 +never in the data returned.
  
+ A raced hit that also fails its re-check is a fault, not a race.
  Invalidations are not fills and race nothing.
- 
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -983,6 +983,11 @@
+@@ -1350,6 +1350,11 @@
  hit's way in registers beside the race compare. The change adds a 3-bit compare
  on each port. The tag strip keeps room for 10% more cells.
  

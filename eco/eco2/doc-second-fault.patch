@@ -14,7 +14,7 @@
  
  .. list-table:: Fill port, AXI4 read master (east edge, ``clk``)
     :header-rows: 1
-@@ -329,6 +330,9 @@
+@@ -330,6 +331,9 @@
     * - A fill to the way of a hit between the hit's lookup and its re-check
       - The hit is replayed (fill race). It is not a fault. A fill to another
         way of the hit's set does not race the hit.
@@ -24,17 +24,32 @@
     * - A re-check fault and an older miss
       - The older event is handled first. The miss's fill is requested only
         if the missing lookup and every older lookup passed their re-check.
-@@ -384,6 +388,24 @@
- quad adds 2 to it with different set numbers and 1 with equal ones. The data
- of every lane are correct in both cases.
+@@ -384,11 +388,33 @@
  
+ When both lookups of one pass fail, the set of port 0's lookup is
+ invalidated, and port 1's slice joins in only when the two lookups have the
+-same set number. Otherwise port 1's line is left as it was. It fails its
+-re-check again on the replay, once port 0's line has been filled again, and
+-is invalidated then. CNT_FAULT counts each pass that fails once, so such a
+-quad adds 2 to it with different set numbers and 1 with equal ones. The data
+-of every lane are correct in both cases.
++same set number. With equal set numbers both lines miss on the replay and are
++filled again, CNT_FAULT adds 1 and the data of every lane are correct. With
++different ones port 1's line is left as it was, and its lookup fails its
++re-check again on the replay, once port 0's line has been filled again. That
++is a second fault (below). Port 1's lanes are answered with ``rsp_err`` high
++and undefined data, IRQ_STATUS bit 4 is set, CNT_FAULT adds 1 in all, and
++port 1's set is not invalidated.
++
 +A quad that has had a fault is marked until it is answered. When a lookup of
 +a marked quad hits in the primary copy and fails its re-check again (a second
 +fault), its lanes are not replayed. They are answered with ``rsp_err`` high and
 +undefined data, and IRQ_STATUS bit 4 is set. A second fault is not a fault in
 +any other respect: issue does not stop, nothing is invalidated or replayed,
-+and CNT_FAULT, CNT_REPLAY and IRQ_STATUS bit 2 do not count it. The other lanes
-+of the quad are answered as usual. A lookup of a marked quad that missed in
++and CNT_FAULT, CNT_REPLAY and IRQ_STATUS bit 2 do not count it. The
++error-correction counters and IRQ_STATUS bits 0 and 1 count the word read
++for a second-fault lane like any other. The other lanes of the quad are
++answered as usual. A lookup of a marked quad that missed in
 +the primary copy and fails its re-check is a fault as before, and a marked
 +quad's fill race is replayed as before. Because the set is not invalidated,
 +the next quad that hits the same line faults once and has it filled again.
@@ -45,17 +60,16 @@
 +filled again. If a second injection flips B's shadow tag in that fill, lane
 +3's next lookup faults again, and the quad is answered with ``rsp_err`` equal
 +to 4'b1000 and correct data in lanes 0 to 2.
-+
+ 
  Fill race
  ~~~~~~~~~
- 
-@@ -443,13 +465,15 @@
+@@ -451,13 +477,15 @@
       - RW1C
       - Sticky event bits, each cleared by writing 1. Bit 0 UNCORRECTABLE: a
         lane was returned with a double error. Bit 1 POISON: a lane was returned
--       poisoned. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
+-       poisoned without a double error. Bit 2 FAULT: a re-check failed. Bit 3 FILL_ERROR: a fill beat
 -       had SLVERR or DECERR. Bit 4 is reserved for the second-fault change.
-+       poisoned. Bit 2 FAULT: a re-check failed and caused a replay. Bit 3
++       poisoned without a double error. Bit 2 FAULT: a re-check failed and caused a replay. Bit 3
 +       FILL_ERROR: a fill beat had SLVERR or DECERR. Bit 4 SECOND_FAULT: a
 +       quad failed its re-check a second time and was answered with
 +       error-marked lanes.
@@ -69,7 +83,7 @@
     * - 0x020
       - CNT_CORRECTED
       - RO
-@@ -465,7 +489,8 @@
+@@ -473,7 +501,8 @@
     * - 0x02C
       - CNT_FAULT
       - RO
@@ -90,7 +104,7 @@
     * - 45:43
       - Reserved, written 0
  
-@@ -1017,6 +1017,18 @@
+@@ -1384,6 +1384,18 @@
  No input is built for the response override now, because synthesis would sweep
  away a tied-low input. The ECO adds the OR gates and the sequencer's port.
  
