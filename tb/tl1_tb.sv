@@ -86,14 +86,33 @@ module tl1_tb;
     end
   end
 
-  // Reset pins. The settled flags rise 1 ps after a pin falls, and from then
-  // on no valid or ready output may be seen high.
+  // Reset pins. A pin's outputs fall at once on the ports whose neighbour
+  // shares that reset (settled, from 1 ps after the fall). The other ports
+  // close on the second reg_clk edge after the fall (closed, from 1 ps after
+  // that edge). Both hold until the pin rises.
   bit clk_reset_seen = 1'b0;
   bit reg_reset_seen = 1'b0;
   bit clk_reset_settled = 1'b0;
   bit reg_reset_settled = 1'b0;
+  bit clk_reset_closed = 1'b0;
+  bit reg_reset_closed = 1'b0;
+  bit clk_reset_irq_low = 1'b0;
+  bit reg_reset_irq_low = 1'b0;
+  int clk_reset_reg_edges = 0;
+  int reg_reset_reg_edges = 0;
   bit clk_reset_window = 1'b0;
   bit reg_reset_window = 1'b0;
+
+  // The neighbours see a ready through their share of the port budget, so
+  // one that changes less than that before an edge is seen only after it.
+  // The readys are kept as they were when each pin fell.
+  localparam real REQUEST_OUTSIDE_NS = 0.285;
+  localparam real REGISTER_OUTSIDE_NS = 0.709;
+  real clk_fall_ns = 0.0;
+  real reg_fall_ns = 0.0;
+  logic req_ready_at_fall = 1'b0;
+  logic [2:0] axil_ready_at_fall = 3'b0;
+  bit clk_fall_in_reg_cycle = 1'b0;
 
   function automatic void check_outputs_in_reset(string when);
     if (clk_reset_settled) begin
@@ -102,32 +121,84 @@ module tl1_tb;
                              rsp_valid, m_axi_arvalid, m_axi_rready));
       end
     end
-    // A response committed before rst_n fell stays valid until it is taken,
-    // because the AXI4-Lite master is not reset by rst_n.
-    if (clk_reset_settled || reg_reset_settled) begin
-      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
-        bench.fail($sformatf("%s: a reset is low but awready %b wready %b arready %b", when, s_axil_awready,
-                             s_axil_wready, s_axil_arready));
+    if (reg_reset_settled) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+          s_axil_rvalid !== 1'b0) begin
+        bench.fail($sformatf("%s: reg_rst_n low but awready %b wready %b arready %b bvalid %b rvalid %b", when,
+                             s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
       end
-      if (reg_reset_settled && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
-        bench.fail($sformatf("%s: reg_rst_n low but bvalid %b rvalid %b", when, s_axil_bvalid, s_axil_rvalid));
-      end
-      if (req_ready !== 1'b0) begin
-        bench.fail($sformatf("%s: a reset is low but req_ready is %b", when, req_ready));
-      end
+    end
+
+    // Under rst_n the register port only closes. A response committed before
+    // rst_n fell stays valid until it is taken, because the AXI4-Lite master
+    // is not reset by rst_n.
+    if (clk_reset_closed && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
+      bench.fail($sformatf("%s: rst_n low and the register port closed, but awready %b wready %b arready %b", when,
+                           s_axil_awready, s_axil_wready, s_axil_arready));
+    end
+    if (reg_reset_closed && req_ready !== 1'b0) begin
+      bench.fail($sformatf("%s: reg_rst_n low and the request port closed, but req_ready %b", when, req_ready));
+    end
+    if ((clk_reset_irq_low || reg_reset_irq_low) && irq !== 1'b0) begin
+      bench.fail($sformatf("%s: irq %b after the reset cleared IRQ_STATUS or IRQ_MASK", when, irq));
     end
   endfunction
 
   // any valid or ready that rises while a reset pin is held low
   always @(posedge req_ready or posedge rsp_valid or posedge m_axi_arvalid or posedge m_axi_rready or
            posedge s_axil_awready or posedge s_axil_wready or posedge s_axil_arready or posedge s_axil_bvalid or
-           posedge s_axil_rvalid) begin
+           posedge s_axil_rvalid or posedge irq) begin
     if (clk_reset_settled || reg_reset_settled) begin
       check_outputs_in_reset("output rose");
     end
   end
 
+  // Edges after a pin falls, counted in reg_clk edges. Each pin closes the
+  // ports of the neighbours that run on at the second. irq is low from the
+  // fourth after rst_n (IRQ_STATUS cleared) and from the third after
+  // reg_rst_n (IRQ_MASK cleared).
+  localparam int CLOSING_EDGE = 2;
+  localparam int CLK_RESET_IRQ_EDGE = 4;
+  localparam int REG_RESET_IRQ_EDGE = 3;
+
+  always @(posedge clk) begin : closing_edges
+    bit clk_count;
+    bit reg_count;
+    string when;
+    clk_count = reg_clk_en && !rst_n && bench_ready;
+    reg_count = reg_clk_en && !reg_rst_n && bench_ready;
+    if (clk_count) begin
+      clk_reset_reg_edges++;
+    end
+    if (reg_count) begin
+      reg_reset_reg_edges++;
+    end
+    if ((clk_count && (clk_reset_reg_edges == CLOSING_EDGE || clk_reset_reg_edges == CLK_RESET_IRQ_EDGE)) ||
+        (reg_count && (reg_reset_reg_edges == CLOSING_EDGE || reg_reset_reg_edges == REG_RESET_IRQ_EDGE))) begin
+      #0.001;
+      clk_reset_closed = clk_reset_closed || (clk_count && clk_reset_reg_edges == CLOSING_EDGE);
+      clk_reset_irq_low = clk_reset_irq_low || (clk_count && clk_reset_reg_edges == CLK_RESET_IRQ_EDGE);
+      reg_reset_closed = reg_reset_closed || (reg_count && reg_reset_reg_edges == CLOSING_EDGE);
+      reg_reset_irq_low = reg_reset_irq_low || (reg_count && reg_reset_reg_edges == REG_RESET_IRQ_EDGE);
+      if (clk_count && reg_count) begin
+        when = $sformatf("1 ps after reg_clk edge %0d after rst_n and %0d after reg_rst_n fell", clk_reset_reg_edges,
+                         reg_reset_reg_edges);
+      end else if (clk_count) begin
+        when = $sformatf("1 ps after reg_clk edge %0d after rst_n fell", clk_reset_reg_edges);
+      end else begin
+        when = $sformatf("1 ps after reg_clk edge %0d after reg_rst_n fell", reg_reset_reg_edges);
+      end
+      check_outputs_in_reset(when);
+    end
+  end
+
+  // Under the reset that its neighbour does not share, a port closes on an
+  // edge, so its ready must not change as the pin falls.
   task automatic assert_clk_reset();
+    clk_fall_ns = $realtime;
+    axil_ready_at_fall = {s_axil_awready, s_axil_wready, s_axil_arready};
+    clk_fall_in_reg_cycle = 1'b1;
+    clk_reset_reg_edges = 0;
     rst_n = 1'b0;
     clk_reset_seen = 1'b1;
     clk_reset_window = 1'b1;
@@ -135,6 +206,10 @@ module tl1_tb;
     #0.001;
     clk_reset_settled = 1'b1;
     check_outputs_in_reset("1 ps after rst_n fell");
+    if (reg_rst_n && {s_axil_awready, s_axil_wready, s_axil_arready} !== axil_ready_at_fall) begin
+      bench.fail($sformatf("1 ps after rst_n fell: awready wready arready %b, %b before, with no reg_clk edge",
+                           {s_axil_awready, s_axil_wready, s_axil_arready}, axil_ready_at_fall));
+    end
   endtask
 
   // At the end of its minimum length a reset has cleared IRQ_STATUS or
@@ -144,11 +219,17 @@ module tl1_tb;
       bench.fail("irq high at the end of rst_n");
     end
     clk_reset_settled = 1'b0;
+    clk_reset_closed = 1'b0;
+    clk_reset_irq_low = 1'b0;
     rst_n = 1'b1;
     bench.clk_release_cycle = bench.cycle;
+    bench.release_captures = bench.captures;
   endtask
 
   task automatic assert_reg_reset();
+    reg_fall_ns = $realtime;
+    req_ready_at_fall = req_ready;
+    reg_reset_reg_edges = 0;
     reg_rst_n = 1'b0;
     reg_reset_seen = 1'b1;
     reg_reset_window = 1'b1;
@@ -156,6 +237,10 @@ module tl1_tb;
     #0.001;
     reg_reset_settled = 1'b1;
     check_outputs_in_reset("1 ps after reg_rst_n fell");
+    if (rst_n && req_ready !== req_ready_at_fall) begin
+      bench.fail($sformatf("1 ps after reg_rst_n fell: req_ready %b, %b before, with no clk edge", req_ready,
+                           req_ready_at_fall));
+    end
   endtask
 
   task automatic release_reg_reset();
@@ -163,8 +248,11 @@ module tl1_tb;
       bench.fail("irq high at the end of reg_rst_n");
     end
     reg_reset_settled = 1'b0;
+    reg_reset_closed = 1'b0;
+    reg_reset_irq_low = 1'b0;
     reg_rst_n = 1'b1;
     bench.reg_release_cycle = bench.cycle;
+    bench.release_captures = bench.captures;
   endtask
 
   // A test may ask for the pin to fall just before a reg_clk edge (1) or
@@ -185,13 +273,24 @@ module tl1_tb;
   endtask
 
   // Each pin falls at the offset after a clk edge and rises at the same
-  // offset after its low time in clk cycles.
-  task automatic pulse_clk_reset(int start, int cycles, real offset_ns, bit offer);
+  // offset after its low time in clk cycles. A test may name the edge
+  // before which the pin falls instead of a start.
+  task automatic wait_for_fall(int start, bit offer);
+    if (bench.reset_fall_edge >= 0) begin
+      while (bench.cycle < bench.reset_fall_edge - 1) begin
+        @(bench.tick_event);
+      end
+      return;
+    end
     repeat (start + 1) @(bench.tick_event);
     align_to_edge_kind();
     if (offer) begin
       offer_before_fall();
     end
+  endtask
+
+  task automatic pulse_clk_reset(int start, int cycles, real offset_ns, bit offer);
+    wait_for_fall(start, offer);
     #(offset_ns);
     assert_clk_reset();
     repeat (cycles) @(bench.tick_event);
@@ -200,11 +299,7 @@ module tl1_tb;
   endtask
 
   task automatic pulse_reg_reset(int start, int cycles, real offset_ns, bit offer);
-    repeat (start + 1) @(bench.tick_event);
-    align_to_edge_kind();
-    if (offer) begin
-      offer_before_fall();
-    end
+    wait_for_fall(start, offer);
     #(offset_ns);
     assert_reg_reset();
     repeat (cycles) @(bench.tick_event);
@@ -286,12 +381,14 @@ module tl1_tb;
     end
   endfunction
 
-  function automatic void request_edge(bit in_reset);
+  // A quad is taken on the ready that the address unit saw. rst_n resets
+  // that unit too, so nothing is taken under it.
+  function automatic void request_edge(bit clk_in_reset, bit reg_in_reset, logic ready_seen);
     longint sampled;
     bit expected_ready;
     tl1_quad quad;
     sampled = bench.cycle - 1;
-    if (!in_reset && !reg_reset_window && !clk_reset_window) begin
+    if (!clk_in_reset && !reg_in_reset && !reg_reset_window && !clk_reset_window) begin
       if (sampled <= bench.ready_low_until && req_ready === 1'b1) begin
         bench.fail($sformatf("req_ready high while the held quad still needs a pass (low until cycle %0d)",
                              bench.ready_low_until));
@@ -301,12 +398,16 @@ module tl1_tb;
         bench.fail($sformatf("req_ready %b in a hit stream, expected %b", req_ready, expected_ready));
       end
     end
-    if (req_valid && req_ready === 1'b1 && !in_reset) begin
+    if (req_valid && ready_seen === 1'b1 && !clk_in_reset) begin
       quad = bench.offered;
       if (!bench.offering) begin
         bench.fail("bench offered no quad but one was taken");
       end else begin
         bench.model.accept_quad(quad, bench.cycle);
+        bench.last_taken = quad;
+        if (reg_in_reset) begin
+          bench.hit_cover("quad_taken_in_reg_rst_n");
+        end
         if (bench.trace) begin
           $display("TRACE %0d capture %s", bench.cycle, quad.describe());
         end
@@ -511,11 +612,20 @@ module tl1_tb;
     s_axil_rready <= 1'b0;
   endfunction
 
-  // AXI4-Lite master, run on reg_clk edges
+  // AXI4-Lite master, run on reg_clk edges, taking each handshake on the
+  // ready that it saw
   function automatic void register_master();
     bit write_taken;
     bit read_taken;
+    logic aw_ready_seen;
+    logic w_ready_seen;
+    logic ar_ready_seen;
     reg_edges++;
+    {aw_ready_seen, w_ready_seen, ar_ready_seen} = {s_axil_awready, s_axil_wready, s_axil_arready};
+    if (clk_fall_in_reg_cycle && $realtime - clk_fall_ns < REGISTER_OUTSIDE_NS) begin
+      {aw_ready_seen, w_ready_seen, ar_ready_seen} = axil_ready_at_fall;
+    end
+    clk_fall_in_reg_cycle = 1'b0;
     if (reg_reset_in_reg_cycle) begin
       master_reset();
       return;
@@ -556,11 +666,16 @@ module tl1_tb;
           write_taken = 1'b1;
         end
       end
-      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+      if (s_axil_awvalid && aw_ready_seen === 1'b1) begin
         aw_done = 1'b1;
+        bench.aw_taken_cycle = bench.cycle;
       end
-      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+      if (s_axil_wvalid && w_ready_seen === 1'b1) begin
         w_done = 1'b1;
+        bench.w_taken_cycle = bench.cycle;
+      end
+      if (!rst_n && ((s_axil_awvalid && aw_ready_seen === 1'b1) || (s_axil_wvalid && w_ready_seen === 1'b1))) begin
+        bench.hit_cover("register_write_taken_in_rst_n");
       end
     end
     if (!write_busy && !write_taken && bench.write_ops.size() > 0) begin
@@ -599,9 +714,13 @@ module tl1_tb;
           read_taken = 1'b1;
         end
       end
-      if (!ar_done && s_axil_arvalid && s_axil_arready === 1'b1) begin
+      if (!ar_done && s_axil_arvalid && ar_ready_seen === 1'b1) begin
         ar_done = 1'b1;
         ar_edge = reg_edges;
+        bench.ar_taken_cycle = bench.cycle;
+        if (!rst_n) begin
+          bench.hit_cover("register_read_taken_in_rst_n");
+        end
       end
     end
     if (!read_busy && !read_taken && bench.read_ops.size() > 0) begin
@@ -626,6 +745,7 @@ module tl1_tb;
     bit reg_edge;
     bit clk_in_reset;
     bit reg_in_reset;
+    logic ready_seen;
     if (bench_ready) begin
       bench.cycle = bench.cycle + 1;
       bench.now_ns = $realtime;
@@ -635,6 +755,10 @@ module tl1_tb;
       end
       clk_in_reset = clk_reset_seen || !rst_n;
       reg_in_reset = reg_reset_seen || !reg_rst_n;
+      ready_seen = req_ready;
+      if (reg_reset_seen && $realtime - reg_fall_ns < REQUEST_OUTSIDE_NS) begin
+        ready_seen = req_ready_at_fall;
+      end
       clk_reset_seen = 1'b0;
       reg_reset_seen = 1'b0;
       reg_reset_in_reg_cycle = reg_reset_in_reg_cycle || reg_in_reset;
@@ -654,7 +778,7 @@ module tl1_tb;
       if (checking) begin
         check_unknowns();
         check_constants();
-        request_edge(clk_in_reset || reg_in_reset);
+        request_edge(clk_in_reset, reg_in_reset, ready_seen);
         response_edge(clk_in_reset);
         fill_edge(clk_in_reset);
         register_outputs_edge(reg_edge);
@@ -680,8 +804,10 @@ module tl1_tb;
     reg_clk_en <= !reg_clk_en;
   end
 
-  // Both resets fall before the first clk edge, from whatever state the
-  // design starts in, and each is held for its minimum length.
+  // Both resets fall together before the first clk edge, from whatever
+  // state the design starts in, and each is held for its minimum length.
+  // With only one pin low the other domain's readys are unknown until its
+  // closing edge, so power-up needs both.
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -690,8 +816,10 @@ module tl1_tb;
     $display("tl1_tb: test %s seed %0d period %0.3f ns ways %0d", test_name, seed, period_ns, WAYS);
     #0.1;
     checking = 1'b1;
-    assert_clk_reset();
-    assert_reg_reset();
+    fork
+      assert_clk_reset();
+      assert_reg_reset();
+    join
     fork
       begin
         repeat (8) @(bench.tick_event);

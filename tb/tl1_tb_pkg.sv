@@ -55,6 +55,8 @@ package tl1_tb_pkg;
     longint responses;
     longint last_response_cycle;
     longint captures;
+    longint release_captures;
+    tl1_quad last_taken;
     longint last_progress;
     int latency_max [string];
     int latency_min [string];
@@ -88,6 +90,9 @@ package tl1_tb_pkg;
     logic [31:0] op_data [int];
     int op_state [int];
     longint op_cycle [int];
+    longint aw_taken_cycle;
+    longint w_taken_cycle;
+    longint ar_taken_cycle;
 
     // fields that only reg_rst_n clears
     logic [3:0] irq_mask;
@@ -104,6 +109,7 @@ package tl1_tb_pkg;
     int reset_reg_start;
     real reset_offset_ns;
     int reset_edge_kind;
+    longint reset_fall_edge;
     bit offer_at_fall;
     bit offer_now;
     longint clk_release_cycle;
@@ -148,6 +154,8 @@ package tl1_tb_pkg;
       responses = 0;
       last_response_cycle = 0;
       captures = 0;
+      release_captures = 0;
+      last_taken = null;
       last_progress = 0;
       timed_latency_max = 0;
       fill_active = 1'b0;
@@ -168,6 +176,9 @@ package tl1_tb_pkg;
       l2_rlast_noise = 1'b0;
       l2_pause = 1'b0;
       next_op_id = 0;
+      aw_taken_cycle = -1;
+      w_taken_cycle = -1;
+      ar_taken_cycle = -1;
       irq_mask = 4'b0;
       inj_data_reg = '0;
       inj_tag_reg = '0;
@@ -180,6 +191,7 @@ package tl1_tb_pkg;
       reset_reg_start = 0;
       reset_offset_ns = 0.1;
       reset_edge_kind = -1;
+      reset_fall_edge = -1;
       offer_at_fall = 1'b0;
       offer_now = 1'b0;
       clk_release_cycle = 0;
@@ -2255,6 +2267,167 @@ package tl1_tb_pkg;
       end
     endtask
 
+    // Neighbours that run on through a reset
+
+    // A stream of one-pass hits, through a reg_rst_n that falls a quarter of
+    // a clk period before edge fall_edge. The address unit takes the quad of
+    // that edge on the req_ready that it saw before the fall, and every quad
+    // that it took must be answered.
+    task quads_through_reg_reset(bit reg_edge);
+      line_t lines [4];
+      longint fall_edge;
+      tl1_quad taken;
+      int first;
+      int second;
+      string edge_name;
+      string where;
+      drain();
+      for (int slice = 0; slice < 4; slice++) begin
+        lines[slice] = fresh_line(slice, free_set(slice));
+        clean_line(lines[slice]);
+      end
+      send(quad_of(4'hF, word_in(lines[0], 0), word_in(lines[1], 1), word_in(lines[2], 2), word_in(lines[3], 3)));
+      drain();
+      model.expect_events(0, 4, 0);
+
+      exact_ready = 1'b1;
+      fills_forbidden = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        first = rng.below(4);
+        second = (first + 1 + rng.below(3)) % 4;
+        send(quad_of(4'hF, word_in(lines[first], rng.below(4)), word_in(lines[second], rng.below(4)),
+                     word_in(lines[first], rng.below(4)), word_in(lines[second], rng.below(4))));
+      end
+      fall_edge = cycle + 20;
+      if ((int'(fall_edge % 2) == reg_edge_parity) != reg_edge) begin
+        fall_edge++;
+      end
+      if (reg_edge) begin
+        edge_name = "reg_clk";
+      end else begin
+        edge_name = "clk";
+      end
+      where = $sformatf("reg_rst_n falling a quarter period before %s edge %0d in a hit stream", edge_name,
+                        fall_edge);
+      reset_fall_edge = fall_edge;
+      reset_start(1'b0, 1'b1, 0, 16, 0.75 * period_ns);
+      while (cycle < fall_edge) begin
+        tick();
+      end
+      taken = last_taken;
+      if (reg_reset_cycle != fall_edge - 1) begin
+        fail($sformatf("%s: the pin fell after edge %0d", where, reg_reset_cycle));
+      end else if (taken == null || taken.capture != fall_edge) begin
+        fail($sformatf("%s: no quad taken at that edge", where));
+      end else begin
+        while (cycle < fall_edge + 12) begin
+          tick();
+        end
+
+        // A lost quad leaves the scoreboard, so that the quads behind it are
+        // still checked.
+        if (taken.answered < 0) begin
+          fail($sformatf("%s: %s taken at that edge never answered", where, taken.describe()));
+          for (int i = 0; i < model.outstanding.size(); i++) begin
+            if (model.outstanding[i] == taken) begin
+              model.outstanding.delete(i);
+              break;
+            end
+          end
+        end
+      end
+      reset_wait();
+      reset_fall_edge = -1;
+      drain();
+      exact_ready = 1'b0;
+      fills_forbidden = 1'b0;
+      check_all_registers(where);
+      program_reg_domain();
+      hit_cover({"input_delay_quads_before_", edge_name, "_edge"});
+    endtask
+
+    // A register access through an rst_n that falls a quarter of a clk
+    // period before reg_clk edge fall_edge. The master takes the access at
+    // that edge on the readys that it saw before the fall, or at the closing
+    // edge two clk edges later. The access must be answered with OKAY: a read
+    // of CNT_FILL with the count from before the reset, and a write of
+    // IRQ_MASK, which rst_n keeps.
+    task access_through_clk_reset(bit write, bit at_closing_edge);
+      longint fall_edge;
+      longint take_edge;
+      longint taken;
+      int id;
+      int state;
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [3:0] pattern;
+      string kind;
+      string where;
+      fill_line_now(fresh_line());
+      fall_edge = next_reg_edge(cycle + 6);
+      take_edge = at_closing_edge ? fall_edge + 2 : fall_edge;
+      if (write) begin
+        kind = "write";
+      end else begin
+        kind = "read";
+      end
+      where = $sformatf("rst_n falling a quarter period before reg_clk edge %0d with a %s taken at edge %0d", fall_edge,
+                        kind, take_edge);
+      reset_fall_edge = fall_edge;
+      reset_start(1'b1, 1'b0, 8, 0, 0.75 * period_ns);
+
+      // The master offers the access from the reg_clk edge before.
+      while (cycle < take_edge - 3) begin
+        tick();
+      end
+      pattern = 4'(rng.range(1, 15));
+      expected = 32'(model.count[CNT_FILL]);
+      if (write) begin
+        id = queue_op(1'b1, REG_IRQ_MASK, {28'b0, pattern}, 4'hF, 1'b1);
+      end else begin
+        id = queue_op(1'b0, REG_CNT_FILL, '0, '0, 1'b1);
+      end
+      while (op_state[id] == 0 && cycle < take_edge + 40) begin
+        tick();
+      end
+      if (write) begin
+        taken = aw_taken_cycle == w_taken_cycle ? aw_taken_cycle : -1;
+      end else begin
+        taken = ar_taken_cycle;
+      end
+      if (clk_reset_cycle != fall_edge - 1 || taken != take_edge) begin
+        fail($sformatf("%s: the pin fell after edge %0d and the %s was taken at edge %0d", where, clk_reset_cycle,
+                       kind, taken));
+      end
+      if (op_state[id] == 0) begin
+        stop($sformatf("%s: the master still waits for the %s's response 40 cycles later", where, kind));
+      end
+      wait_op(id, state, value);
+      if (state != 1) begin
+        fail($sformatf("%s: %s ended %0d", where, kind, state));
+      end else if (write) begin
+        irq_mask = pattern;
+      end else if (value !== expected) begin
+        fail($sformatf("%s: CNT_FILL read %0d, expected %0d from before the reset", where, value, expected));
+      end
+      reset_wait();
+      reset_fall_edge = -1;
+      wait_ready(40, "after rst_n");
+      check_all_registers(where);
+      hit_cover($sformatf("input_delay_%s_at_edge_%0d", kind, take_edge - fall_edge));
+    endtask
+
+    // The read comes before the second quad case, so that on a design that
+    // loses transfers the run shows both kinds of loss before it stops.
+    task test_input_delay();
+      quads_through_reg_reset(1'b1);
+      access_through_clk_reset(1'b0, 1'b0);
+      quads_through_reg_reset(1'b0);
+      access_through_clk_reset(1'b1, 1'b0);
+      access_through_clk_reset(1'b0, 1'b1);
+      access_through_clk_reset(1'b1, 1'b1);
+    endtask
+
     task test_resets();
       real offset;
       logic [31:0] value;
@@ -2271,6 +2444,9 @@ package tl1_tb_pkg;
       sets = {2, 7};
       build_pool(slices, sets, WAYS + 1);
       program_reg_domain();
+
+      // each reset alone a quarter period before an edge, as its neighbour sees it
+      test_input_delay();
 
       // rst_n alone in the middle of a fill, at every stage of it
       for (int round = 0; round < 5; round++) begin
@@ -2425,11 +2601,18 @@ package tl1_tb_pkg;
       return int'((after + 1) % 2) == reg_edge_parity ? after + 1 : after + 2;
     endfunction
 
+    // The edge on which a pin that fell after the given edge closes the
+    // ports of its neighbours that run on
+    function longint closing_edge(longint fall_cycle);
+      return next_reg_edge(next_reg_edge(fall_cycle));
+    endfunction
+
     // One reset alone, falling in the last picoseconds before a clk edge
     // (edge_kind 0) or a reg_clk edge (1), in quad and register traffic. It
     // rises the same time before an edge of the same kind. A quad and a
-    // register read wait at the ports through the reset, and must be taken
-    // in the first cycle that the interface allows after it.
+    // register read that the ports did not take before they closed wait
+    // through the reset, and must be taken in the first cycle that the
+    // interface allows after it.
     task reset_near_edge(bit clk_domain, int edge_kind, int before_ps);
       real offset;
       int id;
@@ -2479,7 +2662,8 @@ package tl1_tb_pkg;
       end
       start_captures = captures;
 
-      // After reg_rst_n the port is watched from the release on, because the
+      // After reg_rst_n the request port takes quads up to its closing edge.
+      // The register port is watched from the release on, because the
       // register traffic's last access can wait through the reset and end
       // after it. The ID read is queued once that access has ended.
       id = -1;
@@ -2490,6 +2674,9 @@ package tl1_tb_pkg;
             id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
           end
           tick();
+          if (cycle <= closing_edge(reg_reset_cycle)) begin
+            start_captures = captures;
+          end
           if (!reset_request) begin
             released = reg_release_cycle;
             if (captures != start_captures && cycle < next_reg_edge(released) + 7) begin
@@ -2568,11 +2755,14 @@ package tl1_tb_pkg;
     endtask
 
     // The first quad and the first register read after a reset. The cache
-    // and the register port are idle. The quad is offered in the cycle in
-    // which the first pin falls, so the request register loads it at the
-    // edge after the fall and must drop it, and the read from the cycle
-    // after the last pin fell. Each must then be taken at exactly the edge
-    // that its release rule gives, whichever pin rose last.
+    // and the register port are idle. Quads are offered from the cycle in
+    // which the first pin falls, and the read once the last pin's closing
+    // edge has passed. Under rst_n the first quad waits through the reset.
+    // While reg_rst_n is low alone, the port takes quads up to its closing
+    // edge, empty ones so that the cache is idle again at the release, and
+    // the next quad waits. The first quad and the read taken after the release
+    // must be taken at exactly the edges that the release rules give,
+    // whichever pin rose last.
     task first_transfers_after_reset(bit clk_domain, bit reg_domain, int clk_start, int reg_start,
                                      int edge_kind, int phase, real offset_ns);
       longint asked;
@@ -2595,8 +2785,11 @@ package tl1_tb_pkg;
       end
       reset_edge_kind = edge_kind;
       asked = cycle;
-      start_captures = captures;
-      send(random_quad(0, 15, 20), cycle + 100000);
+      send(random_quad(100, 0, 0), cycle + 100000);
+      for (int i = 0; i < 3; i++) begin
+        send(random_quad(100, 0, 0));
+      end
+      send(random_quad(0, 15, 20));
       offer_at_fall = 1'b1;
       reset_start(clk_domain, reg_domain, 8, 16, offset_ns, clk_start, reg_start);
       while ((clk_domain && clk_reset_cycle < asked) || (reg_domain && reg_reset_cycle < asked)) begin
@@ -2606,9 +2799,13 @@ package tl1_tb_pkg;
         fail("first transfers: the quad was not offered as the first pin fell");
         offer_at_fall = 1'b0;
       end
+      while (cycle < closing_edge(clk_reset_cycle > reg_reset_cycle ? clk_reset_cycle : reg_reset_cycle)) begin
+        tick();
+      end
       id = queue_op(1'b0, REG_ID, '0, '0, 1'b1);
       reset_wait();
       reset_edge_kind = -1;
+      start_captures = release_captures;
 
       // Quad at n+5 after rst_n and m+7 after reg_rst_n, read at m+6 after
       // rst_n and m+8 after reg_rst_n, and the later of the two when both
@@ -2644,9 +2841,6 @@ package tl1_tb_pkg;
       where = $sformatf("first transfers after %s (rst_n up after edge %0d, reg_rst_n after edge %0d)", pins,
                         clk_release_cycle, reg_release_cycle);
 
-      if (captures != start_captures) begin
-        fail($sformatf("%s: quad taken before the last pin rose", where));
-      end
       quad_edge = -1;
       read_edge = -1;
       while ((quad_edge < 0 || read_edge < 0) && cycle < last_release + 60) begin
@@ -2912,7 +3106,10 @@ package tl1_tb_pkg;
                       "reset_reg_in_traffic", "reset_both", "reset_clk_before_clk_edge", "reset_clk_before_reg_clk_edge",
                       "reset_reg_before_clk_edge", "reset_reg_before_reg_clk_edge",
                       "first_transfers_after_rst_n", "first_transfers_after_reg_rst_n",
-                      "first_transfers_after_both_resets"};
+                      "first_transfers_after_both_resets", "input_delay_quads_before_reg_clk_edge",
+                      "input_delay_quads_before_clk_edge", "input_delay_read_at_edge_0", "input_delay_write_at_edge_0",
+                      "input_delay_read_at_edge_2", "input_delay_write_at_edge_2",
+                      "quad_taken_in_reg_rst_n", "register_read_taken_in_rst_n", "register_write_taken_in_rst_n"};
         end
         "reset_transfer": begin
           test_reset_transfer();
