@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -101,7 +101,8 @@
+@@ -116,7 +116,8 @@
         younger hit in the same set, with a younger miss in another set,
         turning the filled tag into a resident line's so that one copy holds
         it twice, and on port 1 of a pass whose port 0 passes. Two faults in
@@ -10,7 +10,7 @@
       - After the fault in the full slice, the lines of its set miss once each,
         and every other line, the same set's lines in the other slices
         included, hits. For each injection, the exact order of fills (the line
-@@ -346,8 +347,56 @@
+@@ -433,8 +434,56 @@
         1 once B has been filled again, and its set is invalidated then.
  
  Under the second-fault change the quad of the second row faults again on a
@@ -71,8 +71,8 @@
  -------------------
 --- a/tb/tl1_tb_pkg.sv
 +++ b/tb/tl1_tb_pkg.sv
-@@ -90,7 +90,7 @@
-     longint op_cycle [int];
+@@ -95,7 +95,7 @@
+     longint ar_taken_cycle;
  
      // fields that only reg_rst_n clears
 -    logic [3:0] irq_mask;
@@ -80,16 +80,16 @@
      logic [31:0] inj_data_reg;
      logic [31:0] inj_tag_reg;
  
-@@ -166,7 +166,7 @@
-       l2_rlast_noise = 1'b0;
-       l2_pause = 1'b0;
-       next_op_id = 0;
+@@ -179,7 +179,7 @@
+       aw_taken_cycle = -1;
+       w_taken_cycle = -1;
+       ar_taken_cycle = -1;
 -      irq_mask = 4'b0;
 +      irq_mask = 5'b0;
        inj_data_reg = '0;
        inj_tag_reg = '0;
        reset_request = 1'b0;
-@@ -260,7 +260,7 @@
+@@ -276,7 +276,7 @@
  
      function void on_reg_reset();
        reg_reset_cycle = cycle;
@@ -98,7 +98,7 @@
        inj_data_reg = '0;
        inj_tag_reg = '0;
        model.data_injection_armed = 1'b0;
-@@ -472,10 +472,10 @@
+@@ -488,10 +488,10 @@
        reg_read(REG_IRQ_STATUS, status);
        reg_read(REG_IRQ_MASK, mask);
        tick(2);
@@ -111,7 +111,7 @@
          fail($sformatf("%s: IRQ_MASK %h, expected %h", where, mask, irq_mask));
        end
        if (irq_pin !== |(model.irq_status & irq_mask)) begin
-@@ -499,11 +499,11 @@
+@@ -515,11 +515,11 @@
      // tests go on at once.
      task clear_interrupts();
        reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
@@ -126,7 +126,7 @@
        irq_mask = mask;
      endtask
  
-@@ -781,7 +781,7 @@
+@@ -797,7 +797,7 @@
            hit_cover($sformatf("status_read_%b", value[1:0]));
          end else begin
            reg_read(REG_IRQ_STATUS, value);
@@ -135,7 +135,7 @@
              fail($sformatf("IRQ_STATUS %h after %h with no clear", value, last_status));
            end
            last_status = value;
-@@ -1235,6 +1235,7 @@
+@@ -1251,6 +1251,7 @@
        int failures_before;
        logic [31:0] value;
        logic [31:0] start_count [COUNTERS];
@@ -143,7 +143,7 @@
        int fault_rise;
        int replay_rise;
        string where;
-@@ -1273,6 +1274,7 @@
+@@ -1289,6 +1290,7 @@
        end
  
        value = {1'b1, 22'b0, rng.chance(50), 2'b0, 6'(rng.below(33))};
@@ -151,7 +151,7 @@
        reg_write(REG_INJ_TAG, value);
        reg_expect(REG_INJ_TAG, value, "armed for L");
        model.set_unknown[set_key(b)] = 1'b1;
-@@ -1282,6 +1284,12 @@
+@@ -1298,6 +1300,12 @@
        if (quad.passes != 2) begin
          fail($sformatf("%s: model splits the quad into %0d passes", where, quad.passes));
        end
@@ -164,7 +164,7 @@
        send(quad);
        send(quad_of(4'b0001, word_in(a, 1), '0, '0, '0));
  
-@@ -1308,7 +1316,9 @@
+@@ -1324,7 +1332,9 @@
        expected.push_back(line);
        expected.push_back(b);
        expected.push_back(b);
@@ -175,7 +175,7 @@
        expect_fill_order(expected, where);
  
        // one replay for each fill and each fault, and no race
-@@ -1317,8 +1327,8 @@
+@@ -1333,8 +1343,8 @@
        replay_rise = int'(counter_read[CNT_REPLAY] - start_count[CNT_REPLAY]);
        $display("tl1_tb: %s: CNT_FAULT +%0d CNT_REPLAY +%0d", where, fault_rise, replay_rise);
        // the second slice joins the first invalidation only on an equal set number
@@ -186,7 +186,7 @@
        end
        if (replay_rise != fill_log.size() - first_fill + fault_rise) begin
          fail($sformatf("%s: CNT_REPLAY rose by %0d with %0d fills and CNT_FAULT up by %0d", where, replay_rise,
-@@ -1329,6 +1339,19 @@
+@@ -1345,6 +1355,19 @@
        check_interrupt(where);
        clear_interrupts();
  
@@ -206,7 +206,7 @@
        // every line now hits
        hit_lines({a});
        hit_lines({b});
-@@ -1339,6 +1362,206 @@
+@@ -1355,6 +1378,206 @@
        end
      endtask
  
@@ -413,7 +413,7 @@
      task test_recheck();
        int invalidated;
        int upset;
-@@ -1370,6 +1593,18 @@
+@@ -1386,6 +1609,18 @@
        tag_case(20, 1'b1, 3);
        port1_fault_case(9, 1'b1);
        port1_fault_case(32, 1'b0);
@@ -432,7 +432,7 @@
      endtask
  
      // Fill race. After a miss on line A of set s, the quads behind A are
-@@ -2002,8 +2237,8 @@
+@@ -2018,8 +2253,8 @@
  
        // fields
        reg_write(REG_IRQ_MASK, 32'hFFFF_FFFF);
@@ -443,7 +443,7 @@
        reg_write(REG_INJ_DATA, 32'h7FFF_FFFF);
        inj_data_reg = 32'h001F_FFFF;
        reg_expect(REG_INJ_DATA, inj_data_reg, "all ones written");
-@@ -2023,8 +2258,8 @@
+@@ -2039,8 +2274,8 @@
          reg_expect(REG_INJ_TAG, inj_tag_reg, $sformatf("after a write with wstrb %b", 4'(strb)));
          written = 32'(rng.next64());
          reg_write(REG_IRQ_MASK, written, 4'(strb));
@@ -454,7 +454,7 @@
        end
        reg_write(REG_INJ_DATA, 32'b0);
        inj_data_reg = 32'b0;
-@@ -2632,7 +2867,7 @@
+@@ -2997,7 +3232,7 @@
              case (kind)
                0: begin
                  if (domain == 0 || (state == 1 && op_cycle[id] > reg_release_cycle)) begin
@@ -463,7 +463,7 @@
                  end
                end
                1: begin
-@@ -2722,7 +2957,9 @@
+@@ -3087,7 +3322,9 @@
            test_recheck();
            required = {"tag_upset_shadow", "tag_upset_primary", "tag_upset_mode0", "tag_upset_mode1", "tag_upset_mode2",
                        "tag_upset_mode3", "invalidation_of_one_set_in_a_full_slice", "valid_bit_upset_in_every_way",
