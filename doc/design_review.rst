@@ -168,12 +168,14 @@ still open.
        its way.
      - low
      - The synchronisers assert at once (asynchronous clear, off the scan
-       chains), and the synchronised reset forces the valid and ready outputs
-       of each port low.
+       chains), and the synchronised reset forces low the valid and ready
+       outputs of each port whose neighbour shares that reset, the AXI4 fill
+       port under ``rst_n`` and the AXI4-Lite port under ``reg_rst_n`` among
+       them. Under the other reset a port closes on a clock edge (S3).
      - Testbench run resets, each reset asserted in each cycle of a transfer on
-       each port. No valid or ready is high after the reset pin falls. Passed
-       at commit df6bddf, and again after each port group got its own
-       synchronisers (commit bf3b6ec).
+       each port. No valid or ready is high after the pin of a shared reset
+       falls, nor after the closing edge under the other reset. Passed at
+       commit 33035e6.
    * - S1
      - At 8 ways Q0 misses line A. The fill's primary tag write takes effect in
        cycle P, Q0 is replayed at P+1 and Q1 at P+2, and Q1 misses line B,
@@ -205,11 +207,24 @@ still open.
        first transfer after a reset is lost.
      - high
      - ``tl1_rst_sync``, then two ordinary retiming flops (RESET_STAGES) at
-       each level, so all ``clk`` flops leave reset on one edge. Port valid and
-       ready outputs are gated with both the synchroniser's output and the
-       retimed reset.
+       each level, so all ``clk`` flops leave reset on one edge. Ports take
+       transfers under enables built from retimed resets only. A port's valid
+       and ready outputs are also gated with the synchroniser's output under
+       the reset that its neighbour shares, and under the other reset the
+       port closes on a clock edge and completes what it took.
      - Testbench run resets, an access in the first cycle after each reset
-       ends, and the four-state simulation after reset. Passed at commit df6bddf, and the four-state check passes (runs/checks.rst). The port handshakes still took the synchroniser's output as data, so a request-register or register-port flop could take it inside its setup window when one reset fell alone. Since commit 7fd2af2 the ports take transfers under clocked enables and drop one taken at the edge after a pin fell. ``make reset-fanout`` lists 246 flops that took a synchroniser's output on the frozen top's netlist and none at any level after the change. On 7fd2af2 the twelve bench runs pass, the top's netlist is equal to its RTL, and sign-off's lock, design, bench, coverage and mutant checks pass at the top. Since commit 4d5ab26 the first-transfer cases offer a quad in the cycle a pin falls, so the dropping step is shown, and the top's mutant 105, which disables it, is caught by the resets run (runs/reset_first_transfers.rst).
+       ends, and the four-state simulation after reset (runs/checks.rst).
+       ``make reset-fanout`` finds no flop but a first retiming stage that
+       takes a synchroniser's output, at any level. The resets run also
+       models each neighbour's input delay: with ``reg_rst_n`` falling a
+       quarter period before an edge in a stream of hits, and ``rst_n`` before
+       a register read and write, every quad and register transfer that the
+       neighbour saw taken is answered. On the RTL of commit 15b1c79, whose
+       ports closed at once and dropped such a transfer, that case fails
+       (the quad is never answered and the master waits for its read), and
+       the patches that break the clocked closing are caught by it
+       (runs/reset_neighbour.rst). Passed at commit 33035e6 at 8, 4 and 2
+       ways.
    * - S4
      - The AXI4-Lite port accepts a write while the ``clk`` logic that carries
        it out is in reset. The write gets OKAY and has no effect, for example

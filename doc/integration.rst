@@ -102,8 +102,11 @@ clock follows every pulse.
 Resets
 ------
 
-Both resets are asynchronous and active low. The valid and ready outputs
-fall within the cycle in which a reset pin falls. After ``rst_n`` rises, the
+Both resets are asynchronous and active low. At power-up both must be low
+together. A port's valid and ready outputs fall within the cycle in which the
+pin of the reset that its neighbour shares falls. Under the other reset the
+port closes on a register-clock edge and completes every transfer that it
+took up to it. After ``rst_n`` rises, the
 first quad is taken at the sixth ``clk`` edge (edge n+5 in the specification,
 section Resets) and the first register address at m+6. After ``reg_rst_n`` rises, the first quad is taken at edge
 m+7 and the first register address at m+8, where m is the first ``reg_clk``
@@ -120,19 +123,22 @@ domain resets.
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles
-     - the AXI4 fill port and the L2 fabric behind it
+     - the AXI4 fill port and the L2 fabric behind it, and must reset the
+       texture address unit and the filter
    * - ``reg_rst_n``
      - register clock
      - 8 register-clock cycles (16 ``clk`` cycles)
      - the AXI4-Lite port and its master
 
 What each reset clears, and what a reset of one domain alone does, is in the
-Glasgow-TL1 interface, section Resets. Two cases matter at the chip level.
-A ``clk`` reset loses the quads in flight, and the address unit cannot tell
-which accepted quads were left unanswered, so the address unit and the filter
-should be reset with ``rst_n`` or the stream drained first. A ``clk`` reset
-alone also holds the AXI4-Lite ready outputs low, because the register file's
-event logic is on ``clk``, so register traffic should be stopped before it.
+Glasgow-TL1 interface, section Resets. A ``clk`` reset loses the quads in
+flight, and the address unit cannot tell which accepted quads were left
+unanswered, so the address unit and the filter must be reset with ``rst_n``.
+The AXI4-Lite master and the address unit need not be reset with the other
+domain: a ``clk`` reset alone closes the register port at its second
+register-clock edge and answers what the port took, and a register-clock
+reset alone closes the request port the same way and answers every quad it
+took.
 
 Hold both reset pins high while shifting, and reset the block after a scan
 test before using it again.
