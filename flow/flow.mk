@@ -133,9 +133,9 @@ $(BUILD)/slice/2_place.hash: flow/tl1_slice/place.tcl
 $(BUILD)/top/3_cts.hash: flow/tl1_top/cts.tcl
 
 $(BUILD)/top/4_route.hash: flow/tl1_top/route.tcl flow/tl1_top/scan_enable.tcl flow/timing_eco.tcl flow/extract.tcl \
-    flow/tl1_top/port_clocks.tcl
+    flow/tl1_top/port_clocks.tcl flow/hold_trim.tcl
 $(BUILD)/seq/4_route.hash: flow/tl1_seq/route.tcl flow/timing_eco.tcl flow/extract.tcl
-$(BUILD)/slice/4_route.hash: flow/tl1_slice/route.tcl flow/tl1_slice/hold_trim.tcl flow/tl1_slice/slew_fix.tcl flow/tl1_top/scan_enable.tcl \
+$(BUILD)/slice/4_route.hash: flow/tl1_slice/route.tcl flow/hold_trim.tcl flow/tl1_slice/slew_fix.tcl flow/tl1_top/scan_enable.tcl \
     flow/timing_eco.tcl flow/extract.tcl
 
 $(LEVELS:%=$(BUILD)/%/4_route.odb): $(BUILD)/%/4_route.odb: $(BUILD)/%/4_route.hash | $(BUILD)/%/3_cts.odb

@@ -140,8 +140,13 @@ proc swap_pass {} {
 # timing_eco_repair_rounds, a round of setup and hold repair on these
 # parasitics: only the cells that repair adds or resizes move, only their
 # nets are routed again, and the whole design is extracted again.
+# Where the settings name hold_trim_ports, the hold cells on those inputs'
+# failing paths are trimmed too (hold_trim.tcl). Then design repair mends
+# slew and load: on the top of commit 36b1391 the hold repair of the second
+# round put an HB1xp67 on the 310 um net from slice 3's re-check fault into
+# the sequencer, whose pin then saw 461 ps of slew against its 319.
 proc repair_round {} {
-  global block route_args timing_eco_margin hold_margin
+  global block route_args timing_eco_margin hold_margin flow_dir
   remove_fillers
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -150,6 +155,12 @@ proc repair_round {} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $timing_eco_margin
   repair_timing -hold -hold_margin $hold_margin
+  set ::trim_rewired {}
+  if {[info exists ::hold_trim_ports]} {
+    set ::hold_trim_setup_goal $timing_eco_margin
+    uplevel #0 [list source [file join $flow_dir hold_trim.tcl]]
+  }
+  repair_design
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -175,6 +186,16 @@ proc repair_round {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  # A hold cell taken out joins its two nets.
+  foreach pins $::trim_rewired {
+    foreach pin $pins {
+      lassign [split $pin /] inst_name term_name
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      if {$net ne "NULL"} {
         dict set rerouted [$net getName] $net
       }
     }

@@ -39,7 +39,9 @@ foreach bterm [$block getBTerms] {
   puts "route: port buffer [$inst getName] put back on [$bterm getName]"
 }
 
-source [file join [file dirname [info script]] hold_trim.tcl]
+set hold_trim_ports {dw_* tw_* lk_* inv_*}
+set hold_trim_setup_goal $setup_margin
+source [file join [file dirname [info script]] .. hold_trim.tcl]
 
 # Only the new and swapped cells move, and only their nets are routed again.
 set changed [concat $restored $trimmed]

@@ -99,6 +99,11 @@ set timing_eco_rounds 60
 # slice's views still missed by 18.8 ps on output and fill-bus paths whose
 # cells were all SLVT already.
 set timing_eco_repair_rounds 2
+# In those rounds the hold cells on the fill and request ports' failing
+# input paths are trimmed: on the top of commit 36b1391 they kept 17 to
+# 29 ps of hold slack at FF on sign-off's extraction while setup missed by
+# 11 ps, and sign-off read both within 1.5 ps of the route stage.
+set hold_trim_ports {m_axi_* req_*}
 # A cell through which hold has less slack than this (ps, at any corner)
 # keeps its flavour. Without it the swaps on the sequencer's path into the
 # response register took the fast corner's hold from 8.4 to 2.8 ps.

@@ -1,18 +1,21 @@
-# Hold cells on the input paths made smaller where routing left them too
-# much hold slack
+# Hold cells on the input paths of hold_trim_ports made smaller where
+# routing left them too much hold slack
 #
-# Hold repair at global routing puts delay cells on the fill-data inputs
+# Hold repair before detailed routing puts delay cells on input paths
 # against the estimated wires. On the extracted wires the same paths keep
-# about 20 ps of hold slack at FF while they miss setup at SS by up to 7 ps
-# (sign-off run on the layout of commit 5846954), and no later repair takes
-# a hold cell out. Here each hold cell on a failing input path is swapped
-# for a smaller one as long as the path keeps the hold slack below. The
-# swaps keep every net, so the extracted wires still hold for timing.
+# about 20 ps of hold slack at FF while they miss setup at SS: by up to 7 ps
+# on the slice's fill-data inputs (sign-off run on the layout of commit
+# 5846954), and by 11 ps with 29 ps of hold slack on the top's fill-port
+# inputs. No later repair takes a hold cell out. Here each hold cell on a
+# failing input path is swapped for a smaller one, or taken out, as long as
+# the path keeps the hold slack below and gains setup. The caller places and
+# routes what changed: the cells in trimmed, and the nets of the load pins
+# in trim_rewired.
 
 # hold slack kept at FF: the 4 to 6 ps that flat timing reads worse, and a
 # little for the new extraction
 set trim_hold_keep 7
-set trim_setup_goal $setup_margin
+set trim_setup_goal $hold_trim_setup_goal
 set trim_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 proc hold_cell_size {master} {
@@ -77,7 +80,7 @@ proc remove_hold_cell {inst} {
   return [list $loads $location]
 }
 
-set ports [get_ports -quiet {dw_* tw_* lk_* inv_*}]
+set ports [get_ports -quiet $hold_trim_ports]
 set trimmed {}
 set trim_rewired {}
 set removed 0
