@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set not_clk_run [register_output "u_reset.clk_stages\[1\]"]
 set not_reg_run [register_output "u_reset.reg_stages\[1\]"]
 set not_reg_run_clk [register_output u_reset.reg_run_clk]
+set not_regfile_run [register_output u_reset.regfile_run]
 set sequencer [$block findInst u_seq]
 set base_irq_nets [list [[[register u_regfile.irq] findITerm D] getNet] \
   [[[register "u_regfile.u_port.s_axil_rdata\[4\]"] findITerm D] getNet]]
@@ -191,6 +192,7 @@ proc repeat_along {net route target name spacing} {
 # wire that they added at the pin cost the enable path 27 ps.
 set repeater_spacing 60
 set run_copies [copies_of $not_clk_run 0]
+set regfile_run_copies [copies_of $not_regfile_run 0]
 
 # Sequencer's override, under the response register's run, ORed into each
 # lane's error flop where commit_lane_en writes it
@@ -253,7 +255,7 @@ new_cell eco2_any_override OR4x2_ASAP7_75t_SL [list A [lindex $overrides 0] B [l
   C [lindex $overrides 2] D [lindex $overrides 3] Y $any_override] $pin_load
 set any_carried [repeat_along $any_override [signal_route [[$sequencer findITerm event_fault] getNet] $event_flop] \
   $event_flop eco2_any_override $repeater_spacing]
-new_cell eco2_irq_event AND2x2_ASAP7_75t_L [list A [local_copy $run_copies $event_flop eco2_clk_run_event] \
+new_cell eco2_irq_event AND2x2_ASAP7_75t_L [list A [local_copy $regfile_run_copies $event_flop eco2_regfile_run_event] \
   B $any_carried Y $event_input] $event_flop
 
 # Sticky status: set by the event, cleared by the clear pulse where the
@@ -269,32 +271,22 @@ set not_kept [new_net eco2_status_not_kept]
 new_cell eco2_status_not_kept OR2x2_ASAP7_75t_L [list A $not_status B $clear Y $not_kept] $status_flop
 set not_set [new_net eco2_status_not_set]
 new_cell eco2_status_not_set AND2x2_ASAP7_75t_L [list A $not_event B $not_kept Y $not_set] $status_flop
-new_cell eco2_irq_status NOR2x1_ASAP7_75t_L [list A [local_copy $run_copies $status_flop eco2_not_clk_run_status 0] \
+new_cell eco2_irq_status NOR2x1_ASAP7_75t_L [list A [local_copy $regfile_run_copies $status_flop eco2_not_regfile_run_status 0] \
   B $not_set Y $status_input] $status_flop
 
 # Write decode of words 4 (IRQ_STATUS) and 5 (IRQ_MASK) with byte 0: the
-# port holds a whole write while its ready flags are low, no response is
-# pending and neither half was taken in the cycle after a reset pin fell
-# (such a half is dropped while both seen flags of the reset are not up).
-# The decode stands beside the write port's flops, which sit by the east
-# pins 140 um south of the interrupt registers. The decode, the address's
-# lowest bit and the data bit then follow the base's own way from data bit
-# 3 to IRQ_MASK bit 3, with buffers: taken straight from the port's flops
-# beside the interrupt registers, their long wires put 84 pins over the
-# slew limit (452 ps against 320).
+# port holds a whole write while its ready flags are low and no response is
+# pending. The decode stands beside the write port's flops, which sit by the
+# east pins 140 um south of the interrupt registers. The decode, the
+# address's lowest bit and the data bit then follow the base's own way from
+# data bit 3 to IRQ_MASK bit 3, with buffers: taken straight from the port's
+# flops beside the interrupt registers, their long wires put 84 pins over
+# the slew limit (452 ps against 320).
 set port u_regfile.u_port
 set write_port [register $port.aw_ready_q]
-set seen [new_net eco2_port_seen]
-new_cell eco2_port_seen NOR2x2_ASAP7_75t_L [list A [register_output u_reset.reg_own_seen] \
-  B [register_output u_reset.reg_clk_seen] Y $seen] [register u_reset.reg_own_seen]
-set write_seen [repeat_along $seen [signal_route [register_output u_reset.reg_own_seen] $write_port] \
-  $write_port eco2_write_seen $repeater_spacing]
-set write_taken [new_net eco2_write_taken]
-new_cell eco2_write_taken OA211x2_ASAP7_75t_L [list A1 [register_output $port.aw_took] A2 $write_seen \
-  B [register_output $port.aw_ready_q] C [register_output $port.w_ready_q] Y $write_taken] $write_port
 set write_enable [new_net eco2_write_enable]
-new_cell eco2_write_enable OA211x2_ASAP7_75t_L [list A1 [register_output $port.w_took] A2 $write_seen \
-  B [register_output $port.b_valid_q] C $write_taken Y $write_enable] $write_port
+new_cell eco2_write_enable AND3x1_ASAP7_75t_L [list A [register_output $port.aw_ready_q] \
+  B [register_output $port.w_ready_q] C [register_output $port.b_valid_q] Y $write_enable] $write_port
 set write_high [new_net eco2_write_high]
 new_cell eco2_write_high AND4x1_ASAP7_75t_L [list A [register_output "$port.write_addr\[9\]"] \
   B [register_output "$port.write_addr\[8\]"] C [register_output "$port.write_addr\[7\]"] \
@@ -348,11 +340,10 @@ new_cell eco2_irq OR2x2_ASAP7_75t_L [list A [lindex $base_irq_nets 0] B $irq_bit
 reconnect $irq_flop D $irq_input
 
 # Read-back of bit 4 from words 4 and 5, where the port loads its read data
-# (an address taken in the cycle after a reset pin fell is dropped, as above)
 set data_flop [register "$port.s_axil_rdata\[4\]"]
 set read_load [new_net eco2_read_load]
-new_cell eco2_read_load OA211x2_ASAP7_75t_L [list A1 [register_output $port.ar_took] A2 $seen \
-  B [register_output $port.ar_ready_q] C [register_output $port.r_valid_q] Y $read_load] $data_flop
+new_cell eco2_read_load AND2x2_ASAP7_75t_L [list A [register_output $port.ar_ready_q] \
+  B [register_output $port.r_valid_q] Y $read_load] $data_flop
 set read_high [new_net eco2_read_high]
 new_cell eco2_read_high AND4x1_ASAP7_75t_L [list A [register_output "$port.read_addr\[9\]"] \
   B [register_output "$port.read_addr\[8\]"] C [register_output "$port.read_addr\[7\]"] \
