@@ -81,8 +81,8 @@ designs-eco-current:
 
 # Late change 1 leaves the top's layout as the base's, and its GDS takes the
 # changed slices. Like the late changes' scripts, it takes the base's layout
-# as built.
-$(BUILD)/eco/eco1/top/final.gds: $(BUILD)/eco/eco1/slice/final.gds flow/gds.py | $(BUILD)/top/final.def $(BUILD)/seq/final.gds
+# as built, and is merged again whenever that layout is.
+$(BUILD)/eco/eco1/top/final.gds: $(BUILD)/eco/eco1/slice/final.gds flow/gds.py $(BUILD)/top/final.def | $(BUILD)/seq/final.gds
 	@mkdir -p $(@D)
 	$(GDS_RUN) -r flow/gds.py -rd def_file=$(BUILD)/top/final.def -rd out=$@ \
 	  -rd technology_file=$(KIT)/KLayout/asap7.lyt -rd lefs="$(call gds_lefs,top)" \

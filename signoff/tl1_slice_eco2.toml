@@ -24,8 +24,8 @@ sdc = ["build/eco/eco2/tree/constraints/tl1_slice.shift.sdc"]
 start = "build/slice/final.def"
 keep = ["outline", "pins", "ports", "placement", "clock_tree"]
 
-# at most 1% of the base's 63,647 cells (fill, decap and taps aside) added or moved
+# at most 1% of the base's 63,421 cells (fill, decap and taps aside) added or moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 636
+max = 634
