@@ -365,25 +365,22 @@ that judged the same file. The partitions' Liberty leaves out paths inside
 them, so timing across the levels should be done flat from the netlists and
 SPEF files, as ``make flat-timing`` does.
 
-The base's folder was written from the databases of the integrated layout
-(runs/signoff_s6.rst). Its partitions' files are those that their whole
-sign-off runs judged. The top's LEF and Liberty were written afterwards from
-the same routed top (``make views-top``) and no run has judged them.
-
-The eco2 folder is written from the late changes' databases on the
-integrated layout, with the top's own views made from its ECO database
-by ``make handoff REV=eco2``. Its manifest names the sign-off runs that
-judged each file, which are partial runs only. The revision's files keep no
-input stamp, so the manifest gives the make target and the time each was
-written.
+Both folders were last written from the layouts that commit ``1474373``
+builds (runs/signoff_s9.rst), and their manifests name the whole sign-off
+runs that judged each file. The top's own LEF and Liberty are written from
+its routed database (``make views-top``, or from the ECO database for
+eco2), and no run judges them, nor the partitions' Liberty and SPEF. The
+revision's files keep no input stamp, so its manifest gives the make target
+and the time each was written.
 
 What is not signed off
 ----------------------
 
-The block is not signed off. The sequencer's whole run on commit ``946129d``
-and the slice's on its layout of ``c99399d`` give SIGNOFF PASS. The top's
-whole run on its layout of ``3b12ebe`` leaves these items on the pending
-list (signoff/pending):
+The block is not signed off. On the layouts that commit ``1474373`` builds,
+the whole runs of the slice and the sequencer give SIGNOFF PASS, and so do
+those of both revisions' slice and sequencer. The top's whole run on its
+layout of ``b0a9681``, and those of both revisions' tops, leave these items
+on the pending list (signoff/pending, runs/signoff_s9.rst):
 
 .. list-table::
    :header-rows: 1
@@ -393,14 +390,8 @@ list (signoff/pending):
      - Figure
    * - Top
      - setup at SS
-     - -1.0 ps on 13 endpoints (fill-port inputs into ``u_fill.beat_data``)
-   * - Top
-     - hold at FF
-     - -12.5 ps on 234 endpoints (fill-port inputs)
-   * - Top
-     - port skew
-     - 48.2 ps at SS, 41.5 at TT, 37.4 at FF, limit 35.45 ps (the fill
-       unit's and the response register's south-east port registers)
+     - -8.9 ps on 28 endpoints (slice 0's re-check fault into the sequencer,
+       the fill bus into slice 0, ``req_addr`` into the request register)
    * - Top
      - DRC
      - M4.W.3 markers only on the SRAM macros' supply pins inside the
@@ -408,20 +399,17 @@ list (signoff/pending):
        stands in)
    * - Flat
      - setup at SS, hold at FF, leaf skew
-     - -32.4 ps on 37 endpoints, -31.6 ps on 260 fill-port inputs, leaf
-       skew 58.4 ps (SS) and 66.6 ps (FF) against 35 ps (``make
-       flat-timing``, every level's wires from sign-off's extractor)
+     - -24.3 ps on 54 endpoints (the request and fill ports' outputs),
+       -12.2 ps on 137 fill-port and request inputs, leaf skew 49.2 ps (SS)
+       and 43.9 ps (FF) against 35 ps (``make flat-timing``, every level's
+       wires from sign-off's extractor)
 
 Every slack rests on the SRAMs' typical-only views with a 10% derate, so it is
 an estimate.
 
 The revisions have sign-off configurations of their own at every level
 (signoff/tl1_LEVEL_eco1.toml and tl1_LEVEL_eco2.toml) and design files whose
-sources are the revision's patched tree. No revision has a whole sign-off
-run. Partial runs of slack, electrical limits, the frozen items and
-equivalence on the earlier base (runs/signoff_s6.rst) passed for the
-sequencer and the top of eco2. On the bases of runs/signoff_s8.rst the
-revision databases were rebuilt, are equal to their patched RTL and meet
-the late-change limits, and have no sign-off run. The base's open items
-above carry over to both revisions, since the late changes do not touch
-their causes.
+sources are the revision's patched tree. Their databases are equal to their
+patched RTL and meet the late-change limits. The base's open items carry
+over to both revisions' tops, since the late changes do not touch their
+causes.

@@ -621,24 +621,25 @@ event and control logic is on ``clk``. That logic (counters, IRQ_STATUS and
 armed injections) is cleared at the ``reg_clk`` edge after the closing edge,
 so it is still running when the port takes its last address or data word.
 Every transfer that the register port took before ``rst_n`` fell, or up to
-the closing edge, is answered. A write taken so gets OKAY and its ``reg_clk`` fields take
-the written value. What it does to counters, IRQ_STATUS or an injection is
-then cleared with them. A read taken up to the closing edge returns the
+the closing edge, is answered. A write taken so gets OKAY and its
+``reg_clk`` fields take the written value. What it does to counters,
+IRQ_STATUS or an injection is then cleared with them. A read taken up to the closing edge returns the
 counters and IRQ_STATUS as they stood before the reset. A write or read
 response that the port had already committed to (``s_axil_bvalid`` or
 ``s_axil_rvalid`` high) stays valid until the master takes it, as AXI
 requires of a master that is not itself in reset. Every quad and fill in
 flight is lost, with the neighbours that are reset with it.
 
-While ``reg_rst_n`` alone is low, the AXI4-Lite port's valid and ready outputs
-are low and the register fields that it clears return to their reset values. ``req_ready`` is low from
-the closing edge until edge m+6 after the pin rises, so that no new quad
-enters while the registers that report its errors are being reset. Every quad
+While ``reg_rst_n`` alone is low, the AXI4-Lite port's valid and ready
+outputs are low and the register fields that it clears return to their
+reset values. ``req_ready`` is low from the closing edge until edge m+6
+after the pin rises, so that no new quad enters while the registers that
+report its errors are being reset. Every quad
 taken up to the closing edge is answered. Quads already accepted, fills and
 responses carry on, counters keep counting and IRQ_STATUS keeps its bits.
 ``irq`` does not fall with the AXI4-Lite outputs. It falls at the ``reg_clk``
 edge after the closing edge, when IRQ_MASK is cleared, and stays low while
-IRQ_MASK is zero. An AXI4-Lite transfer in flight is lost
-with the master. An address or data word that the master still drove as the
+IRQ_MASK is zero. An AXI4-Lite transfer in flight is lost with the master.
+An address or data word that the master still drove as the
 pin fell can be taken in the first two ``reg_clk`` cycles of the reset, and a
 write taken so can still be carried out, but it is never answered.
