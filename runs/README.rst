@@ -740,6 +740,61 @@ it.
      - -
      - -
      - -
+   * - first top of the reset change, layout of 36b1391, partial run, DRC stopped (signoff_s9.rst)
+     - tl1_top
+     - slack open, clocks pass, electrical fail
+     - -12.6
+     - -1,207
+     - met
+     - 0
+     - not run
+     - -
+     - 14,874
+     - -
+   * - top with the input hold trim and slew repair in its route ECO, layout of b0a9681, whole run (signoff_s9.rst)
+     - tl1_top
+     - SIGNOFF OPEN (drc 'tool:', slack)
+     - -8.9
+     - -104.6
+     - +6.9
+     - 0
+     - M4.W.3 only (3,007, on SRAM pins)
+     - 4,714
+     - 14,874
+     - -
+   * - whole sign-off, slice and its two revisions, on the bench of 72be91f (signoff_s9.rst)
+     - tl1_slice
+     - SIGNOFF PASS (eco1 and eco2 too)
+     - +5.2
+     - 0
+     - +6.2
+     - 0
+     - clean
+     - 9,827
+     - 53,820
+     - -
+   * - whole sign-off, sequencer and its two revisions, eco2 with its outputs constrained (signoff_s9.rst)
+     - tl1_seq
+     - SIGNOFF PASS (eco1 and eco2 too)
+     - +12.3
+     - 0
+     - +7.7
+     - 0
+     - clean
+     - 630
+     - 3,466
+     - -
+   * - flat timing, layouts of 1474373, sign-off's extraction (signoff_s9.rst)
+     - all
+     - flat
+     - -24.3
+     - -329.4
+     - -12.2
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -763,9 +818,12 @@ back, input hold cells made smaller, the scan enable repaired, and the
 drop's cause), signoff_s7.rst (the macro clock gates, the slice's drop
 and grid trial, and the top on the gated slices), signoff_s8.rst (the
 slice's drop closed, extraction as sign-off reads it, the timing ECO, the
-top rebuilt and its port clocks). The layout
+top rebuilt and its port clocks), reset_neighbour.rst (a reset of one
+domain and the neighbour that runs on) and signoff_s9.rst (that change laid
+out, and every revision signed off). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
 tl1_seq_route.png from the layout of commit 7140284, tl1_slice_route.png
-and tl1_top_route.png from that of c99399d, but
+from that of c99399d, tl1_top_place.png and tl1_top_route.png from that of
+b0a9681, but
 tl1_seq_place.png, which ``make pictures-seq``
 drew from the wider sequencer of commit 836d46a.
