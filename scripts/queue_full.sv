@@ -36,7 +36,6 @@ module tl1_queue_full_env (
     .run            (reset_n),
     .port_en        (1'b1),
     .take_en        (1'b1),
-    .seen           (1'b1),
     .req_valid      (req_valid),
     .req_ready      (),
     .req_lane_valid (req_lane_valid),
