@@ -11,4 +11,11 @@ foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef
 }
 read_def $::env(BASE_DEF)
+
+# A DEF carries no global connection rules, so the top's own are given
+# again. Without them the late change's new cells and fillers kept their
+# supply pins on no net (sign-off's drop analysis of the eco2 top, which
+# could not count their current).
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 write_db $::env(BASE_DB)
