@@ -48,7 +48,7 @@ except = [
   # IRQ_STATUS bit 4 (SECOND_FAULT), beside bit 3
   "u_regfile.irq_status[4]$_DFF_P_",
 ]
-reason = "late change 2 adds the four flops of the second-fault interrupt bit, each a new sink of the clock leaf and a link of the scan chain of bit 3 of its register; its other 102 cells are gates and buffers, which no kept item counts"
+reason = "late change 2 adds the four flops of the second-fault interrupt bit, each a new sink of the clock leaf and a link of the scan chain of bit 3 of its register; its other 106 cells are gates and buffers, which no kept item counts"
 
 # at most 1% of the base's 37,224 cells (fill, decap and taps aside) added or moved
 [[goal]]

@@ -311,6 +311,13 @@ set not_data [repeat_along [register_output "$port.write_data\[4\]"] $write_rout
 set write_odd [new_net eco2_write_odd_inverse]
 new_cell eco2_write_odd_inverse INVx1_ASAP7_75t_L [list A $not_write_odd Y $write_odd] $clear_mask_flop
 
+# The register domain's run, from the copy of its retiming flop's output that
+# reaches the interrupt registers first: taken from the flop itself, the
+# three new loads put 451 ps of slew on its net against 320 (the eco2 top on
+# the base of commit b0a9681).
+set reg_run_copies [copies_of $not_reg_run 0]
+set not_reg_run_here [local_copy $reg_run_copies $mask_flop eco2_not_reg_run 0]
+
 # IRQ_MASK bit 4 under reg_run
 set mask_load [new_net eco2_mask_load]
 new_cell eco2_mask_load NOR2x1_ASAP7_75t_L [list A $not_write_pair B $not_write_odd Y $mask_load] $mask_flop
@@ -319,7 +326,7 @@ new_cell eco2_mask_hold OR2x2_ASAP7_75t_L [list A $not_write_pair B $not_write_o
 set not_mask_next [new_net eco2_not_mask_next]
 new_cell eco2_not_mask_next AO22x1_ASAP7_75t_L [list A1 $mask_load A2 $not_data B1 $mask_hold B2 $not_mask \
   Y $not_mask_next] $mask_flop
-new_cell eco2_irq_mask NOR2x1_ASAP7_75t_L [list A $not_reg_run B $not_mask_next Y $mask_input] $mask_flop
+new_cell eco2_irq_mask NOR2x1_ASAP7_75t_L [list A $not_reg_run_here B $not_mask_next Y $mask_input] $mask_flop
 
 # Clear mask bit 4 of an IRQ_STATUS write, under reg_run
 set clear_load [new_net eco2_clear_load]
@@ -329,12 +336,12 @@ new_cell eco2_clear_hold OR2x2_ASAP7_75t_L [list A $not_write_pair B $write_odd 
 set not_clear_next [new_net eco2_not_clear_next]
 new_cell eco2_not_clear_next AO22x1_ASAP7_75t_L [list A1 $clear_load A2 $not_data B1 $clear_hold B2 $not_clear_mask \
   Y $not_clear_next] $clear_mask_flop
-new_cell eco2_status_clear_mask NOR2x1_ASAP7_75t_L [list A $not_reg_run B $not_clear_next Y $clear_mask_input] $clear_mask_flop
+new_cell eco2_status_clear_mask NOR2x1_ASAP7_75t_L [list A $not_reg_run_here B $not_clear_next Y $clear_mask_input] $clear_mask_flop
 
 # irq also rises for bit 4 when enabled
 set irq_flop [register u_regfile.irq]
 set irq_bit [new_net eco2_irq_bit]
-new_cell eco2_irq_bit NOR3x1_ASAP7_75t_L [list A $not_reg_run B $not_status C $not_mask Y $irq_bit] $irq_flop
+new_cell eco2_irq_bit NOR3x1_ASAP7_75t_L [list A $not_reg_run_here B $not_status C $not_mask Y $irq_bit] $irq_flop
 set irq_input [new_net eco2_irq_d]
 new_cell eco2_irq OR2x2_ASAP7_75t_L [list A [lindex $base_irq_nets 0] B $irq_bit Y $irq_input] $irq_flop
 reconnect $irq_flop D $irq_input
