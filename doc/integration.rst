@@ -365,7 +365,7 @@ that judged the same file. The partitions' Liberty leaves out paths inside
 them, so timing across the levels should be done flat from the netlists and
 SPEF files, as ``make flat-timing`` does.
 
-Both folders were last written from the layouts that commit ``1474373``
+Both folders were last written from the layouts that commit ``b69ba8c``
 builds (runs/signoff_s9.rst), and their manifests name the whole sign-off
 runs that judged each file. The top's own LEF and Liberty are written from
 its routed database (``make views-top``, or from the ECO database for
@@ -376,7 +376,7 @@ and the time each was written.
 What is not signed off
 ----------------------
 
-The block is not signed off. On the layouts that commit ``1474373`` builds,
+The block is not signed off. On the layouts that commit ``b69ba8c`` builds,
 the whole runs of the slice and the sequencer give SIGNOFF PASS, and so do
 those of both revisions' slice and sequencer. The top's whole run on its
 layout of ``b0a9681``, and those of both revisions' tops, leave these items
