@@ -14,8 +14,8 @@ Partitions
 The slice and the sequencer were rebuilt by make. Rebuilding the slice's
 route stage again after its hold trim moved to flow/hold_trim.tcl gave the
 same DEF (sha256 ``7be252dd...``), and so did a second build from an empty
-folder. Their whole runs with ``--record`` on commit 72be91f, whose bench and
-top RTL their bench runs read:
+folder. Their whole runs with ``--record`` read the bench and the top's RTL of
+commit 33035e6, which no later commit changes:
 
 .. list-table::
    :header-rows: 1
