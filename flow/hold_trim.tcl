@@ -1,4 +1,5 @@
-# Hold cells on the input paths of hold_trim_ports made smaller where
+# Hold cells on the input paths of hold_trim_ports, and where a level's
+# settings say hold_trim_paths on every failing path, made smaller where
 # routing left them too much hold slack
 #
 # Hold repair before detailed routing puts delay cells on input paths
@@ -143,6 +144,99 @@ foreach path_end [find_timing_paths -from $ports -path_delay max -slack_max $tri
   puts [format "hold trim: %s setup %.1f hold %.1f, now setup %.1f hold %.1f" $end_pin {*}$start $setup $hold]
 }
 puts "hold trim: [llength [lsort -unique $trimmed]] cells made smaller or put back, $removed taken out"
+
+# Where the settings ask for it, hold cells anywhere on any failing path.
+# On the top of commit b0a9681 the request port's compare had hold cells
+# before its last gate, and a fill-unit register had two HB4xp67 (169 ps)
+# on a path that missed setup by 4.8 ps with 56 ps of hold slack at FF.
+# A cell is judged by the hold slack through its output, which covers
+# every endpoint behind it.
+proc hold_cells_on_path {path_end} {
+  global block
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [hold_cell_size [[$inst getMaster] getName]] ne ""} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc least_hold {pins} {
+  set least 1e30
+  foreach pin $pins {
+    set least [expr {min($least, [get_property $pin slack_min])}]
+  }
+  return $least
+}
+
+set path_trimmed 0
+set path_removed 0
+if {[info exists hold_trim_paths] && $hold_trim_paths} {
+  # The paths are found again for each endpoint, since a trim before may
+  # have taken out a cell of a path found earlier.
+  set ends [lmap path_end [find_timing_paths -path_delay max -slack_max $trim_setup_goal \
+      -group_path_count 100000 -endpoint_path_count 1] {$path_end pin}]
+  foreach end $ends {
+    set path_end [lindex [find_timing_paths -path_delay max -to $end] 0]
+    if {$path_end eq ""} {
+      continue
+    }
+    set setup [get_property $end slack_max]
+    set start $setup
+    set chain [hold_cells_on_path $path_end]
+    set changed 1
+    while {$changed && $setup < $trim_setup_goal} {
+      set changed 0
+      foreach inst [lsort -command {apply {{a b} {
+          expr {[lindex [hold_cell_size [[$b getMaster] getName]] 0] - [lindex [hold_cell_size [[$a getMaster] getName]] 0]}
+        }}} $chain] {
+        set master [[$inst getMaster] getName]
+        lassign [hold_cell_size $master] size flavour
+        if {$size == 0} {
+          lassign [remove_hold_cell $inst] loads location
+          if {$loads eq ""} {
+            continue
+          }
+          set new_setup [get_property $end slack_max]
+          if {[least_hold [get_pins $loads]] < $trim_hold_keep || $new_setup <= $setup} {
+            set back [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location $location \
+              -buffer_name hold_trim -net_name hold_trim_net]
+            lappend trimmed [$block findInst [get_full_name $back]]
+            set chain [lsearch -all -inline -not -exact $chain $inst]
+            continue
+          }
+          lappend trim_rewired $loads
+          set chain [lsearch -all -inline -not -exact $chain $inst]
+          set setup $new_setup
+          incr path_removed
+          set changed 1
+          break
+        }
+        replace_cell [$inst getName] [lindex $trim_sizes [expr {$size - 1}]]_ASAP7_75t_$flavour
+        set new_setup [get_property $end slack_max]
+        if {[least_hold [get_pins [$inst getName]/Y]] < $trim_hold_keep || $new_setup <= $setup} {
+          replace_cell [$inst getName] $master
+          continue
+        }
+        set setup $new_setup
+        lappend trimmed $inst
+        incr path_trimmed
+        set changed 1
+        break
+      }
+    }
+    if {$setup != $start} {
+      puts [format "hold trim: %s setup %.1f, now %.1f" [get_full_name $end] $start $setup]
+    }
+  }
+  puts "hold trim on failing paths: $path_trimmed cells made smaller, $path_removed taken out"
+}
 
 # Input paths left under the hold floor: their hold cells grow, or one is
 # put in before the register, while setup keeps its margin.

@@ -70,9 +70,59 @@ proc worst_setup_path {} {
   return $worst
 }
 
+# Worst path of each endpoint under the margin, worst first
+proc failing_setup_paths {} {
+  global timing_eco_margin
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $timing_eco_margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  return [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $ends]
+}
+
+# The logic cells of one path to their SLVT twins; returns how many
+proc swap_path {path_end swapped_var} {
+  upvar $swapped_var swapped
+  global timing_eco_hold_guard
+  set changed 0
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+    if {$clock_cell || $twin eq "NULL" || $twin eq $master} {
+      continue
+    }
+    # A cell on a path with little hold slack keeps its flavour.
+    if {[get_property $pin slack_min] < $timing_eco_hold_guard} {
+      continue
+    }
+    $inst swapMaster $twin
+    lappend swapped [$inst getName]
+    incr changed
+  }
+  return $changed
+}
+
 # One pass of swaps: the logic cells of the worst path to their SLVT
-# twins, a path a round, until setup meets the margin or the worst path has
-# nothing left to swap. Returns the cells swapped.
+# twins, a path a round, until setup meets the margin or no failing path
+# has anything left to swap. A worst path without a cell to swap gives way
+# to the next: on the top of commit b0a9681 the worst path was all SLVT,
+# and the pass had stopped there with 27 endpoints still missing, most of
+# them through LVT cells.
 proc swap_pass {} {
   global timing_eco_rounds timing_eco_margin timing_eco_hold_guard
   set before_setup [worst_slack -max -corner slow]
@@ -84,36 +134,11 @@ proc swap_pass {} {
       break
     }
     set changed 0
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
+    foreach path_end [failing_setup_paths] {
+      incr changed [swap_path $path_end swapped]
+      if {$changed} {
+        break
       }
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} {
-        continue
-      }
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
-        continue
-      }
-      set clock_cell 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock_cell 1
-        }
-      }
-      set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
-      if {$clock_cell || $twin eq "NULL" || $twin eq $master} {
-        continue
-      }
-      # A cell on a path with little hold slack keeps its flavour.
-      if {[get_property $pin slack_min] < $timing_eco_hold_guard} {
-        continue
-      }
-      $inst swapMaster $twin
-      lappend swapped [$inst getName]
-      incr changed
     }
     if {$changed == 0} {
       break

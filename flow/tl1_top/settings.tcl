@@ -92,7 +92,7 @@ set global_route_hold_repair 0
 # Then the paths that miss setup by less than this margin (ps) on
 # sign-off's extraction get SLVT cells, a path a round (timing_eco.tcl)
 set timing_eco_margin 3.0
-set timing_eco_rounds 60
+set timing_eco_rounds 150
 # Then, while a miss remains, up to this many rounds of setup and hold
 # repair on sign-off's extraction, each routed and extracted again and
 # followed by swaps. After the swaps alone the top built on the gated
@@ -104,6 +104,8 @@ set timing_eco_repair_rounds 2
 # 29 ps of hold slack at FF on sign-off's extraction while setup missed by
 # 11 ps, and sign-off read both within 1.5 ps of the route stage.
 set hold_trim_ports {m_axi_* req_*}
+# and so are those on every other failing path, wherever they stand on it
+set hold_trim_paths 1
 # A cell through which hold has less slack than this (ps, at any corner)
 # keeps its flavour. Without it the swaps on the sequencer's path into the
 # response register took the fast corner's hold from 8.4 to 2.8 ps.
