@@ -93,12 +93,20 @@ proc swap_path {path_end swapped_var} {
       continue
     }
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+    if {[$master isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    # Where the settings say timing_eco_registers, the register that
+    # launches the path swaps too, judged at its output.
+    set register [$master isSequential]
+    if {$register && (![info exists ::timing_eco_registers] || !$::timing_eco_registers
+        || [get_property $pin direction] ne "output")} {
       continue
     }
     set clock_cell 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"
+          && !($register && [$iterm isInputSignal])} {
         set clock_cell 1
       }
     }

@@ -93,6 +93,10 @@ set global_route_hold_repair 0
 # sign-off's extraction get SLVT cells, a path a round (timing_eco.tcl)
 set timing_eco_margin 3.0
 set timing_eco_rounds 150
+# The registers that launch those paths take their SLVT twins too. On the
+# layout of commit d2b2d48 the request register's flops into req_ready
+# were the path's only LVT cells, and their twins gave it 11.6 ps.
+set timing_eco_registers 1
 # Then, while a miss remains, up to this many rounds of setup and hold
 # repair on sign-off's extraction, each routed and extracted again and
 # followed by swaps. After the swaps alone the top built on the gated
