@@ -60,21 +60,22 @@ if {[info exists port_clock_tolerance]} {
 }
 
 # Then the setup misses
-proc worst_setup_path {} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
-    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
-      set worst $path_end
-    }
-  }
-  return $worst
-}
-
-# Worst path of each endpoint under the margin, worst first
+#
+# Worst path of each endpoint under the margin, worst first. Where the
+# settings give timing_eco_output_margin, paths to output ports count as
+# failing under that margin.
 proc failing_setup_paths {} {
   global timing_eco_margin
   set ends [find_timing_paths -path_delay max -corner slow -slack_max $timing_eco_margin \
     -group_path_count 100000 -endpoint_path_count 1]
+  if {[info exists ::timing_eco_output_margin]} {
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -corner slow \
+        -slack_max $::timing_eco_output_margin -group_path_count 100000 -endpoint_path_count 1] {
+      if {[sta::time_sta_ui [$path_end slack]] >= $timing_eco_margin} {
+        lappend ends $path_end
+      }
+    }
+  }
   return [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $ends]
 }
 
@@ -137,12 +138,12 @@ proc swap_pass {} {
   set before_hold [worst_slack -min -corner fast]
   set swapped {}
   for {set round 0} {$round < $timing_eco_rounds} {incr round} {
-    set path_end [worst_setup_path]
-    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $timing_eco_margin} {
+    set failing [failing_setup_paths]
+    if {[llength $failing] == 0} {
       break
     }
     set changed 0
-    foreach path_end [failing_setup_paths] {
+    foreach path_end $failing {
       incr changed [swap_path $path_end swapped]
       if {$changed} {
         break

@@ -92,11 +92,17 @@ set global_route_hold_repair 0
 # Then the paths that miss setup by less than this margin (ps) on
 # sign-off's extraction get SLVT cells, a path a round (timing_eco.tcl)
 set timing_eco_margin 3.0
-set timing_eco_rounds 150
 # The registers that launch those paths take their SLVT twins too. On the
 # layout of commit d2b2d48 the request register's flops into req_ready
 # were the path's only LVT cells, and their twins gave it 11.6 ps.
 set timing_eco_registers 1
+# Output ports count as failing under a wider margin. Flat timing counts
+# their budgets from the mean clock of every register, partitions' too,
+# which came 26.2 ps before the top's own mean on the trial layout of
+# commit 7178b9f, and read the fill port's address outputs at -27.7 ps
+# through LVT cells alone, which the top's own timing passed.
+set timing_eco_output_margin 26.0
+set timing_eco_rounds 400
 # Then, while a miss remains, up to this many rounds of setup and hold
 # repair on sign-off's extraction, each routed and extracted again and
 # followed by swaps. After the swaps alone the top built on the gated
