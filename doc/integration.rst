@@ -300,14 +300,14 @@ interface of each revision is its own tree's doc/interface.rst, built by
 The statement holds each change to 1% of a partition's instances added or
 moved, with outlines, top-level pins, SRAM placement and the clock tree
 unchanged. ``make eco-limits REV=eco2`` measures that on the final DEFs
-against the base's. On the bases of runs/signoff_s8.rst (slice and top of
-commit ``c99399d``, sequencer of ``5846954``, byte-identical since) it counts
-63,421 instances in a slice, 4,593 in the sequencer and 39,548 in the top,
-fill, decap and taps aside, so 634, 45 and 395 may change. The changes add
-10, 39 and 138 cells and move none, and every rule passes for eco2
-(runs/eco_scripts.rst for the scripts).
+against the base's. On the bases that commit ``79c3b4e`` builds (the slice
+of ``c99399d`` and the sequencer of ``5846954``, byte-identical since, and the
+top of ``79c3b4e``) it counts 63,421 instances in a slice, 4,593 in the
+sequencer and 37,378 in the top, fill, decap and taps aside, so 634, 45 and
+373 may change. The changes add 10, 39 and 110 cells and move none, and
+every rule passes for both revisions (runs/eco_scripts.rst for the scripts).
 
-.. list-table:: Late changes on the bases of runs/signoff_s8.rst
+.. list-table:: Late changes on the bases of commit 79c3b4e
    :header-rows: 1
 
    * - Level
@@ -326,8 +326,8 @@ fill, decap and taps aside, so 634, 45 and 395 may change. The changes add
      - ``commit_lane_err[3:0]``
      - 5
    * - Top (eco2)
-     - 138
-     - 22 resized to their SLVT twins in place
+     - 110
+     - 16 resized to their SLVT twins in place
      - none
      - 4
 
@@ -376,11 +376,12 @@ and the time each was written.
 What is not signed off
 ----------------------
 
-The block is not signed off. On the layouts that commit ``b69ba8c`` builds,
+The block is not signed off. On the layouts that commit ``79c3b4e`` builds,
 the whole runs of the slice and the sequencer give SIGNOFF PASS, and so do
-those of both revisions' slice and sequencer. The top's whole run on its
-layout of ``b0a9681``, and those of both revisions' tops, leave these items
-on the pending list (signoff/pending, runs/signoff_s9.rst):
+those of both revisions' slice and sequencer. The top's whole run, and those
+of both revisions' tops, meet every timing, electrical and drop item and
+leave these items on the pending list (signoff/pending,
+runs/top_setup_s10.rst):
 
 .. list-table::
    :header-rows: 1
@@ -389,20 +390,16 @@ on the pending list (signoff/pending, runs/signoff_s9.rst):
      - Item
      - Figure
    * - Top
-     - setup at SS
-     - -8.9 ps on 28 endpoints (slice 0's re-check fault into the sequencer,
-       the fill bus into slice 0, ``req_addr`` into the request register)
-   * - Top
      - DRC
      - M4.W.3 markers only on the SRAM macros' supply pins inside the
-       partitions (3,007), a fault of the check (``make drc-blackbox``
+       partitions (3,007 in the base's run), a fault of the check (``make drc-blackbox``
        stands in)
    * - Flat
      - setup at SS, hold at FF, leaf skew
-     - -24.3 ps on 54 endpoints (the request and fill ports' outputs),
-       -12.2 ps on 137 fill-port and request inputs, leaf skew 49.2 ps (SS)
-       and 43.9 ps (FF) against 35 ps (``make flat-timing``, every level's
-       wires from sign-off's extractor)
+     - -16.1 ps on 7 endpoints (the fill port's address outputs and
+       ``req_ready``), -9.8 ps on 17 request and fill-port inputs, leaf skew
+       49.3 ps (SS) and 43.9 ps (FF) against 35 ps (``make flat-timing``,
+       every level's wires from sign-off's extractor)
 
 Every slack rests on the SRAMs' typical-only views with a 10% derate, so it is
 an estimate.

@@ -1165,9 +1165,12 @@ that goes through a macro is an estimate until views for the corners exist.
 Threshold voltages
 ------------------
 
-LVT is the base library, and flops and clock buffers are LVT. SLVT cells may
-take at most 28% of the cells of every level and of the whole design. The
-measured share will come from the synthesis and routing runs recorded in runs/.
+LVT is the base library and gives the flops. Clock trees are built of SLVT
+buffers for their shorter latency. The route stage's timing ECO gives the
+cells on paths that still miss their SLVT twins, and at the top also the
+registers that launch those paths. SLVT cells may take at most 28% of the
+cells of every level and of the whole design, and ``make slvt-share`` counts
+them on the newest layouts.
 
 
 Cell counts

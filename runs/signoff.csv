@@ -109,19 +109,19 @@ tl1_top,bench_hit_latency_cycles,10
 tl1_top,bench_hit_quads_per_kcycle,1000
 tl1_top,bench_hit_stream_end_ns,8105
 tl1_top,bench_hit_stream_start_ns,1738
-tl1_top,cell_area_um2,4713.86
+tl1_top,cell_area_um2,4727.26
 tl1_top,core_area_um2,236028
 tl1_top,die_area_um2,238699
 tl1_top,excepted_endpoints,96
 tl1_top,exceptions,8
-tl1_top,hold_slack_ns,0.0069
+tl1_top,hold_slack_ns,0.011054
 tl1_top,max_delays_ns,10.709
 tl1_top,period_ns,0.709
-tl1_top,power_mw,397.364
-tl1_top,setup_slack_ns,-0.008916
+tl1_top,power_mw,397.545
+tl1_top,setup_slack_ns,0.001152
 tl1_top,synth_cells,14874
 tl1_top,timed_endpoints,21870
-tl1_top,wire_length_um,1.90239e+06
+tl1_top,wire_length_um,1.90241e+06
 tl1_top_eco1,bench_cycles,11550
 tl1_top_eco1,bench_hit_latency_cycles,10
 tl1_top_eco1,bench_hit_quads_per_kcycle,1000

@@ -307,10 +307,11 @@ ir-layers-selftest:
 
 # The flat run's summary and worst paths for runs/, after make flat-timing
 FLAT_EXCERPT_COMMIT ?= $(shell git rev-parse --short HEAD)
+FLAT_EXCERPT_RECORD ?= runs/top_setup_s10.rst
 flat-timing-excerpt:
 	python3 scripts/flat_excerpt.py $(CHECKS) \
 	  "Worst paths of the flat run on the routed levels (make flat-timing on the layout of" \
-	  "commit $(FLAT_EXCERPT_COMMIT); runs/signoff_whole.rst). Made by scripts/flat_excerpt.py (make flat-timing-excerpt)." \
+	  "commit $(FLAT_EXCERPT_COMMIT); $(FLAT_EXCERPT_RECORD)). Made by scripts/flat_excerpt.py (make flat-timing-excerpt)." \
 	  > runs/flat_timing_routed.txt
 
 # Reset fan-out
