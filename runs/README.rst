@@ -795,6 +795,72 @@ it.
      - -
      - -
      - -
+   * - top route-stage trial: swaps past a path with nothing to swap, hold trim on every failing path, layout of d2b2d48, slack, clocks and electrical (top_setup_s10.rst)
+     - tl1_top
+     - all three pass
+     - +2.6
+     - 0
+     - +10.7
+     - 0
+     - not run
+     - -
+     - 14,874
+     - -
+   * - top route-stage trial: launching registers' SLVT twins, layout of 7178b9f, slack, clocks and electrical (top_setup_s10.rst)
+     - tl1_top
+     - all three pass
+     - +2.6
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - -
+     - 14,874
+     - -
+   * - top with output ports failing under 26 ps in the swap pass, layout of 79c3b4e, whole run (top_setup_s10.rst)
+     - tl1_top
+     - SIGNOFF OPEN (drc 'tool:')
+     - +1.2
+     - 0
+     - +11.1
+     - 0
+     - M4.W.3 only (3,007, on SRAM pins)
+     - 4,727
+     - 14,874
+     - 6.1%
+   * - late change 1 at the top on the base of 79c3b4e, whole run (top_setup_s10.rst)
+     - tl1_top_eco1
+     - SIGNOFF OPEN (drc 'tool:')
+     - +1.2
+     - 0
+     - +11.1
+     - 0
+     - M4.W.3 only (3,007, on SRAM pins)
+     - 4,727
+     - 14,874
+     - 6.1%
+   * - late change 2 at the top on the base of 79c3b4e, whole run (top_setup_s10.rst)
+     - tl1_top_eco2
+     - SIGNOFF OPEN (drc 'tool:')
+     - +0.7
+     - 0
+     - +11.1
+     - 0
+     - M4.W.3 only (3,007, on SRAM pins)
+     - 4,743
+     - 14,856
+     - -
+   * - flat timing, layouts of 79c3b4e, sign-off's extraction (top_setup_s10.rst)
+     - all
+     - flat
+     - -16.1
+     - -43.1
+     - -9.8
+     - -
+     - -
+     - -
+     - -
+     - 9.6%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -819,11 +885,12 @@ drop's cause), signoff_s7.rst (the macro clock gates, the slice's drop
 and grid trial, and the top on the gated slices), signoff_s8.rst (the
 slice's drop closed, extraction as sign-off reads it, the timing ECO, the
 top rebuilt and its port clocks), reset_neighbour.rst (a reset of one
-domain and the neighbour that runs on) and signoff_s9.rst (that change laid
-out, and every revision signed off). The layout
+domain and the neighbour that runs on), signoff_s9.rst (that change laid
+out, and every revision signed off) and top_setup_s10.rst (the top's setup
+at SS met again by the route stage's timing ECO). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
 tl1_seq_route.png from the layout of commit 7140284, tl1_slice_route.png
-from that of c99399d, tl1_top_place.png and tl1_top_route.png from that of
-b0a9681, but
+from that of c99399d, tl1_top_place.png from that of b0a9681, whose placement
+the later top keeps, tl1_top_route.png from that of 79c3b4e, but
 tl1_seq_place.png, which ``make pictures-seq``
 drew from the wider sequencer of commit 836d46a.

@@ -127,35 +127,35 @@ tl1_top_eco1,bench_hit_latency_cycles,10
 tl1_top_eco1,bench_hit_quads_per_kcycle,1000
 tl1_top_eco1,bench_hit_stream_end_ns,8105
 tl1_top_eco1,bench_hit_stream_start_ns,1738
-tl1_top_eco1,cell_area_um2,4713.86
+tl1_top_eco1,cell_area_um2,4727.26
 tl1_top_eco1,core_area_um2,236028
 tl1_top_eco1,die_area_um2,238699
 tl1_top_eco1,excepted_endpoints,96
 tl1_top_eco1,exceptions,8
-tl1_top_eco1,hold_slack_ns,0.0069
+tl1_top_eco1,hold_slack_ns,0.011054
 tl1_top_eco1,max_delays_ns,10.709
 tl1_top_eco1,period_ns,0.709
-tl1_top_eco1,power_mw,397.376
-tl1_top_eco1,setup_slack_ns,-0.008916
+tl1_top_eco1,power_mw,397.557
+tl1_top_eco1,setup_slack_ns,0.001152
 tl1_top_eco1,synth_cells,14874
 tl1_top_eco1,timed_endpoints,21870
-tl1_top_eco1,wire_length_um,1.90239e+06
+tl1_top_eco1,wire_length_um,1.90241e+06
 tl1_top_eco2,bench_cycles,11550
 tl1_top_eco2,bench_hit_latency_cycles,10
 tl1_top_eco2,bench_hit_quads_per_kcycle,1000
 tl1_top_eco2,bench_hit_stream_end_ns,8105
 tl1_top_eco2,bench_hit_stream_start_ns,1738
-tl1_top_eco2,cell_area_um2,4729.45
+tl1_top_eco2,cell_area_um2,4742.84
 tl1_top_eco2,core_area_um2,236028
 tl1_top_eco2,die_area_um2,238699
 tl1_top_eco2,eco_cells_changed,110
 tl1_top_eco2,excepted_endpoints,96
 tl1_top_eco2,exceptions,8
-tl1_top_eco2,hold_slack_ns,0.006099
+tl1_top_eco2,hold_slack_ns,0.011054
 tl1_top_eco2,max_delays_ns,10.709
 tl1_top_eco2,period_ns,0.709
-tl1_top_eco2,power_mw,397.436
-tl1_top_eco2,setup_slack_ns,-0.009611
+tl1_top_eco2,power_mw,397.616
+tl1_top_eco2,setup_slack_ns,0.000705
 tl1_top_eco2,synth_cells,14856
 tl1_top_eco2,timed_endpoints,21886
-tl1_top_eco2,wire_length_um,1.90778e+06
+tl1_top_eco2,wire_length_um,1.9078e+06
