@@ -147,6 +147,11 @@ $(LEVELS:%=$(BUILD)/%/final.hash): $(BUILD)/%/final.hash: $(BUILD)/%/4_route.has
 $(LEVELS:%=$(BUILD)/%/final.def): $(BUILD)/%/final.def: $(BUILD)/%/final.hash | $(BUILD)/%/4_route.odb
 	$(call final_command,$*)
 
+# The top's GDS takes in the partitions' own GDS, so theirs are made first,
+# and a partition's new GDS makes the top's again.
+$(BUILD)/top/final.hash: $(BUILD)/slice/final.hash $(BUILD)/seq/final.hash
+$(BUILD)/top/final.def: | $(BUILD)/slice/final.def $(BUILD)/seq/final.def
+
 # Partition views: the abstract, and one timing view a corner, each written
 # in a session of its own from constraints without the driving cells, which
 # would count the port's driver into every arc.
