@@ -218,27 +218,52 @@ $(LEVELS:%=check-%): check-%:
 	signoff run signoff/tl1_$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff-$*-function
 
+# Whole sign-off runs, each on SIGNOFF_CORES cores. `make -j2 signoff` runs
+# two side by side; a top's run alone reaches about 14 GB.
 $(LEVELS:%=signoff-%): signoff-%: final-%
-	signoff run signoff/tl1_$*.toml
+	signoff run signoff/tl1_$*.toml -j $(SIGNOFF_CORES)
 
 # the partitions first: the top's level check reads their runs
 signoff-top: signoff-slice signoff-seq
 
-# The late changes' revisions on their own databases, partitions first.
-# eco1 is built first, because eco2's top takes eco1's slice.
-.PHONY: signoff-revisions
+# The late changes' revisions, built on the base's routed databases. eco1 is
+# built first, because eco2's top takes eco1's slice.
+.PHONY: revisions signoff-revisions
 REVISION_SIGNOFFS := slice_eco1 slice_eco2 seq_eco1 seq_eco2 top_eco1 top_eco2
 
-signoff-revisions: signoff-top
+revisions: final-slice final-seq final-top
 	$(MAKE) --no-print-directory eco-synth-slice REV=eco1
 	$(MAKE) --no-print-directory eco1-slice eco1-top-gds
 	$(MAKE) --no-print-directory eco-synth-seq eco-synth-top REV=eco2
 	$(MAKE) --no-print-directory eco2-seq eco2-top
-	$(foreach name,$(REVISION_SIGNOFFS),signoff run signoff/tl1_$(name).toml && ) true
 
-# then our own checks of the whole design
-signoff: signoff-revisions
-	$(MAKE) -k --no-print-directory flat-timing slvt-share
+$(REVISION_SIGNOFFS:%=signoff-%): signoff-%: revisions
+	signoff run signoff/tl1_$*.toml -j $(SIGNOFF_CORES)
+
+# a revision's top reads the runs of its partitions
+signoff-top_eco1: signoff-slice_eco1 signoff-seq_eco1
+signoff-top_eco2: signoff-slice_eco2 signoff-seq_eco2
+
+signoff-revisions: $(REVISION_SIGNOFFS:%=signoff-%)
+
+# then our own checks of the whole design. Flat timing is open, not
+# failed, where its only misses are slack and skew that signoff/pending
+# lists (scripts/flat_gate.py).
+signoff: signoff-top signoff-revisions
+	@rm -f $(CHECKS)/flat_timing.txt; status=0; \
+	$(MAKE) --no-print-directory slvt-share || status=1; \
+	$(MAKE) --no-print-directory flat-timing || true; \
+	python3 scripts/flat_gate.py $(CHECKS)/flat_timing.txt || status=1; \
+	exit $$status
+
+.PHONY: flat-gate-selftest
+flat-gate-selftest:
+	python3 scripts/flat_gate.py tests/cases/flat_gate/open.txt tests/cases/flat_gate/pending
+	! python3 scripts/flat_gate.py tests/cases/flat_gate/open.txt tests/cases/pending_empty
+	! python3 scripts/flat_gate.py tests/cases/flat_gate/stopped.txt tests/cases/flat_gate/pending
+	! python3 scripts/flat_gate.py tests/cases/flat_gate/transfer.txt tests/cases/flat_gate/pending
+	! python3 scripts/flat_gate.py tests/cases/flat_gate/no_count.txt tests/cases/flat_gate/pending
+	! python3 scripts/flat_gate.py tests/cases/flat_gate/missing.txt tests/cases/flat_gate/pending
 
 # continuous integration: every step in order, with a count at the end;
 # the layout as far as it goes, then the own checks on it
@@ -248,7 +273,7 @@ CI_STAGE_slice ?= final
 CI_STAGE_seq   ?= final
 CI_STAGE_top   ?= final
 CI_LAYOUT ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) $(LEVELS:%=gate-%) gate-selftest \
-             floorplan-check floorplan-check-selftest slvt-share slvt-share-selftest flat-timing-selftest drc-blackbox-selftest \
+             floorplan-check floorplan-check-selftest slvt-share slvt-share-selftest flat-timing-selftest flat-gate-selftest drc-blackbox-selftest \
              xcheck scan-shift
 
 # Negative slack of the last layout stage passes only where signoff/pending
