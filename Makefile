@@ -226,16 +226,20 @@ $(LEVELS:%=signoff-%): signoff-%: final-%
 # the partitions first: the top's level check reads their runs
 signoff-top: signoff-slice signoff-seq
 
-# The late changes' revisions, built on the base's routed databases. eco1 is
-# built first, because eco2's top takes eco1's slice.
+# The late changes' revisions, built on the base's routed databases, one
+# step after another: eco1's top GDS takes eco1's slice GDS, and eco2's top
+# takes eco1's slice and eco2's sequencer views, which make does not know
+# as prerequisites.
 .PHONY: revisions signoff-revisions
 REVISION_SIGNOFFS := slice_eco1 slice_eco2 seq_eco1 seq_eco2 top_eco1 top_eco2
 
 revisions: final-slice final-seq final-top
 	$(MAKE) --no-print-directory eco-synth-slice REV=eco1
-	$(MAKE) --no-print-directory eco1-slice eco1-top-gds
+	$(MAKE) --no-print-directory eco1-slice
+	$(MAKE) --no-print-directory eco1-top-gds
 	$(MAKE) --no-print-directory eco-synth-seq eco-synth-top REV=eco2
-	$(MAKE) --no-print-directory eco2-seq eco2-top
+	$(MAKE) --no-print-directory eco2-seq
+	$(MAKE) --no-print-directory eco2-top
 
 $(REVISION_SIGNOFFS:%=signoff-%): signoff-%: revisions
 	signoff run signoff/tl1_$*.toml -j $(SIGNOFF_CORES)
