@@ -219,9 +219,16 @@ $(LEVELS:%=check-%): check-%:
 	  --out $(BUILD)/signoff-$*-function
 
 # Whole sign-off runs, each on SIGNOFF_CORES cores. `make -j2 signoff` runs
-# two side by side; a top's run alone reaches about 14 GB.
+# two side by side, but only one top's at a time: a top's run holds some
+# 16 GB in its own process and more in its tools', and two of them went
+# over this machine's 48 GB (runs/signoff_s11.rst). The lock is util-linux's
+# flock.
+SIGNOFF_TOP_LOCK = $(BUILD)/signoff_top.lock
+signoff_command  = $(if $(filter top%,$(1)),mkdir -p $(BUILD) && flock $(SIGNOFF_TOP_LOCK)) \
+                   signoff run signoff/tl1_$(1).toml -j $(SIGNOFF_CORES)
+
 $(LEVELS:%=signoff-%): signoff-%: final-%
-	signoff run signoff/tl1_$*.toml -j $(SIGNOFF_CORES)
+	$(call signoff_command,$*)
 
 # the partitions first: the top's level check reads their runs
 signoff-top: signoff-slice signoff-seq
@@ -242,7 +249,7 @@ revisions: final-slice final-seq final-top
 	$(MAKE) --no-print-directory eco2-top
 
 $(REVISION_SIGNOFFS:%=signoff-%): signoff-%: revisions
-	signoff run signoff/tl1_$*.toml -j $(SIGNOFF_CORES)
+	$(call signoff_command,$*)
 
 # a revision's top reads the runs of its partitions
 signoff-top_eco1: signoff-slice_eco1 signoff-seq_eco1
