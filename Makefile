@@ -221,8 +221,8 @@ $(LEVELS:%=check-%): check-%:
 # Whole sign-off runs, each on SIGNOFF_CORES cores. `make -j2 signoff` runs
 # two side by side, but only one top's at a time: a top's run holds some
 # 16 GB in its own process and more in its tools', and two of them went
-# over this machine's 48 GB (runs/signoff_s11.rst). The lock is util-linux's
-# flock.
+# over the development machine's memory (runs/make_signoff.rst). The lock
+# is util-linux's flock.
 SIGNOFF_TOP_LOCK = $(BUILD)/signoff_top.lock
 signoff_command  = $(if $(filter top%,$(1)),mkdir -p $(BUILD) && flock $(SIGNOFF_TOP_LOCK)) \
                    signoff run signoff/tl1_$(1).toml -j $(SIGNOFF_CORES)

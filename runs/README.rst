@@ -861,6 +861,17 @@ it.
      - -
      - -
      - 9.6%
+   * - make -j2 signoff from an empty build folder, commit 11c3043: the layouts of 79c3b4e rebuilt, nine whole runs and flat timing; worst of the nine runs (make_signoff.rst)
+     - all
+     - partitions SIGNOFF PASS, tops SIGNOFF OPEN (drc 'tool:'), flat timing open
+     - +0.7
+     - 0
+     - +6.2
+     - 0
+     - M4.W.3 only at the tops (3,007 each)
+     - -
+     - -
+     - 9.6%
 
 The records beside this table give the cause and fix of each decision:
 synthesis.rst (cell counts, WAYS, port budgets in synthesis, SLVT price) and
@@ -887,7 +898,8 @@ slice's drop closed, extraction as sign-off reads it, the timing ECO, the
 top rebuilt and its port clocks), reset_neighbour.rst (a reset of one
 domain and the neighbour that runs on), signoff_s9.rst (that change laid
 out, and every revision signed off) and top_setup_s10.rst (the top's setup
-at SS met again by the route stage's timing ECO). The layout
+at SS met again by the route stage's timing ECO) and make_signoff.rst
+(``make -j2 signoff`` from a clean checkout and an empty build folder). The layout
 pictures are tl1_slice_place.png, tl1_seq_place.png and tl1_top_place.png,
 tl1_seq_route.png from the layout of commit 7140284, tl1_slice_route.png
 from that of c99399d, tl1_top_place.png from that of b0a9681, whose placement
